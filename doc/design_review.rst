@@ -1,0 +1,117 @@
+.. ===========================================================================
+.. design_review.rst    Faults found in the plan and their fixes
+.. ===========================================================================
+
+=============================
+Cardigan-PLE plan review
+=============================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements before design work, by readers
+who had no part in it, each working concrete cases through it. A second round
+of cases followed. Each finding below gives the failing case, its severity, the
+fix now in the specification, and the testbench run or flow step that covers
+it. Runs are named by their plusargs (``test=integrate``).
+
+1.1 First round
+---------------
+
+The first-round findings are listed in the table below.
+
+.. table:: First-round findings
+
+   ====  ========  =============================================  ==============================================  ================================
+   Id    Severity  Failing case                                   Fix                                             Covered by
+   ====  ========  =============================================  ==============================================  ================================
+   R1    serious   Feedforward replaced at each apply: frame 1    Feedforward integrates like the command, with   test=integrate
+                   of +100 steps, then a zero frame, left the     saturation (specification 3.3)
+                   command at +100 and no feedforward
+   R2    serious   Rotated macros' Metal4 supply bars run         TopMetal1 straps cross the bars with via        flow: unconnected-supply check
+                   parallel to Metal5 straps, so no macro was     stacks, at least 48 Via4 cuts per rail per      after placement; signoff grid
+                   connected                                      macro (specification 9)                         and macros
+   R3    serious   A full-scale row (672 x 2^30) wraps the        Sticky overflow with the wrap's sign, result    test=saturation
+                   40-bit sum to the wrong sign                   saturates to it, status bit (interface 5.4)
+   R4    serious   Core reset during a coefficient burst: the     Accesses the core cannot take are refused and   test=core_reset
+                   ring cannot stall, so waiting accesses could   marked; core_ready readable; host retries
+                   not be built                                   (interface 7.4)
+   R5    serious   Ring reset alone after the core acknowledged   Both bridge halves reset by either reset, no    test=reset_lengths
+                   a write repeated it; core reset alone          request until both are out of reset
+                   replayed the last access                       (specification 5)
+   R6    serious   First tick inside the 512-cycle clear, while   Tick counter starts after the clear             test=core_reset
+                   samples cannot be refused                      (interface 5.1)
+   R7    serious   Half the banks idle for long stretches, not    Words of a row alternate between the lane's     test=step_storm (power window);
+                   reading continuously through each product      banks, so every bank reads throughout           grid derivation (specification
+                                                                                                                  9.2)
+   R8    serious   Power averaged over a run that was 94%         Storm window figures, power window on them      test=step_storm; signoff power
+                   coefficient loading
+   R9    minor     At 4 lanes frames come every 6,900 cycles and  Interval formula stated; goal set for the       test=step_storm frame_cycles
+                   a 3-to-1 select enters the bank read path      chosen lanes; banks registered before the
+                                                                  select at 4 lanes
+   R10   minor     VDD and VSS taps on the same points; end       Taps one strap pitch apart; straps derived      flow: tap pins; signoff ir
+                   taps feed overhangs too                        for the overhangs (specification 9)
+   R11   minor     ``cells = 60000`` lets synthesis reach 90,000  No change: the specification's ceiling is       first-synthesis count in the run
+                   cells                                          twice the estimate; the count is recorded       records
+   R12   serious   Own steps staged during the next product were  Commit reads own steps from the applied         test=integrate
+                   overwritten before the commit read them        frame's buffer, held until then
+   R13   serious   Nine sample beats can arrive back to back      9-beat sample buffer; clock gate opens at the   test=sample_window
+                   while the pipeline takes 72 cycles             tick
+   R14   serious   A ring read of a bank loaded the lane's        Lane register loads only in its own read        test=ring_access
+                   coefficient register mid-product               cycles; ring reads have their own register
+   R15   serious   Results cut to 16 bits before integrating      Stored feedforward keeps the accumulator's      test=integrate;
+                   drift by up to half an LSB a frame             resolution, shift only in the PD law            test=ff_resolution
+   R16   serious   Free-running ticks left the 19 nodes           Broadcast alignment with hop correction;        test=alignment
+                   unaligned, so one frame applied at different   products start on aligned tick multiples
+                   ticks
+   R17   minor     A ring read of the state memory at an apply    The ring never writes the state memory; a read  test=ring_access
+                   tick could outlast its data bytes              not served in time is refused
+   R18   minor     Base 648 reads own steps past actuator 671     Actuators past 671 get no steps                 test=base648
+   R19   minor     Widths, saturation, the full priority list     Widths and saturations stated, priority list    test=saturation
+                   and load outcomes were unstated                complete (interface 9)
+   ====  ========  =============================================  ==============================================  ================================
+
+1.2 Second round
+----------------
+
+The second round worked six more cases through the plan. Each held for the
+plan as it stood, and the specification now carries its fix.
+
+.. table:: Second-round findings
+
+   ====  ========  =============================================  ==============================================  ================================
+   Id    Severity  Failing case                                   Fix                                             Covered by
+   ====  ========  =============================================  ==============================================  ================================
+   S1    serious   Row sums scaled to 16 bits before staging      All 40 bits staged in 23 spare state words and  test=ff_resolution
+                   lost small steps for good: coefficient 100,    added to a 32-bit stored feedforward; the
+                   1,000 steps of 1 and a shift of 8 stayed at 0  shift applies only in the PD law
+                   instead of 390
+   S2    serious   After a core reset, frames were integrated     ``frame_enable`` in the control register,       test=core_reset
+                   with base 0 and no coefficients for about 49   cleared by the core reset; ``cmd_ready`` stays
+                   frames before the host reloaded them           low until the host sets it
+   S3    serious   A ring reset in mid-packet let downstream      Frame bit high through a packet; after a ring   test=ring_reset
+                   nodes take payload bytes for a header          reset the node sends frame low until its input
+                                                                  frame has been low; cut words are discarded
+   S4    serious   The force stream had no frame marker, so a     New output ``force_first`` with the beat of     test=core_reset
+                   core reset after five beats shifted every      actuators 0 to 3
+                   later force onto the wrong coils
+   S5    serious   An alignment or a core reset could start a     The tick in progress finishes; the next comes   test=alignment;
+                   new tick while samples of the last one were    at the first count 0 at least 2,300 cycles      test=core_reset
+                   arriving                                       later; first tick 2,300 cycles after the clear
+   S6    serious   With Metal5 over the banks left to signals,    Metal5 straps across the whole width, over the  specification 9.2; signoff ir;
+                   only the channel carried supply east and west  banks too, sized for the drop bar              current density script
+                   and its straps needed the whole drop budget
+   ====  ========  =============================================  ==============================================  ================================
+
+2. Checked and found sound
+==========================
+
+The frame and product counts (168 beats, 4,032 + 100 < 4,600 cycles, and
+2,116 < 2,300 at 12 lanes), the memory layouts and staging words, the PD
+pipeline at one actuator every two cycles, the ring write rate, the macro area,
+the pins per edge, the bank read margin of about 1.0 to 1.6 ns, the port
+budgets, the clock insertion estimate of 2 to 2.5 ns, the IR bar of 1.6% and the
+scan case analysis in both modes were recomputed and found sound. The 4:1
+outline at 53% keeps a channel near 100 um only if synthesis gives about
+490,000 um2 of cells, so the floorplan is redesigned if the channel becomes too
+thin.

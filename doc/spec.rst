@@ -1,0 +1,418 @@
+.. ===========================================================================
+.. spec.rst    Specification of the position-loop engine
+.. ===========================================================================
+
+=====================================
+Cardigan-PLE specification
+=====================================
+
+1. Design
+=========
+
+Cardigan-PLE (top module ``ple``) is the local position-loop engine of an
+adaptive-secondary mirror controller. Nineteen copies serve the mirror's 672
+voice-coil actuators, 36 each. On every loop tick of 2,300 core cycles (50 kHz
+at 115 MHz) the block turns 36 capacitive gap samples into 36 saturated coil
+forces. Each force is a PD term on the position error plus a stored feedforward
+and a bias. The feedforward is the product of the block's 36 rows of the
+672-column stiffness matrix with the command frames of 672 position steps, and
+it integrates from frame to frame as the command does, because steps are
+increments.
+
+The block is hardened flat as one level in IHP SG13G2 and holds 16 SRAM macros
+and about 30,000 standard-cell instances. The sizing parameter ``LANES`` (4, 6
+or 12) sets the number of multiply-accumulate lanes. The design is built at
+``LANES`` = 6, where a command frame is accepted every second loop period.
+
+What is seen at the ports and registers is specified in the Cardigan-PLE
+interface specification, which is part of this specification. The present
+document gives the architecture, the floorplan, the clocks and the power
+grid, and the sizes that follow from them.
+
+.. table:: Main figures
+
+   ==========================================  ==================  ==============
+   Figure                                      Value               Note
+   ==========================================  ==================  ==============
+   Core clock                                  115 MHz (8.695 ns)  slow corner, 1.08 V, 125 C
+   Ring clock                                  25 MHz (40 ns)      asynchronous
+   Loop tick                                   2,300 cycles        50 kHz
+   Product length at 6 lanes                   4,032 cycles        plus fill and drain of at most 100
+   Frame interval (``frame_cycles``) at 6      4,600 cycles        goal at most 4,600
+   Actuators per block                         36
+   SRAM macros                                 16
+   Macro area                                  2,203,509 um2
+   ==========================================  ==================  ==============
+
+2. Units
+========
+
+The block contains six units and a set of wrappers. Every SRAM, clock gate,
+clock mux and synchronizer sits behind a wrapper module, so that the units hold
+only logic.
+
+.. table:: Units
+
+   ========================  ==========================  ========  ==================================================
+   Unit                      Module                      Clock     Function
+   ========================  ==========================  ========  ==================================================
+   Command receiver          ``ple_command_receiver``    clk       takes the command stream, fills the step buffers,
+                                                                   serves every read of the step buffers
+   Feedforward engine        ``ple_feedforward``,        clk       runs the 24,192-MAC product over the 12 banks,
+                             ``ple_mac_lane``                      sends row results on the result bus
+   PD pipeline               ``ple_pd_pipeline``         clk       sample buffer, PD law, forces, gains and state
+                                                                   memories, commit pass, result staging
+   Ring node                 ``ple_ring_node``           ring_clk  forwards ring bytes, decodes packets, ring-local
+                                                                   registers
+   Crossing                  ``ple_ring_bridge``         both      request and acknowledge handshake into the core
+   Loop sequencer            ``ple_sequencer``           clk       tick, memory clear, product start and apply, core
+                                                                   registers, access decoder
+   ========================  ==========================  ========  ==================================================
+
+The wrappers are ``ple_step_sram``, ``ple_bank_sram`` and ``ple_small_sram``
+for the three macro types, ``ple_clock_gate`` (kit cell ``sg13g2_slgcp_1``),
+``ple_clock_mux`` (kit cell ``sg13g2_mux2_2``), ``ple_sync`` and
+``ple_reset_sync``. In each SRAM wrapper the BIST ports are tied off and the
+delay selects ``A_DLY`` and ``B_DLY`` are tied to 1.
+
+3. Data flow and loop schedule
+==============================
+
+3.1 Command frames
+------------------
+
+The network interface sends 168 beats of four 16-bit steps for each frame of
+672 actuators. The receiver writes a frame into one of two frame buffers held in
+two two-port 512x32 macros, low half of each beat in one and high half in the
+other. Port A writes and port B reads. Back-pressure holds the stream when both
+buffers are occupied, and ``cmd_ready`` stays low after a core reset until the
+host has set ``frame_enable``, so that no frame is integrated before the
+actuator base and the coefficients are loaded again.
+
+3.2 Product
+-----------
+
+A product runs on one complete frame. It starts at a tick where a frame waits,
+no product runs, and the tick's index since the last alignment is a multiple
+of the product length in ticks (``PT`` = 2 at 6 lanes). Lane ``l`` accumulates
+its rows one at a time. In each cycle every lane multiplies the same broadcast
+step by its own 16-bit coefficient and adds the 32-bit product into a 40-bit
+accumulator. The step word is read once every 4 cycles from port B of the
+frame's buffer, and each lane reads one coefficient word every 4 cycles from its
+next bank in turn, so every bank reads throughout each product. A row of 672
+columns ends every 672 cycles, and every lane then sends its 40-bit saturated
+sum on the result bus to the state memory's staging words.
+
+At 6 lanes a product takes 4,032 cycles plus a fill and drain of at most 100,
+so it ends before the second tick after its start. The results apply at the
+first tick after the product ends. At that tick the next product can start, so
+frames are accepted every 4,600 cycles. In general the frame interval is
+2,300 x ceil((24,192 / LANES + 100) / 2,300) cycles, which is 2,300 at 12 lanes
+and 6,900 at 4.
+
+3.3 Commit
+----------
+
+At the apply tick a commit pass beside the state memory, started by the
+sequencer, adds each staged 40-bit product to its actuator's 32-bit stored
+feedforward, and each own step (read from the applied frame's buffer) to its
+command, both saturating, and then frees the buffer. The stored feedforward
+keeps the accumulator's resolution and the feedforward shift is applied in the
+PD law, so no rounding builds up from frame to frame and a frame followed by its
+negation returns the feedforward exactly. The commit ends within 250 cycles of
+the tick, before the sample window opens at 256, so every force of one tick uses
+one consistent set of command and feedforward. The last node of the mirror has
+only 24 actuators (19 x 36 = 684), and its actuators past 671 get no steps.
+
+3.4 PD pipeline
+---------------
+
+The sequencer pulses ``sense_tick`` at each tick, and the sensor interface
+answers with 9 beats of 4 samples inside the sample window, from 256 to 1,279
+cycles after the tick. Beats go into a 9-beat sample buffer, because the
+pipeline handles one actuator every two cycles (the state memory is read and
+then written on its single port). The pipeline's clock gate opens at the tick,
+so the first beat is never lost in the gate. For each actuator the pipeline
+computes the PD law of the interface specification, section 6.2, writes back
+the last error, and sends the forces four to a beat with ``force_first`` on the
+first beat of each tick, so the coil driver can find actuator 0 again after a
+core reset.
+
+.. table:: PD field widths
+
+   ======================  ======  ===========================================
+   Field                   Bits    Note
+   ======================  ======  ===========================================
+   command, sample         16      signed
+   error ``e``             17      exact
+   difference ``d``        18      exact, against the stored last error
+   stored last error       16      ``sat_16(e)``
+   ``kp x e + kd x d``     35      exact
+   stored feedforward      32      saturating, accumulator resolution
+   row result              40      sticky overflow, saturates to its sign
+   force                   16      clamped to the force limit, then to 16 bits
+   ======================  ======  ===========================================
+
+3.5 Tick alignment
+------------------
+
+A broadcast write of the ``align`` register aligns the tick counters of all 19
+nodes, each correcting for its own ring delay with its ``hop_offset`` register,
+so every node that holds a frame by the same tick applies it at the same tick.
+An alignment never cuts a loop short: the tick in progress finishes, and the
+next tick comes at the first count 0 that is at least 2,300 cycles after it.
+After the memory clear that follows a core reset, the first tick likewise comes
+2,300 cycles after the clear, so samples answering a tick from before the reset
+cannot fall into the first new window.
+
+4. Memories
+===========
+
+All memories are single-clock kit macros on ``clk``. Every bank's read data is
+registered at the bank with no logic in front of the register other than one
+2-to-1 select, because the slow-corner clock-to-output is 6.4 ns of the
+8.695 ns period. With more than two banks per lane (4 lanes) each bank's read
+data is registered before the select.
+
+.. table:: Memories
+
+   ===============  =================================  =====  ===================  ====================================
+   Group            Macro                              Count  Placed size (um)     Contents
+   ===============  =================================  =====  ===================  ====================================
+   Step buffers     RM_IHPSG13_2P_512x32_c2_bm_bist    2      219.77 x 685.49      frame A at 0 to 167, frame B at 256
+                                                                                   to 423, low and high halves
+   Banks            RM_IHPSG13_1P_512x64_c2_bm_bist    12     191.34 x 784.48      a lane's rows, 4 coefficients a word,
+                                                                                   504 of 512 words used
+   Gains            RM_IHPSG13_1P_64x64_c2_bm_bist     1      64.36 x 784.48       kp, kd, bias, force limit
+   State            RM_IHPSG13_1P_64x64_c2_bm_bist     1      64.36 x 784.48       command, last error, feedforward,
+                                                                                   staging of 40-bit results
+   ===============  =================================  =====  ===================  ====================================
+
+The state memory stages the 36 row results of a product in 23 of its 28 spare
+words: the low 32 bits of two results a word in 18 words and the high 8 bits of
+eight results a word in five more, written with the macro's bit mask. The
+layouts of every word are given in the interface specification, section 8.
+
+Access conflicts are resolved in fixed priority on each macro: the clear first,
+then the PD pipeline, the commit and the engine's reads, then result writes,
+then ring accesses, which wait for a free cycle. A bank is free 7 cycles in 8
+during a product at 6 lanes. The ring can write the banks and gains and read
+every memory, but never writes the state memory. A lane's coefficient register
+loads only in the lane's own read cycles, and a ring read of a bank is captured
+in a register of its own, so a ring access never disturbs a product.
+
+5. Ring node and crossing
+=========================
+
+The ring carries bytes with a frame bit that is high throughout a packet. Every
+node forwards each byte one ring cycle later, through a register that is never
+clock gated. Packets are acted on as they pass: writes are applied, read data
+replaces the packet's data bytes, an enumeration packet gives each node its
+number and passes it on incremented, and a status byte at the end of each packet
+collects the done and refused marks of the addressed nodes. Burst writes
+auto-increment the address, so the whole coefficient set (6,048 words) loads in
+one packet of 48,392 ring bytes.
+
+Core accesses cross through ``ple_ring_bridge``: a held request with a
+two-stage synchronized toggle, and an acknowledge back the same way, with read
+data held by the core half. Configuration that the core uses lives in the core
+domain. The ring cannot stall, so an access that the core cannot take, or
+cannot serve before its data bytes pass, is refused and the host retries. Both
+halves of the bridge are reset by either reset, each synchronized into its own
+domain, and no request is accepted until both halves are out of reset, so a
+reset of one side never repeats or invents an access.
+
+After a ring reset the node forwards frame low and ignores its input until it
+has seen the input frame low. Nodes downstream therefore see a packet cut by the
+reset as one packet cut short, which they discard from the partial word on,
+and never take a data byte for a header.
+
+6. Clocks, resets and modes
+===========================
+
+The block has two clocks and two resets. Both resets are asynchronous in
+assertion and leave through a two-stage synchronizer in their own domain. After
+the core reset the sequencer clears every memory (512 cycles) before any port
+accepts a transfer. The lengths and the effect of each reset alone are given in
+the interface specification, section 3.
+
+.. table:: Clocks and static inputs by mode
+
+   ==============  ==============================================  =================================
+   Name            Function mode (``func``)                        Scan shift mode (``shift``)
+   ==============  ==============================================  =================================
+   clk             8.695 ns, setup uncertainty 0.3 ns, hold 0.05   40 ns, drives every register
+   ring_clk        40 ns, asynchronous, setup uncertainty 1.0 ns   unused, the ring domain takes clk
+   rst_n           core reset, asserted low                        held inactive by ``test_mode``
+   ring_rst_n      ring reset, asserted low                        held inactive by ``test_mode``
+   test_mode       0                                               1
+   scan_en         0                                               1
+   ==============  ==============================================  =================================
+
+In test mode the clock mux ``ple_clock_mux`` puts the ring domain on ``clk``,
+so the eight scan chains mix both domains without lockup latches. Chains are
+balanced within 5% of each other and stitched by location after global
+placement, and no chain ends on a synchronizer's first stage. Clock gates
+(``ple_clock_gate``) gate every lane, the PD pipeline, the receiver and the ring
+node, with the test enable on ``scan_en``.
+
+7. Port budgets
+===============
+
+The budgets are outside delays counted from the mean clock arrival at the
+registers. Every port is driven by ``sg13g2_buf_4`` and loaded with 20 fF. Every
+input is registered at its pin and every output leaves a register, so each
+budget leaves at least 4.5 ns of the core period for the wire and the
+register.
+
+.. table:: Port budgets
+
+   ==============================  ===========  ===========  ==================
+   Ports                           Input (ns)   Output (ns)  Clock
+   ==============================  ===========  ===========  ==================
+   sense_*                         3.1          3.1          clk
+   force_*                         -            3.5          clk
+   cmd_*                           4.6          4.6          clk
+   ring_*                          16.0         16.0         ring_clk
+   scan_* (func)                   40% period   40% period   clk
+   every port (shift)              16.0         16.0         clk at 40 ns
+   ==============================  ===========  ===========  ==================
+
+8. Floorplan
+============
+
+8.1 Outline
+-----------
+
+The outline is a 4:1 rectangle between the sensor interface (north) and the
+coil-driver interface (south). Utilization is the standard-cell area of the scan
+netlist over the core area less the macro area, and the outline is sized for
+53% at the first synthesis:
+
+``core area = macro area + cell area / 0.53``, ``W = 2 x sqrt(core area)``,
+``H = W / 4``.
+
+The outline is fixed at RTL freeze. The derived figures are recorded with the
+run that made them in the run records.
+
+8.2 Macro row
+-------------
+
+The macros form one row along the north edge, flush with the core, each rotated
+so that its pin edge is vertical. From west to east the row holds the west
+strip, six lane tiles and the east strip.
+
+* West strip: the two step buffers with their pins facing a shared column for
+  the receiver, and below them the sequencer, ring node and bridge.
+* Lane tile: bank 2l with its pins east, a column for lane l, and bank 2l+1 as
+  its mirror image with its pins west. Equal bits of the two banks face each
+  other across the column, so the select and register sit between them.
+* East strip: the gains and state macros facing the PD column, with the sensor
+  pins above it on the north edge and the force pins below it on the south edge.
+
+A channel about 100 um high runs along the south edge under the row. It carries
+the step broadcast, the ring's write bus to the banks and its read-return bus,
+the result bus (which also carries the own steps to the commit), the clock trunk
+and the power straps. Buses of the channel also route on Metal5 over the banks,
+which block only Metal1 to Metal4.
+
+8.3 Pins
+--------
+
+Sensor pins are on the north edge, force pins on the south edge, the clocks,
+resets, command stream, ring input, test and scan pins on the west edge, and the
+ring output on the east edge.
+
+9. Power grid
+=============
+
+Layers are Metal1 to TopMetal1, and TopMetal2 belongs to the chip grid. The grid
+has Metal1 rails, TopMetal1 straps across the whole height, and Metal5 straps
+across the whole width, over the banks too. The macros' supply pins are Metal4
+bars along their native width, so once a macro is rotated they run east to west.
+The TopMetal1 straps cross them, and each crossing of a same-net bar gets a
+TopVia1, Metal5 and Via4 stack. The strap pitch gives every macro both nets
+with at least 48 Via4 cuts per rail. ``VDDARRAY`` connects to ``VDD``.
+
+Supply enters from TopMetal2 at five tap sites on the long centerline, at
+``x = k W / 6`` (``k`` = 1 to 5), ``y = H / 2``. At each site the VDD and VSS
+taps sit on neighbouring TopMetal1 straps, one strap pitch apart. These are the
+block's supply pins. Only the five TopMetal1 straps under the taps of a rail
+are fed directly, so current reaches every other TopMetal1 strap east or west
+through the Metal5 straps, which therefore run over the banks as well as the
+standard-cell areas.
+
+9.1 Drop and current density
+----------------------------
+
+The drop bar is 2% per rail at 1.25 times peak power, which is 1.6%
+(19.2 mV at the typical 1.2 V) at the measured peak. Peak power is the
+step-storm run of the testbench. Current density at that power stays under 70%
+of half the technology LEF's DC limit on every rail, strap and via.
+
+.. table:: Current density bars
+
+   ================  =============  ================  ============
+   Layer             LEF DC limit   Derated (half)    70% bar
+   ================  =============  ================  ============
+   Metal1            1.0 mA/um      0.5 mA/um         0.35 mA/um
+   Metal2 to Metal5  2.0 mA/um      1.0 mA/um         0.70 mA/um
+   Via1 to Via4      0.4 mA/cut     0.2 mA/cut        0.14 mA/cut
+   TopVia1           1.4 mA/cut     0.7 mA/cut        0.49 mA/cut
+   TopMetal1         15 mA/um       7.5 mA/um         5.25 mA/um
+   ================  =============  ================  ============
+
+9.2 Metal5 straps
+-----------------
+
+The end taps each feed 900 um of width, with 600 um overhangs that carry the
+strips and the end banks. The bound used for sizing is every bank reading in
+every cycle, about 95 mW of SRAM power at the typical corner, taken with an
+equal share of logic power as 190 mW in all, or 158 mA at 1.2 V. Spread evenly
+over the width this is 0.044 mA per um of width, so a 600 um overhang draws
+26 mA per rail. With the current drawn evenly along the overhang, the drop along
+Metal5 (0.103 ohm a square) to its far end is
+
+``V = 0.103 x 600 / w x 26 mA / 2 = 0.80 / w`` volts,
+
+where ``w`` is the total Metal5 width of one rail in um. Half of the 19.2 mV is
+given to this path, the rest to TopMetal1 and the vias, so ``w`` must be at
+least 84 um per rail over the block's height. Straps of 4 um at a pitch of
+40 um per rail give 22 straps and 88 um on a core about 900 um high, and take
+10% of the Metal5 tracks per rail, which leaves 80% to signals. The current
+density at the tap, 26 mA over 88 um, is 0.30 mA/um, under the 0.70 bar. The
+figures at the final outline and the measured power are recorded in the run
+records.
+
+10. Clock tree
+==============
+
+The core clock enters on the west edge in the channel. A trunk of pre-placed
+buffers runs east on Metal5 at twice the minimum width, with double spacing, to
+the first branch at the die's center. From there a balanced tree splits east and
+west to the strips and lane columns, with leaf clusters of 8 at most (the
+Liberty fanout limit). The targets are insertion at most 3.0 ns and skew at most
+0.6 ns over all registers and macro clock pins, at every corner.
+
+11. Sign-off
+============
+
+The level ``ple`` is signed off by the installed ``signoff`` command with the
+configuration ``signoff/ple.toml``, which includes the specification's limits
+in ``signoff/ple.limits.toml``. Modes are ``func`` and ``shift``, clocks ``clk``
+and ``ring_clk``. The testbench prints ``FIGURE frame_cycles N``,
+``FIGURE storm_start_ns N`` and ``FIGURE storm_end_ns N`` in the step-storm
+run, and the power window covers the storm between those two figures.
+Utilization, skew, insertion, current density, trunk width and current,
+clock-pin slew where the SDC limits it, the TopMetal2 spacing rule, scan chains
+and the four-state reset check are the project's own scripts.
+
+12. Risks
+=========
+
+* The bank read path leaves about 1.3 ns after the clock-to-output, derate and
+  uncertainty.
+* The channel is shared by buses, trunk and straps, and the straps and trunk
+  take its tracks.
+* The end banks read continuously at peak and sit farthest from a tap.
+* The 40-bit accumulate must close in one cycle, and the loop period is fixed.
