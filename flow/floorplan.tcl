@@ -1,0 +1,369 @@
+# ============================================================================
+# floorplan.tcl    Outline, macro row, pins, scan swap and power grid
+# ============================================================================
+
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/libraries.tcl
+
+read_verilog $::env(NETLIST)
+link_design ple
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $dont_use_cells
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Instance names as written in the netlist, without escapes
+proc plain_name {inst} {
+    string map {\\ {}} [$inst getName]
+}
+
+proc area_um2 {master} {
+    global dbu
+    expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
+}
+
+# Rotated macros are as wide as they are tall in their own view.
+proc rotated_width {inst} {
+    global dbu
+    expr {double([[$inst getMaster] getHeight]) / $dbu}
+}
+
+proc port_names {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach port [get_ports $pattern] {
+            lappend names [get_name $port]
+        }
+    }
+    return $names
+}
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+# The standard-cell area is counted as after the scan swap.
+set scan_master [dict create]
+foreach {plain scan} $scan_pairs {
+    dict set scan_master $plain [$db findMaster $scan]
+}
+
+set cell_area  0.0
+set macro_area 0.0
+set flop_count 0
+set macros     {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        set macro_area [expr {$macro_area + [area_um2 $master]}]
+        continue
+    }
+    if {[dict exists $scan_master [$master getName]]} {
+        set master [dict get $scan_master [$master getName]]
+        incr flop_count
+    }
+    set cell_area [expr {$cell_area + [area_um2 $master]}]
+}
+
+# Core = cells / utilization + macros, a 4:1 rectangle of whole rows. The die
+# is exactly 4:1, and the core ends on the last whole site inside it.
+set core_area  [expr {$cell_area / $target_utilization + $macro_area}]
+set rows       [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
+set height     [expr {$rows * $row_height}]
+set die_width  [expr {$aspect_ratio * $height}]
+set width      [expr {floor($die_width / $site_width + 1e-6) * $site_width}]
+
+puts [format "outline: cells %.0f um2 (%d flops as scan), macros %.0f um2" $cell_area $flop_count $macro_area]
+puts [format "outline: die %.2f x %.2f um, core width %.2f um, %d rows, utilization %.4f" \
+          $die_width $height $width $rows [expr {$cell_area / ($width * $height - $macro_area)}]]
+
+initialize_floorplan -die_area "0 0 $die_width $height" -core_area "0 0 $width $height" -site $site_name
+
+# ----------------------------------------------------------------------------
+# Tracks
+# ----------------------------------------------------------------------------
+
+# Tracks on the cells' own grid (0.48 across, 0.42 along the rows).
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+
+# ============================================================================
+# Macro row
+# ============================================================================
+
+proc find_macro {master_name pattern} {
+    global macros
+    set found {}
+    foreach inst $macros {
+        if {[[$inst getMaster] getName] eq $master_name && [string match $pattern [plain_name $inst]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "floorplan: [llength $found] instances of $master_name match $pattern"
+    }
+    return [lindex $found 0]
+}
+
+set step_low  [find_macro $step_master  $step_low_pattern]
+set step_high [find_macro $step_master  $step_high_pattern]
+set gains     [find_macro $small_master $gains_pattern]
+set state     [find_macro $small_master $state_pattern]
+
+set banks [dict create]
+foreach inst $macros {
+    if {[[$inst getMaster] getName] eq $bank_master && [regexp $bank_pattern [plain_name $inst] -> bank]} {
+        dict set banks $bank $inst
+    }
+}
+set bank_count [dict size $banks]
+set lanes      [expr {$bank_count / 2}]
+if {$bank_count != 12 || [llength $macros] != 16} {
+    error "floorplan: expected 12 banks of 16 macros, found $bank_count of [llength $macros]"
+}
+
+# ----------------------------------------------------------------------------
+# Logic of each column
+# ----------------------------------------------------------------------------
+
+set column_names [list receiver]
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    lappend column_names lane$lane
+}
+lappend column_names pd
+
+# Only registers keep their unit's name in the flat netlist, so each gate
+# joins the unit of the nearest register, counted in nets. Clock, reset and
+# other nets of high fanout do not carry a unit.
+set unit [dict create]
+set front {}
+foreach inst [$block getInsts] {
+    set name [plain_name $inst]
+    if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} {
+        continue
+    }
+    set column rest
+    if {[regexp $lane_pattern $name -> lane]} {
+        set column lane$lane
+    } elseif {[string match $receiver_pattern $name]} {
+        set column receiver
+    } elseif {[string match $pd_pattern $name]} {
+        set column pd
+    }
+    dict set unit $name $column
+    lappend front $inst
+}
+while {[llength $front]} {
+    set next {}
+    foreach inst $front {
+        set column [dict get $unit [plain_name $inst]]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] > $column_net_fanout} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                set name [plain_name $neighbour]
+                if {![dict exists $unit $name] && ![[$neighbour getMaster] isBlock]} {
+                    dict set unit $name $column
+                    lappend next $neighbour
+                }
+            }
+        }
+    }
+    set front $next
+}
+
+set column_area [dict create]
+foreach name $column_names {
+    dict set column_area $name 0.0
+}
+foreach inst [$block getInsts] {
+    set name [plain_name $inst]
+    if {[dict exists $unit $name] && [dict exists $column_area [dict get $unit $name]]} {
+        set column [dict get $unit $name]
+        dict set column_area $column [expr {[dict get $column_area $column] + [area_um2 [$inst getMaster]]}]
+    }
+}
+
+# The lanes are alike, so their tiles are too: each lane column gets the
+# mean of the lanes' logic.
+set lane_total 0.0
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    set lane_total [expr {$lane_total + [dict get $column_area lane$lane]}]
+}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    dict set column_area lane$lane [expr {$lane_total / $lanes}]
+}
+
+# ----------------------------------------------------------------------------
+# Column widths
+# ----------------------------------------------------------------------------
+
+# Each column between facing pin edges gets a share of the free width in
+# proportion to its logic, and at least column_min_width. The PD column also
+# holds the sensor pins above it on two layers, every second track.
+set macro_width 0.0
+foreach inst $macros {
+    set macro_width [expr {$macro_width + [rotated_width $inst]}]
+}
+set back_gaps   [expr {$lanes + 1}]
+set free_width  [expr {$width - $macro_width - $back_gaps * $macro_back_gap}]
+
+set column_minimum [dict create]
+foreach name $column_names {
+    dict set column_minimum $name $column_min_width
+}
+set pin_span [expr {[llength [port_names $north_ports]] * 2 * $site_width / [llength $pin_layer_vertical]}]
+dict set column_minimum pd [expr {max($column_min_width, $pin_span + 2 * $macro_halo + 4 * $site_width)}]
+if {$free_width < [tcl::mathop::+ {*}[dict values $column_minimum]]} {
+    error [format "floorplan: %.1f um left for %d columns" $free_width [llength $column_names]]
+}
+set fixed [dict create]
+while 1 {
+    set share_area 0.0
+    set share_width $free_width
+    foreach name $column_names {
+        if {[dict exists $fixed $name]} {
+            set share_width [expr {$share_width - [dict get $fixed $name]}]
+        } else {
+            set share_area [expr {$share_area + max([dict get $column_area $name], 1.0)}]
+        }
+    }
+    set changed 0
+    foreach name $column_names {
+        if {![dict exists $fixed $name]} {
+            set share [expr {$share_width * max([dict get $column_area $name], 1.0) / $share_area}]
+            if {$share < [dict get $column_minimum $name]} {
+                dict set fixed $name [dict get $column_minimum $name]
+                set changed 1
+            }
+        }
+    }
+    if {!$changed} {
+        break
+    }
+}
+set column_width [dict create]
+foreach name $column_names {
+    if {[dict exists $fixed $name]} {
+        dict set column_width $name [dict get $fixed $name]
+    } else {
+        dict set column_width $name [expr {$share_width * max([dict get $column_area $name], 1.0) / $share_area}]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Placement west to east
+# ----------------------------------------------------------------------------
+
+# R90 turns the pin edge east and MXR90 west. In both, bit positions along
+# the pin edge keep their height, so equal bits of facing macros line up.
+# Each macro goes to the site nearest its exact place, so snapping does not
+# add up along the row.
+set x 0.0
+set column_span [dict create]
+proc place_in_row {inst orientation} {
+    global x height dbu site_width
+    set snapped [expr {round($x / $site_width) * $site_width}]
+    set y [expr {$height - double([[$inst getMaster] getWidth]) / $dbu}]
+    place_macro -macro_name [$inst getName] -location [list $snapped $y] -orientation $orientation
+    set x [expr {$x + [rotated_width $inst]}]
+}
+proc open_column {name} {
+    global x column_width column_span
+    set start $x
+    set x [expr {$x + [dict get $column_width $name]}]
+    dict set column_span $name [list $start $x]
+}
+
+place_in_row $step_low R90
+open_column receiver
+place_in_row $step_high MXR90
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    set x [expr {$x + $macro_back_gap}]
+    place_in_row [dict get $banks [expr {2 * $lane}]] R90
+    open_column lane$lane
+    place_in_row [dict get $banks [expr {2 * $lane + 1}]] MXR90
+}
+set x [expr {$x + $macro_back_gap}]
+place_in_row $gains R90
+open_column pd
+
+# The last macro is flush with the east edge, and the PD column takes up the
+# rounding of the positions west of it.
+set pd_start [lindex [dict get $column_span pd] 0]
+set x [expr {$width - [rotated_width $state]}]
+dict set column_span pd [list $pd_start $x]
+place_macro -macro_name [$state getName] -orientation MXR90 \
+    -location [list $x [expr {$height - double([[$state getMaster] getWidth]) / $dbu}]]
+set x $width
+
+foreach name $column_names {
+    lassign [dict get $column_span $name] start end
+    puts [format "column %-9s x %8.2f to %8.2f, width %6.2f um, logic %8.0f um2" \
+              $name $start $end [expr {$end - $start}] [dict get $column_area $name]]
+}
+if {[lindex [dict get $column_span pd] 1] - $pd_start < [dict get $column_minimum pd] - $site_width} {
+    error "floorplan: the macro row is wider than the core"
+}
+
+# Rows under the macros and their halos go, and a blockage over each halo
+# keeps the global placer out of it too.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+set halo [expr {round($macro_halo * $dbu)}]
+foreach inst $macros {
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
+set bank_height [expr {double([[$gains getMaster] getWidth]) / $dbu}]
+set step_height [expr {double([[$step_low getMaster] getWidth]) / $dbu}]
+puts [format "channel: %.2f um under the banks, %.2f um under the step buffers" \
+          [expr {$height - $bank_height}] [expr {$height - $step_height}]]
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+lassign [dict get $column_span pd] pd_start pd_end
+set west_top [expr {$height - $step_height - $macro_halo}]
+set east_top [expr {$height - $bank_height - $macro_halo}]
+
+set_io_pin_constraint -pin_names [port_names $west_ports]  -region left:0-$west_top
+set_io_pin_constraint -pin_names [port_names $east_ports]  -region right:0-$east_top
+set_io_pin_constraint -pin_names [port_names $north_ports] -region top:$pd_start-$pd_end
+set_io_pin_constraint -pin_names [port_names $south_ports] -region bottom:$pd_start-$pd_end
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# ============================================================================
+# Scan swap
+# ============================================================================
+
+source $::env(FLOW_DIR)/scan_swap.tcl
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+source $::env(FLOW_DIR)/power_grid.tcl
+
+# ============================================================================
+# Checks and results
+# ============================================================================
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+source $::env(FLOW_DIR)/checks.tcl
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+write_db  $::env(RESULTS_DIR)/2_floorplan.odb
+write_def $::env(RESULTS_DIR)/2_floorplan.def

@@ -1,0 +1,94 @@
+# ============================================================================
+# settings.tcl    Layout settings of the position-loop engine by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+set site_name              CoreSite
+set row_height             3.78
+set site_width             0.48
+set step_master            RM_IHPSG13_2P_512x32_c2_bm_bist
+set bank_master            RM_IHPSG13_1P_512x64_c2_bm_bist
+set small_master           RM_IHPSG13_1P_64x64_c2_bm_bist
+set dont_use_cells         {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+                            sg13g2_sdfbbp_1 sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_*}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set target_utilization     0.53
+set aspect_ratio           4.0
+set macro_halo             4.8
+set macro_back_gap         4.8
+set column_min_width       40.0
+set column_net_fanout      16
+
+# Macros by instance name
+set step_low_pattern       {u_receiver.u_step_lo.*}
+set step_high_pattern      {u_receiver.u_step_hi.*}
+set bank_pattern           {u_feedforward.g_bank\[([0-9]+)\]\.}
+set gains_pattern          {u_pd.u_gains.*}
+set state_pattern          {u_pd.u_state.*}
+
+# Logic that sizes each column
+set receiver_pattern       {u_receiver.*}
+set lane_pattern           {u_feedforward.g_lane\[([0-9]+)\]\.}
+set pd_pattern             {u_pd.*}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_layer_vertical     {Metal2 Metal4}
+set pin_layer_horizontal   Metal3
+set west_ports             {clk rst_n ring_clk ring_rst_n cmd_valid cmd_last cmd_data* cmd_ready
+                            ring_in_data* ring_in_frame test_mode scan_en scan_in* scan_out*}
+set north_ports            {sense_valid sense_data* sense_tick}
+set south_ports            {force_valid force_first force_data*}
+set east_ports             {ring_out_data* ring_out_frame}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width             0.44
+set metal5_width           4.0
+set metal5_pitch           37.8
+set topmetal1_width        3.0
+set topmetal1_pitch_max    34.0
+set topmetal1_min_space    1.64
+set tap_count              5
+set macro_min_cuts         48
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+set signal_layers          Metal1-TopMetal1
+set clock_layers           Metal1-TopMetal1
+set top_layer              TopMetal1
+
+# Share of TopMetal1 withheld from signals, which then prefer Metal5 and below
+set topmetal1_adjustment   0.7
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_pairs {
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_enable_port       scan_en
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+set place_density          0.65
+set place_seed             1
