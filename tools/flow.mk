@@ -1,0 +1,100 @@
+# ============================================================================
+# flow.mk    Tool command lines of the layout flow
+# ============================================================================
+
+SYNTH_TOOL  := gatesyn
+LAYOUT_TOOL := laypnr
+EQUIV_TOOL  := eqcheck
+IMAGE_TOOL  := openroad
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# $(1): RTL files, $(2): netlist, $(3): report folder, $(4): stage folder
+define run_synthesis
+	rm -rf $(4) && mkdir -p $(3) $(4) $(dir $(2))
+	SYNTH_NETLIST=$(2) SYNTH_REPORTS=$(3) SYNTH_STAGES=$(4) \
+	SYNTH_LIBS="$(SLOW_LIBS)" TECH_LEF=$(TECH_LEF) SYNTH_RTL="$(1)" \
+	SYNTH_SDC=$(SDC_FILE) SDC_DIR=$(SIGNOFF_SDC_DIR) THREADS=$(THREADS) \
+	$(SYNTH_TOOL) --run-record $(3)/synth.run.json tools/synth.tcl > $(LOGS)/1_synth.log 2>&1 \
+	  || { grep -E "ERROR|SDC-00" $(LOGS)/1_synth.log; tail -3 $(LOGS)/1_synth.log; exit 1; }
+	tools/synth_messages.sh $(LOGS)/1_synth.log
+	cat $(3)/synth_area.rpt
+endef
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+LAYOUT_ENV = FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) \
+	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" \
+	SDC_FILE=$(CURDIR)/$(SDC_FILE) NETLIST=$(CURDIR)/$(BUILD)/1_synth.v \
+	RESULTS_DIR=$(CURDIR)/$(BUILD) REPORTS_DIR=$(CURDIR)/$(REPORTS)
+
+# $(1): script, $(2): log
+define run_layout
+	mkdir -p $(LOGS) $(REPORTS)
+	$(LAYOUT_ENV) $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -no_init -exit \
+	  -log $(2) $(1) > /dev/null 2>&1 || { grep -E "ERROR|Error|FAIL" $(2) | tail -20; exit 1; }
+endef
+
+# $(1): logs and reports to read
+define check_layout
+	tools/layout_messages.sh $(1)
+endef
+
+# $(1): DEF, $(2): picture
+define run_picture
+	mkdir -p $(dir $(2))
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) DEF_FILE=$(CURDIR)/$(1) IMAGE_FILE=$(CURDIR)/$(2) \
+	  $(IMAGE_TOOL) -threads $(THREADS) -no_splash -no_init -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
+	  || { tail -20 $(LOGS)/picture.log; exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The checker refuses inputs in its own folder and paths through links, so
+# it runs in the real build folder with its inputs one folder below. The
+# reference has unknown values (reads past the end of an array), which
+# golden_x: dont_care lets the netlist fill in.
+# $(1): RTL files, $(2): placed netlist, $(3): work folder
+define run_equivalence
+	rm -rf $(3) && mkdir -p $(3)/in
+	$(SYNTH_TOOL) ref --top ple $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	  --threads $(THREADS) --findings $(3)/ref.findings -o $(3)/in/ref.v $(1) > $(3)/ref.log 2>&1 \
+	  || { tail -20 $(3)/ref.log; exit 1; }
+	tools/eqcheck_netlist.py $(2) $(3)/in/placed.v ple scan_out
+	cp -r $(STAGES) $(3)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/placed.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'ple'"; \
+	  echo "verilog_design2_top: 'ple'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'ring_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "reset: {rst_n: 0, ring_rst_n: 0}"; \
+	  echo "reset_cycles: 4"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: 'report.json'"; } > $(3)/job.yaml
+	cd $$(realpath $(3)) && $(EQUIV_TOOL) --config job.yaml > check.log 2>&1; status=$$?; \
+	  tail -5 check.log; exit $$status
+endef
+
+# ----------------------------------------------------------------------------
+# Versions
+# ----------------------------------------------------------------------------
+
+tool-versions:
+	@$(SYNTH_TOOL) --version
+	@$(LAYOUT_TOOL) -version
+	@$(EQUIV_TOOL) --version
