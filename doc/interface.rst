@@ -193,9 +193,9 @@ is 0 at the first tick after the clear or after an alignment.
 
 A write of ``C`` to the register ``align`` (section 7) loads
 ``tick_count`` with ``((C mod 2300) + (H mod 2300)) mod 2300``, where ``H`` is
-the node's ``hop_offset``. The load takes effect at a core edge between 1
-ring_clk cycle and 1 ring_clk cycle plus 6 clk cycles after the ring edge at
-which the write's last data byte is sampled. The count then runs on from the
+the node's ``hop_offset``. The load takes effect at a core edge between 2
+and 8 clk cycles after the ring edge at which the write's last data byte is
+sampled. The count then runs on from the
 loaded value. Because a tick also needs 2,300 cycles since the previous one,
 the tick in progress is never cut short: when the loaded phase would bring
 count 0 sooner, that count 0 passes without a tick, and the next tick comes at
@@ -335,8 +335,11 @@ the status byte, are forwarded unchanged.
 
 The host sends the status byte as 0, and the wait and data bytes of a read as
 any value. An addressed node ORs bit 0 (done) into the status byte when it has
-acted on every word of the packet, and bit 1 (refused) when it refused any of
-them. The host retries a packet that comes back refused or not done.
+applied or read every word of the packet and refused none, and bit 1 (refused)
+when it refused any of them. A write of zero words returns done. Every node
+ORs done into an enumerate packet. Because the bits OR across nodes, a
+broadcast write that one node refuses returns both bits. The host retries a
+packet that comes back refused or not done.
 
 7.2 Writes
 ----------
@@ -354,9 +357,17 @@ while the core is ready and serves each access within 12 clk cycles.
 
 A read returns one word in bytes 13 to 20, replacing the host's data bytes, with
 the done bit set. The node starts the access when ``addr[7:0]`` has been sampled.
-If the data has not returned through the bridge by the time byte 13 arrives, the
-node forwards bytes 13 to 20 unchanged, sets refused, and discards the data
-when it comes.
+Data whose acknowledge is seen by the ring edge that samples byte 13 is
+returned. Otherwise the node forwards bytes 13 to 20 unchanged, sets refused,
+and discards the data when it comes. A read of a ring-local register returns
+the value at some edge between the one that samples ``addr[7:0]`` and the one
+that forwards byte 20.
+
+A word crosses the bridge quickly: the core sees the request 2 to 5 clk cycles
+after the ring edge that samples the word's last byte, and the node sees the
+acknowledge 2 to 3 ring cycles after the core answers. A read is therefore
+always served when the core answers within 22 clk cycles, and a full-rate burst
+is never refused when it answers within 17.
 
 7.4 Refusals
 ------------
@@ -370,14 +381,18 @@ An access is refused, and ``refused_count`` increments, when:
 * it writes a read-only space or register, or
 * its space, address or register does not exist.
 
-A refused access changes no memory or register.
+A refused access changes no memory or register, and counts once. The node
+itself refuses a space of 6 or more, an address that does not exist and a
+write to a read-only target, without using the bridge. A refusal in the same
+cycle as a write that clears ``refused_count`` leaves the count at 1.
 
 7.5 Packets cut short
 ---------------------
 
 When ``ring_in_frame`` falls before the status byte, the packet is cut short. A
 partly received word is discarded, the words before it stand, and
-``packet_errors`` increments. The next byte with the frame high starts a new
+``packet_errors`` increments at every node that the packet passes, addressed or
+not, for the three known opcodes. The next byte with the frame high starts a new
 packet.
 
 7.6 Spaces and addresses
@@ -399,9 +414,11 @@ the bridge.
    5      step buffers        read only   0 to 511                                512
    =====  ==================  ==========  ======================================  =========
 
-A coefficient address is valid when ``row`` is 35 or less and ``word`` is 167
-or less, and a burst advances ``word`` and then ``row``: word 167 of row ``r`` is
-followed by word 0 of row ``r + 1``. Word ``w`` of row ``r`` holds
+A coefficient address is valid when bits 15 and 14 are 0, ``row`` is 35 or less
+and ``word`` is 167 or less. A coefficient burst advances ``word`` and then
+``row``: word 167 of row ``r`` is followed by word 0 of row ``r + 1``. In the
+other spaces a burst advances the address by one. A burst that runs past the
+last valid address refuses the words beyond it. Word ``w`` of row ``r`` holds
 ``coef[r][4w + j]`` in bits ``16j+15`` to ``16j``. A step buffer word is the 64
 bits of one beat, with the high macro in bits 63 to 32.
 
@@ -424,6 +441,12 @@ core.
    2    refused_count   R/W     0      [7:0] refused accesses, saturating; a write clears
    3    packet_errors   R/W     0      [7:0] packets cut short, saturating; a write clears
    ===  ==============  ======  =====  ===============================================
+
+``core_ready`` in ``ring_status`` is the core's ready bit synchronized into the
+ring domain, and is 0 while either bridge half is in reset. The bridge is idle
+when it holds no access, and can read 0 during a core reset. After a ring reset
+every node's number is 0, so packets to node 0 act on every node until the
+host enumerates the ring again.
 
 8.2 Core registers (space 1)
 ----------------------------
