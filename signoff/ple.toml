@@ -52,3 +52,28 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [power]
 from_ns = "storm_start_ns"
 to_ns   = "storm_end_ns"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "both resets assert asynchronously and are released by a two-stage reset synchronizer in every domain that they clear"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.req_toggle", "u_ring_bridge.ack_level", "u_ring_bridge.settle[2]", "u_sequencer.core_ready"]
+reason = "request and acknowledge toggles and the settled and ready levels each pass a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.req_write", "u_ring_node.req_space", "u_ring_node.req_addr", "u_ring_node.word"]
+reason = "the ring node holds the request fields from its toggle to the acknowledge, and the core loads them only on a request edge out of its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_bridge.rdata_hold", "u_ring_bridge.refused_hold"]
+reason = "the core half holds read data and refusal from before its acknowledge toggle, and the ring node takes them only on the synchronized acknowledge"

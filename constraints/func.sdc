@@ -1,0 +1,122 @@
+# ============================================================================
+# func.sdc    Function mode constraints of the position-loop engine
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+set core_period 8.695
+set ring_period 40.0
+
+create_clock -name clk      -period $core_period [get_ports clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+
+set_clock_uncertainty -setup 0.3  [get_clocks clk]
+set_clock_uncertainty -hold  0.05 [get_clocks clk]
+set_clock_uncertainty -setup 1.0  [get_clocks ring_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks ring_clk]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# ----------------------------------------------------------------------------
+# Between clk and ring_clk
+# ----------------------------------------------------------------------------
+
+# The clocks are asynchronous. Every path from clk into the ring domain ends on
+# a synchronizer's first stage or on data held until a synchronized toggle
+# qualifies it, so its delay is bounded to one core period.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# Paths from the ring domain into clk are bounded the same way, because they
+# end on the bridge's synchronizers and on its held request data.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# A hold check between asynchronous clocks has no fixed edge to compare, so it
+# is dropped on the synchronized crossings from clk.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# Hold is dropped on the crossings from ring_clk for the same reason.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Test mode is off in function mode, so the ring clock mux
+# (u_ring_clock_mux.u_mux) passes ring_clk and the reset synchronizers drive
+# the internal resets.
+set_case_analysis 0 [get_ports test_mode]
+
+# Scan shift is off in function mode, so the scan flops take their functional
+# data and the clock gates follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Port drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Core clock interfaces
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+
+# Sensor interface, north
+set_input_delay  {*}$core_outside -max 3.1 [get_ports {sense_valid sense_data[*]}]
+set_input_delay  {*}$core_outside -min 0.0 [get_ports {sense_valid sense_data[*]}]
+set_output_delay {*}$core_outside -max 3.1 [get_ports sense_tick]
+set_output_delay {*}$core_outside -min 0.0 [get_ports sense_tick]
+
+# Coil-driver interface, south
+set_output_delay {*}$core_outside -max 3.5 [get_ports {force_valid force_first force_data[*]}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {force_valid force_first force_data[*]}]
+
+# Command stream, west
+set_input_delay  {*}$core_outside -max 4.6 [get_ports {cmd_valid cmd_last cmd_data[*]}]
+set_input_delay  {*}$core_outside -min 0.0 [get_ports {cmd_valid cmd_last cmd_data[*]}]
+set_output_delay {*}$core_outside -max 4.6 [get_ports cmd_ready]
+set_output_delay {*}$core_outside -min 0.0 [get_ports cmd_ready]
+
+# Scan data, west
+set scan_budget [expr {0.4 * $core_period}]
+set_input_delay  {*}$core_outside -max $scan_budget [get_ports {scan_in[*]}]
+set_input_delay  {*}$core_outside -min 0.0          [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0.0          [get_ports {scan_out[*]}]
+
+# ----------------------------------------------------------------------------
+# Ring clock interfaces
+# ----------------------------------------------------------------------------
+
+set ring_outside [at_mean_arrival ring_clk]
+
+# Ring input, west
+set_input_delay  {*}$ring_outside -max 16.0 [get_ports {ring_in_data[*] ring_in_frame}]
+set_input_delay  {*}$ring_outside -min 0.0  [get_ports {ring_in_data[*] ring_in_frame}]
+
+# Ring output, east
+set_output_delay {*}$ring_outside -max 16.0 [get_ports {ring_out_data[*] ring_out_frame}]
+set_output_delay {*}$ring_outside -min 0.0  [get_ports {ring_out_data[*] ring_out_frame}]
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+
+# rst_n and ring_rst_n assert asynchronously and reach only the clear pins of
+# reset synchronizers, which release them on their own clock. They are bounded
+# to one core period instead of being timed against a clock.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+
+# Reset release is asynchronous to both clocks, and the second synchronizer
+# stage resolves a first stage that misses removal, so hold and removal checks
+# are dropped on the reset inputs.
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
