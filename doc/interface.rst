@@ -169,8 +169,9 @@ only at an edge where both are high.
 Two frame buffers A and B are held in two macros, with the low 32 bits of a beat
 in one and the high 32 bits in the other. Frame A occupies words 0 to 167 and
 frame B words 256 to 423. A buffer passes through the states free, filling,
-full, in product and applied. The receiver fills the free buffer with the lower
-letter first after reset, and then alternates. A buffer is freed when the commit
+full, in product and applied. The receiver fills buffer A first after reset, and
+then takes the buffer that it did not fill last if that one is free, or else
+the other. A malformed frame counts as filled for this rule. A buffer is freed when the commit
 of its frame has read the own steps (section 5.4).
 
 5. Loop schedule and feedforward
@@ -269,7 +270,9 @@ The sample window of tick edge ``T`` runs from edge ``T + 256`` to edge
 ``T + 1279`` inclusive. The ``n``-th beat (``n`` = 0 to 8) accepted in the window
 carries the gap samples of local actuators ``4n`` to ``4n+3``. A beat sampled
 outside every window, or a tenth or later beat in one window, is discarded and
-sets ``status.window_miss``. Beats may arrive back to back. When the window
+sets ``status.window_miss``. Beats sampled before the core is ready are
+discarded without a status bit, and beats after that but before the first tick
+set ``status.window_miss``. Beats may arrive back to back. When the window
 closes with fewer than 9 beats, ``status.window_miss`` is set.
 
 6.2 PD law
@@ -295,8 +298,10 @@ closed gets force 0, and its last error is unchanged.
 
 Each tick gives exactly 9 force beats, in actuator order, ``force_first`` = 1 on
 the first of them (actuators 0 to 3) and 0 on the others. Beat ``n`` leaves
-within 48 cycles after sample beat ``n`` is accepted, and all 9 beats leave by
-edge ``T + 1400``. A force beat is never emitted outside that span, and
+within 48 cycles after the later of two edges: the one that accepts sample beat
+``n``, and the one that accepts sample beat 0 plus ``8n`` cycles. The pipeline
+takes one actuator every two cycles, so back-to-back sample beats are answered
+at one force beat every 8 cycles. All 9 beats leave by edge ``T + 1400``. A force beat is never emitted outside that span, and
 ``force_valid`` is high for one cycle per beat. The coil driver restarts its
 beat count at ``force_first`` and discards an incomplete set of beats, which is
 what it sees after a core reset.
