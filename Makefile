@@ -4,6 +4,7 @@
 
 THREADS      ?= 8
 SDC_FILE     ?= constraints/func.sdc
+SHIFT_SDC_FILE ?= constraints/shift.sdc
 RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -16,6 +17,13 @@ SC_LEF       := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 MACRO_LEFS   := $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 SLOW_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                 $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+TYPICAL_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+FAST_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+CELL_GDS     := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+MACRO_GDS    := $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+LAYER_MAP    := $(PLATFORM_DIR)/sg13g2.map
 
 BUILD        ?= build/ple
 LOGS         := $(BUILD)/logs
@@ -27,11 +35,14 @@ IMAGE        := doc/images/ple_placed.png
 comma := ,
 space := $(empty) $(empty)
 
+SIGNOFF      ?= signoff
+
 include tools/flow.mk
 
 .DEFAULT_GOAL := place
 
-.PHONY: synth floorplan place picture ci-flow equivalence check-floorplan ci clean-layout tool-versions FORCE
+.PHONY: synth floorplan place picture ci-flow equivalence check-floorplan ci clean-layout tool-versions FORCE \
+        scan cts route final gds signoff check-clock check-trunk check-topmetal2
 
 # ============================================================================
 # Content stamps
@@ -58,6 +69,23 @@ $(STAMPS)/floorplan: $(BUILD)/1_synth.v FORCE
 
 $(STAMPS)/place: $(BUILD)/2_floorplan.odb FORCE
 	$(call stamp,$@,$< $(SDC_FILE) $(LAYOUT_VIEWS) $(FLOW_COMMON) flow/place.tcl,$(THREADS))
+
+ROUTE_COMMON := $(FLOW_COMMON) $(SHIFT_SDC_FILE) $(FAST_LIBS) flow/scenes.tcl flow/reports.tcl tools/layout_hooks.tcl
+
+$(STAMPS)/scan: $(BUILD)/3_place.odb FORCE
+	$(call stamp,$@,$< $(SDC_FILE) $(LAYOUT_VIEWS) $(FLOW_COMMON) flow/scan_stitch.tcl,$(THREADS))
+
+$(STAMPS)/cts: $(BUILD)/3_scan.odb FORCE
+	$(call stamp,$@,$< $(SDC_FILE) $(LAYOUT_VIEWS) $(ROUTE_COMMON) flow/clock_tree.tcl,$(THREADS))
+
+$(STAMPS)/route: $(BUILD)/4_cts.odb FORCE
+	$(call stamp,$@,$< $(SDC_FILE) $(LAYOUT_VIEWS) $(ROUTE_COMMON) flow/route.tcl,$(THREADS))
+
+$(STAMPS)/final: $(BUILD)/5_route.odb FORCE
+	$(call stamp,$@,$< $(SDC_FILE) $(LAYOUT_VIEWS) $(ROUTE_COMMON) flow/final.tcl,$(THREADS))
+
+$(STAMPS)/gds: $(BUILD)/6_final.def FORCE
+	$(call stamp,$@,$< $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(CELL_GDS) $(MACRO_GDS) $(LAYER_MAP) flow/gds.py,)
 
 $(STAMPS)/picture: $(BUILD)/3_place.def FORCE
 	$(call stamp,$@,$< $(LAYOUT_VIEWS) flow/picture.tcl,)
@@ -86,6 +114,42 @@ $(BUILD)/3_place.odb: $(STAMPS)/place
 
 $(BUILD)/3_place.def $(BUILD)/3_place.v $(BUILD)/2_floorplan.def: | $(BUILD)/3_place.odb
 
+scan: $(BUILD)/3_scan.odb
+
+$(BUILD)/3_scan.odb: $(STAMPS)/scan
+	$(call run_layout,flow/scan_stitch.tcl,$(LOGS)/3_scan.log)
+	cat $(REPORTS)/3_scan_chains.rpt
+
+cts: $(BUILD)/4_cts.odb
+
+$(BUILD)/4_cts.odb: $(STAMPS)/cts
+	$(call run_layout,flow/clock_tree.tcl,$(LOGS)/4_cts.log)
+	cat $(REPORTS)/4_timing.rpt
+
+route: $(BUILD)/5_route.odb
+
+$(BUILD)/5_route.odb: $(STAMPS)/route
+	$(call run_layout,flow/route.tcl,$(LOGS)/5_route.log)
+	cat $(REPORTS)/5_route.rpt
+
+final: $(BUILD)/6_final.odb
+
+$(BUILD)/6_final.odb: $(STAMPS)/final
+	$(call run_layout,flow/final.tcl,$(LOGS)/6_final.log)
+	cat $(REPORTS)/6_timing.rpt
+
+$(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: | $(BUILD)/6_final.odb
+
+# The GDS is streamed from the final DEF with the platform's layer map, and
+# the cells' and SRAMs' own layouts are merged in.
+gds: $(BUILD)/6_final.gds
+
+$(BUILD)/6_final.gds: $(STAMPS)/gds
+	klayout -zz -rd def_file=$(BUILD)/6_final.def -rd out=$@ -rd layer_map=$(LAYER_MAP) \
+	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd gds="$(CELL_GDS) $(MACRO_GDS)" \
+	  -r flow/gds.py > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }
+	tail -3 $(LOGS)/6_gds.log
+
 picture: $(IMAGE)
 
 $(IMAGE): $(STAMPS)/picture
@@ -106,6 +170,48 @@ check-floorplan: place
 equivalence: place
 	$(call run_equivalence,$(RTL_FILES),$(BUILD)/3_place.v,$(BUILD)/equivalence)
 
+# ----------------------------------------------------------------------------
+# Layout checks of the project's own
+# ----------------------------------------------------------------------------
+
+CHECK_ENV = TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
+	SLOW_LIBS="$(SLOW_LIBS)" TYPICAL_LIBS="$(TYPICAL_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	DEF_FILE=$(BUILD)/6_final.def SPEF_FILE=$(BUILD)/6_final.spef
+
+# Clock insertion and skew, one mode a run
+check-clock: final
+	$(CHECK_ENV) MODE=func MODE_SDC_FILE=$(SDC_FILE) REPORT=$(REPORTS)/clock_tree_func.rpt \
+	  openroad -threads $(THREADS) -no_splash -no_init -exit scripts/clock_tree_check.tcl > $(LOGS)/clock_tree_func.log 2>&1 \
+	  || { tail -20 $(LOGS)/clock_tree_func.log; exit 1; }
+	$(CHECK_ENV) MODE=shift MODE_SDC_FILE=$(SHIFT_SDC_FILE) REPORT=$(REPORTS)/clock_tree_shift.rpt \
+	  openroad -threads $(THREADS) -no_splash -no_init -exit scripts/clock_tree_check.tcl > $(LOGS)/clock_tree_shift.log 2>&1 \
+	  || { tail -20 $(LOGS)/clock_tree_shift.log; exit 1; }
+	cat $(REPORTS)/clock_tree_func.rpt $(REPORTS)/clock_tree_shift.rpt
+
+# Trunk width and current, at the highest supply
+check-trunk: final
+	python3 scripts/trunk_check.py --def $(BUILD)/6_final.def --spef $(BUILD)/6_final.spef \
+	  --tech-lef $(TECH_LEF) --liberty $(firstword $(FAST_LIBS)) --report $(REPORTS)/trunk_check.rpt
+
+check-topmetal2: gds
+	python3 scripts/topmetal2_check.py --gds $(BUILD)/6_final.gds --layer-map $(LAYER_MAP) \
+	  --report $(REPORTS)/topmetal2_check.rpt
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every stage is rebuilt where its inputs changed (all of them from a clean
+# checkout), then the sign-off command and the project's own checks run. The
+# checks all run, and the target fails after them if any failed.
+signoff: gds
+	status=0; \
+	$(SIGNOFF) run signoff/ple.toml -j $(THREADS) || status=1; \
+	$(MAKE) check-clock || status=1; \
+	$(MAKE) check-trunk || status=1; \
+	$(MAKE) check-topmetal2 || status=1; \
+	exit $$status
+
 clean-layout:
 	rm -rf $(BUILD)
 
@@ -115,7 +221,6 @@ FORCE:
 # Landing checks
 # ============================================================================
 
-SIGNOFF      ?= signoff
 CI_CHECKS    ?= lock,design,bench
 
 ci:

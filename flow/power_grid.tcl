@@ -134,6 +134,38 @@ add_pdn_connect -grid spread -layers {Metal5 TopMetal1}
 
 pdngen -dont_add_pins
 
+# Where a Metal5 strap crosses a TopMetal1 strap over a rail of its own net,
+# the rail's via stack and the Metal5 connection both put TopVia1 cuts there,
+# and the cuts of the two arrays touch (a cut short). The rail stack's smaller
+# TopVia1 array goes, and the rest of its stack still joins rail and strap.
+foreach net {VDD VSS} {
+    set arrays [dict create]
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] && [set via [$box getBlockVia]] ne "NULL" &&
+                [[[$via getViaParams] getCutLayer] getName] eq "TopVia1"} {
+                dict lappend arrays [list [$box xMin] [$box xMax]] $box
+            }
+        }
+    }
+    set covered {}
+    dict for {span boxes} $arrays {
+        foreach box $boxes {
+            foreach other $boxes {
+                if {[$other yMin] <= [$box yMin] && [$other yMax] >= [$box yMax] && [$other getDY] > [$box getDY]} {
+                    lappend covered $box
+                    break
+                }
+            }
+        }
+    }
+    foreach box $covered {
+        odb::dbSBox_destroy $box
+    }
+    set removed [llength $covered]
+    puts "grid: $removed TopVia1 arrays of $net rail stacks removed under Metal5 connections"
+}
+
 # The macros are joined in a second pass over the finished straps. A macro
 # grid in the first pass would cut Metal5 at every macro, and here pdngen
 # leaves out each stack whose Metal5 pad would touch a strap of the other net.
@@ -145,6 +177,64 @@ define_pdn_grid -name sram -macro -cells [list $step_master $bank_master $small_
 add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
 
 pdngen -dont_add_pins
+
+# ----------------------------------------------------------------------------
+# Stacks at the signal pins
+# ----------------------------------------------------------------------------
+
+# The rails along the north and south edges are fed by via stacks under each
+# TopMetal1 strap, and where a signal pin stands under a strap the stack's
+# Metal2 to Metal4 pads short it. Those stacks go, and the rail is fed by the
+# next strap's stack.
+proc via_centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set clearance [expr {round($pin_stack_clearance * $dbu)}]
+set pin_boxes {}
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {
+        foreach bpin [$bterm getBPins] {
+            foreach pin_box [$bpin getBoxes] {
+                lappend pin_boxes [list [expr {[$pin_box xMin] - $clearance}] [expr {[$pin_box yMin] - $clearance}] \
+                                       [expr {[$pin_box xMax] + $clearance}] [expr {[$pin_box yMax] + $clearance}]]
+            }
+        }
+    }
+}
+# Only vias and their pads near the die's edges can meet a pin.
+set die  [$block getDieArea]
+set band [expr {round(5.0 * $dbu)}]
+set removed 0
+set stacks 0
+foreach net {VDD VSS} {
+    set vias {}
+    set doomed [dict create]
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {([$box xMin] > [$die xMin] + $band && [$box xMax] < [$die xMax] - $band &&
+                 [$box yMin] > [$die yMin] + $band && [$box yMax] < [$die yMax] - $band) ||
+                (![$box isVia] && max([$box getDX], [$box getDY]) > $band)} {
+                continue
+            }
+            lappend vias $box
+            foreach pin_box $pin_boxes {
+                lassign $pin_box x1 y1 x2 y2
+                if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+                    dict set doomed [via_centre $box] 1
+                }
+            }
+        }
+    }
+    foreach box $vias {
+        if {[dict exists $doomed [via_centre $box]]} {
+            odb::dbSBox_destroy $box
+            incr removed
+        }
+    }
+    incr stacks [dict size $doomed]
+}
+puts "grid: $removed vias and pads of $stacks rail stacks removed at signal pins"
 
 # ----------------------------------------------------------------------------
 # Supply taps

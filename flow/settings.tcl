@@ -62,6 +62,7 @@ set topmetal1_pitch_max    34.0
 set topmetal1_min_space    1.64
 set tap_count              5
 set macro_min_cuts         48
+set pin_stack_clearance    0.5
 
 # ----------------------------------------------------------------------------
 # Routing layers
@@ -85,6 +86,12 @@ set scan_pairs {
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 set scan_enable_port       scan_en
+set scan_in_port           scan_in
+set scan_out_port          scan_out
+set scan_chain_count       8
+set scan_balance           0.05
+set scan_strip_width       30.0
+set sync_first_stages      {*_reset.stage1* *_sync.stage1*}
 
 # ----------------------------------------------------------------------------
 # Global placement
@@ -92,3 +99,38 @@ set scan_enable_port       scan_en
 
 set place_density          0.65
 set place_seed             1
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+set port_buffer            sg13g2_buf_2
+set hand_buffered_ports    {ring_clk test_mode scan_en}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set trunk_segments         2
+set trunk_buffer           sg13g2_buf_16
+set trunk_layer            Metal5
+set clock_network_cells    {sg13g2_slgcp_1 sg13g2_mux2_2}
+set cts_cluster_size       8
+set cts_max_skew           0.3
+set small_clock_buffer     sg13g2_buf_4
+set hold_margin            0.1
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Share of each layer's tracks withheld from global routing
+set routing_adjustments    {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.7}
+set antenna_diode          sg13g2_antennanp
+set antenna_margin         30
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+set fill_cells             {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -49,9 +49,15 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # Power window
 # ----------------------------------------------------------------------------
 
+# The ten supply taps, five a rail on the long centerline (x = k W / 6), as
+# the floorplan prints them for the 3,704.4 x 926.1 um outline.
 [power]
 from_ns = "storm_start_ns"
 to_ns   = "storm_end_ns"
+sources.VDD = [["TopMetal1",  609.00, 463.05], ["TopMetal1", 1226.12, 463.05], ["TopMetal1", 1843.24, 463.05],
+               ["TopMetal1", 2460.36, 463.05], ["TopMetal1", 3077.48, 463.05]]
+sources.VSS = [["TopMetal1",  625.24, 463.05], ["TopMetal1", 1242.36, 463.05], ["TopMetal1", 1859.48, 463.05],
+               ["TopMetal1", 2476.60, 463.05], ["TopMetal1", 3093.72, 463.05]]
 
 # ----------------------------------------------------------------------------
 # Crossings
