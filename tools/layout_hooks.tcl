@@ -1,0 +1,45 @@
+# ============================================================================
+# layout_hooks.tcl    Layout steps that need laypnr's own commands
+# ============================================================================
+
+# The flow scripts in flow/ call these procedures where a step has no plain
+# OpenROAD command. Another layout tool gets a file of its own with the same
+# procedures.
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it.
+proc hook_build_clock_trees {cluster_size max_skew} {
+    clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew -apply_ndr none
+}
+
+# Keeps nets to one routing layer (set_net_routing), pins aside.
+proc hook_keep_to_layer {nets layer} {
+    set_net_routing -layers $layer-$layer [get_nets $nets]
+}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Repairs setup and hold on extracted wires and routes the changes again
+# (repair_routed_timing), keeping the router's markers in the report.
+proc hook_repair_routed {rules hold_margin drc_report} {
+    set_extraction_rules_file $rules
+    repair_routed_timing -hold_margin $hold_margin -route_args [list -output_drc $drc_report]
+}
+
+# Runs the router's checker on the finished layout and returns its count of
+# markers (detailed_route -check_only).
+proc hook_count_route_markers {drc_report} {
+    detailed_route -check_only -output_drc $drc_report
+    if {![file exists $drc_report]} {
+        return 0
+    }
+    set file [open $drc_report]
+    set count [regexp -all -line {^violation type} [read $file]]
+    close $file
+    return $count
+}
