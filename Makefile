@@ -226,6 +226,6 @@ CI_CHECKS    ?= lock,design,bench
 ci:
 	python3 model/ple_model.py --self-test
 	python3 model/ple_model.py --check tests/cases/*/
-	$(SIGNOFF) run signoff/ple.toml --only $(CI_CHECKS)
+	$(SIGNOFF) run signoff/ple.toml --only $(CI_CHECKS) --out build/signoff/ci
 	$(MAKE) ci-flow check-floorplan equivalence
-	$(SIGNOFF) run signoff/ple.toml --early $(BUILD)/3_place.def
+	$(SIGNOFF) run signoff/ple.toml --early $(BUILD)/3_place.def --out build/signoff/ci-early
