@@ -292,8 +292,10 @@ netlist over the core area less the macro area, and the outline is sized for
 ``core area = macro area + cell area / 0.53``, ``W = 2 x sqrt(core area)``,
 ``H = W / 4``.
 
-The outline is fixed at RTL freeze. The derived figures are recorded with the
-run that made them in the run records.
+At the first synthesis (run 01) the scan netlist holds 650,125 um2 of cells,
+so the core is 3,430,204 um2 and the outline 3,704.4 x 926.1 um in 245 rows,
+with 52.99% utilization measured on the floorplan. The outline is fixed at RTL
+freeze.
 
 8.2 Macro row
 -------------
@@ -336,7 +338,8 @@ with at least 48 Via4 cuts per rail. ``VDDARRAY`` connects to ``VDD``.
 
 Supply enters from TopMetal2 at five tap sites on the long centerline, at
 ``x = k W / 6`` (``k`` = 1 to 5), ``y = H / 2``. At each site the VDD and VSS
-taps sit on neighbouring TopMetal1 straps, one strap pitch apart. These are the
+taps sit on neighbouring TopMetal1 straps, one strap pitch apart. The taps are
+3 x 3 um TopMetal1 pins, VDD west and VSS east, 16.24 um apart. These are the
 block's supply pins. Only the five TopMetal1 straps under the taps of a rail
 are fed directly, so current reaches every other TopMetal1 strap east or west
 through the Metal5 straps, which therefore run over the banks as well as the
@@ -378,9 +381,10 @@ Metal5 (0.103 ohm a square) to its far end is
 where ``w`` is the total Metal5 width of one rail in um. Half of the 19.2 mV is
 given to this path, the rest to TopMetal1 and the vias, so ``w`` must be at
 least 84 um per rail over the block's height. Straps of 4 um at a pitch of
-40 um per rail give 22 straps and 88 um on a core about 900 um high, and take
-10% of the Metal5 tracks per rail, which leaves 80% to signals. The current
-density at the tap, 26 mA over 88 um, is 0.30 mA/um, under the 0.70 bar. The
+37.8 um per rail, centred on Metal1 rails of the same net, give 24 straps and
+96 um on the 926 um core, and take
+11% of the Metal5 tracks per rail, which leaves 78% to signals. The current
+density at the tap, 26 mA over 96 um, is 0.27 mA/um, under the 0.70 bar. The
 figures at the final outline and the measured power are recorded in the run
 records.
 
@@ -393,6 +397,15 @@ the first branch at the die's center. From there a balanced tree splits east and
 west to the strips and lane columns, with leaf clusters of 8 at most (the
 Liberty fanout limit). The targets are insertion at most 3.0 ns and skew at most
 0.6 ns over all registers and macro clock pins, at every corner.
+
+The trunk is three ``sg13g2_buf_16`` buffers placed at x = 0, W/4 and W/2 in
+the channel, in the gap between Metal5 straps nearest its middle, and routed on
+Metal5 at 0.4 um (twice the minimum) with double spacing. The trunk is held
+fixed, and the tree below it is built on the clock as a whole, because trees
+built net by net from the trunk's taps are not balanced across the clock gates
+(their registers spread by 1.85 ns in run 04). The ring domain's clock, from
+``ring_clk`` through the clock mux, gets a tree of its own. Hold is repaired to
+a margin of 0.1 ns at every corner.
 
 11. Sign-off
 ============
