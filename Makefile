@@ -42,7 +42,8 @@ include tools/flow.mk
 .DEFAULT_GOAL := place
 
 .PHONY: synth floorplan place picture ci-flow equivalence check-floorplan ci clean-layout tool-versions FORCE \
-        scan cts route final gds signoff check-clock check-trunk check-topmetal2
+        scan cts route final gds signoff check-clock check-trunk check-topmetal2 picture-routed \
+        check-scan check-reset check-em
 
 # ============================================================================
 # Content stamps
@@ -198,6 +199,67 @@ check-topmetal2: gds
 	  --report $(REPORTS)/topmetal2_check.rpt
 
 # ----------------------------------------------------------------------------
+# Simulation checks of the project's own
+# ----------------------------------------------------------------------------
+
+SIM_THREADS  ?= 4
+SIM_SECONDS  ?= 1800
+CELL_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_MODELS  := $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
+                $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+SCAN_NETLIST ?= $(BUILD)/6_final.v
+SCAN_CHAINS  ?= $(REPORTS)/3_scan_chains.rpt
+SCAN_WORK    ?= $(BUILD)/scan_shift
+SCAN_REPORT  ?= $(REPORTS)/scan_shift.rpt
+
+# Scan shift through every chain of the final netlist. The flops of a copy of
+# the cell models get a clock-to-output delay of 1 ns, because with a
+# zero-delay clock tree a flop on a deeper branch could take its neighbour's
+# new value and the chain would lose bits.
+check-scan:
+	@mkdir -p $(SCAN_WORK) $(dir $(SCAN_REPORT))
+	python3 scripts/scan_chain_lengths.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) \
+	  --args $(SCAN_WORK)/chains.args
+	sed -E 's/^(\s*)buf \((Q|Q_N), (int_fwire_IQN?)\);/\1buf #1 (\2, \3);/' \
+	  $(CELL_MODELS)/sg13g2_stdcell.v > $(SCAN_WORK)/cells.v
+	grep -q 'buf #1 (Q,' $(SCAN_WORK)/cells.v
+	$(call run_netlist_simulation,ple_scan_tb,tests/ple_scan_tb.sv $(SCAN_NETLIST) \
+	  $(CELL_MODELS)/sg13g2_udp.v $(SCAN_WORK)/cells.v $(SRAM_MODELS),$(SCAN_WORK)/chains.args,$(SCAN_WORK)/scan.log)
+	sed -n '/^chain  length/,$$p' $(SCAN_WORK)/scan.log > $(SCAN_REPORT)
+	cat $(SCAN_REPORT)
+	grep -q '^scan: PASS' $(SCAN_REPORT)
+
+RESET_WORK   ?= $(BUILD)/reset_check
+RESET_REPORT ?= $(REPORTS)/reset_check.rpt
+
+# Outputs after each reset from an unknown start, on the RTL
+check-reset:
+	@mkdir -p $(RESET_WORK) $(dir $(RESET_REPORT))
+	$(call run_rtl_simulation,ple_reset_tb,$(RTL_FILES) tests/ple_reset_tb.sv \
+	  $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v $(SRAM_MODELS),$(RESET_WORK)/reset.log)
+	sed -n '/^copy  checks/,$$p' $(RESET_WORK)/reset.log > $(RESET_REPORT)
+	cat $(RESET_REPORT)
+	grep -q '^reset: PASS' $(RESET_REPORT)
+
+# ----------------------------------------------------------------------------
+# Current density
+# ----------------------------------------------------------------------------
+
+EM_SIGNOFF   ?= build/signoff/ple
+EM_REPORT    ?= $(REPORTS)/em_check.rpt
+EM_EXCERPT   ?= $(REPORTS)/em_check_excerpt.txt
+
+# Supply current density of the sign-off run's static analysis at the
+# step-storm power, per layer
+check-em:
+	@mkdir -p $(dir $(EM_REPORT)) $(dir $(EM_EXCERPT))
+	python3 scripts/em_check.py --ir $(EM_SIGNOFF)/ir --signoff-report $(EM_SIGNOFF)/report.json \
+	  --config signoff/ple.toml --def $(BUILD)/6_final.def --tech-lef $(TECH_LEF) --macro-lefs $(MACRO_LEFS) \
+	  --report $(EM_REPORT) --excerpt $(EM_EXCERPT)
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -210,6 +272,9 @@ signoff: gds
 	$(MAKE) check-clock || status=1; \
 	$(MAKE) check-trunk || status=1; \
 	$(MAKE) check-topmetal2 || status=1; \
+	$(MAKE) check-em || status=1; \
+	$(MAKE) check-scan || status=1; \
+	$(MAKE) check-reset || status=1; \
 	exit $$status
 
 clean-layout:
@@ -229,3 +294,15 @@ ci:
 	$(SIGNOFF) run signoff/ple.toml --only $(CI_CHECKS) --out build/signoff/ci
 	$(MAKE) ci-flow check-floorplan equivalence
 	$(SIGNOFF) run signoff/ple.toml --early $(BUILD)/3_place.def --out build/signoff/ci-early
+
+# ----------------------------------------------------------------------------
+# Picture of the routed block
+# ----------------------------------------------------------------------------
+
+ROUTED_IMAGE := doc/images/ple_routed.png
+
+picture-routed: final
+	ROUTED=1 $(MAKE) --no-print-directory -o final picture-file DEF=$(BUILD)/6_final.def IMAGE_OUT=$(ROUTED_IMAGE)
+
+picture-file:
+	$(call run_picture,$(DEF),$(IMAGE_OUT))
