@@ -5,6 +5,7 @@
 SYNTH_TOOL  := gatesyn
 LAYOUT_TOOL := laypnr
 EQUIV_TOOL  := eqcheck
+SIM_TOOL    := poppy
 IMAGE_TOOL  := openroad
 
 # ----------------------------------------------------------------------------
@@ -89,6 +90,27 @@ define run_equivalence
 	  echo "report_json: 'report.json'"; } > $(3)/job.yaml
 	cd $$(realpath $(3)) && $(EQUIV_TOOL) --config job.yaml > check.log 2>&1; status=$$?; \
 	  tail -5 check.log; exit $$status
+endef
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+# Both runs are four-state with a fixed seed. The simulator exits non-zero on
+# $error, and the wall-clock limit fails a run that hangs.
+# $(1): top, $(2): sources, $(3): log
+define run_rtl_simulation
+	mkdir -p $(dir $(3))
+	timeout $(SIM_SECONDS) $(SIM_TOOL) sim -DFUNCTIONAL --threads $(SIM_THREADS) --seed 1 \
+	  --top $(1) $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+endef
+
+# The netlist runs on the kit's cell models without their specify blocks.
+# $(1): top, $(2): sources, $(3): plusarg file, $(4): log
+define run_netlist_simulation
+	mkdir -p $(dir $(4))
+	timeout $(SIM_SECONDS) $(SIM_TOOL) sim -nospecify -DFUNCTIONAL --threads $(SIM_THREADS) --seed 1 \
+	  --top $(1) -f $(3) $(2) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
 endef
 
 # ----------------------------------------------------------------------------
