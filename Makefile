@@ -7,6 +7,8 @@ SDC_FILE     ?= constraints/func.sdc
 SHIFT_SDC_FILE ?= constraints/shift.sdc
 RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+PDK_ROOT     ?= /opt/pdk
+FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR     ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SIGNOFF_SDC_DIR ?= /opt/signoff
