@@ -32,4 +32,5 @@ produce the figure or it was not kept.
    09   05_signoff_timing       sign-off     +0.721   0.000   +0.012  0 edges   0      -           a1f77c3
    10   05_signoff_timing       sign-off     +0.642   0.000   +0.068  0 edges   0      747,413     a1f77c3
    11   06_first_signoff        sign-off     +0.642   0.000   +0.068  0 edges   0      747,413     a1f77c3
+   12   07_power_grid           power, drop  -        -       -       -         -      747,413     a1f77c3
    ===  ======================  ===========  =======  ======  ======  ========  =====  ==========  ========================
