@@ -42,7 +42,7 @@ given below (bar 70%).
 ========
 
 The measured power is far below the 190 mW bound that sized the grid, because
-the kit's SRAM views give 1.5 mW for the twelve banks reading through the
+the kit's SRAM views give 1.5 mW for all 16 macros, the banks reading through the
 storm. The grid's margins therefore rest on the SRAM views as given. The
 highest densities sit at the VSS tap near x = 625 um, where the tap's
 TopMetal1 strap feeds the Metal5 straps. Metal1 connections into cell supply
