@@ -101,6 +101,8 @@ module ple_command_receiver
   logic          ring_pending;
   read_tag_t     read_tag;
 
+  // The gate is open in reset, so that every register behind it takes its
+  // reset value at a clock edge even where the reset was low from the start.
   assign gate_enable = beat_valid
                      | product_start
                      | apply
@@ -113,7 +115,8 @@ module ple_command_receiver
                      | (read_tag != READ_NONE)
                      | own_step_valid
                      | ring_done
-                     | frame_error;
+                     | frame_error
+                     | ~rst_n;
 
   ple_clock_gate u_clock_gate (
     .clk       (clk),

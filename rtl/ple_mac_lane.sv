@@ -62,11 +62,14 @@ module ple_mac_lane
   assign ring_offset = ring_bank - FIRST_BANK;
   assign ring_mine   = ring_request & (ring_offset < 4'(BPL));
 
+  // The gate is open in reset, so that every register behind it takes its
+  // reset value at a clock edge even where the reset was low from the start.
   assign gate_enable = engine_enable
                      | ring_mine
                      | ring_pending
                      | (ring_read_stage != 2'd0)
-                     | ring_done;
+                     | ring_done
+                     | ~rst_n;
 
   ple_clock_gate u_clock_gate (
     .clk       (clk),

@@ -124,6 +124,8 @@ module ple_pd_pipeline
   logic          state_read;
   logic          gains_read;
 
+  // The gate is open in reset, so that every register behind it takes its
+  // reset value at a clock edge even where the reset was low from the start.
   assign gate_enable = tick
                      | sense_tick
                      | pass_active
@@ -141,7 +143,8 @@ module ple_pd_pipeline
                      | (ring_stage != 2'd0)
                      | memory_done
                      | state_read
-                     | gains_read;
+                     | gains_read
+                     | ~rst_n;
 
   ple_clock_gate u_clock_gate (
     .clk       (clk),
