@@ -288,7 +288,7 @@ FORCE:
 # Landing checks
 # ============================================================================
 
-CI_CHECKS    ?= lock,design,bench
+CI_CHECKS    ?= lock,design,bench,coverage,mutants
 
 ci:
 	python3 model/ple_model.py --self-test

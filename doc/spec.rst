@@ -294,8 +294,8 @@ netlist over the core area less the macro area, and the outline is sized for
 
 At the first synthesis (run 01) the scan netlist holds 650,125 um2 of cells,
 so the core is 3,430,204 um2 and the outline 3,704.4 x 926.1 um in 245 rows,
-with 52.99% utilization measured on the floorplan. The outline is fixed at RTL
-freeze.
+with 52.99% utilization measured on the floorplan. The RTL is frozen, and with
+it the outline.
 
 8.2 Macro row
 -------------
