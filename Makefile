@@ -270,7 +270,7 @@ check-em:
 # checks all run, and the target fails after them if any failed.
 signoff: gds
 	status=0; \
-	$(SIGNOFF) run signoff/ple.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/ple.toml -j $(THREADS) --record || status=1; \
 	$(MAKE) check-clock || status=1; \
 	$(MAKE) check-trunk || status=1; \
 	$(MAKE) check-topmetal2 || status=1; \
