@@ -5,10 +5,13 @@
 include = "signoff/ple.limits.toml"
 design  = "design.json"
 
+[vars]
+build = "build/ple"
+
 [files]
-synth = "build/ple/1_synth.v"
-def   = "build/ple/6_final.def"
-gds   = "build/ple/6_final.gds"
+synth = "$build/1_synth.v"
+def   = "$build/6_final.def"
+gds   = "$build/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
