@@ -30,9 +30,9 @@ endef
 
 LAYOUT_ENV = FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) \
 	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" \
-	FAST_LIBS="$(FAST_LIBS)" SDC_FILE=$(CURDIR)/$(SDC_FILE) SHIFT_SDC_FILE=$(CURDIR)/$(SHIFT_SDC_FILE) \
-	LAYOUT_HOOKS=$(CURDIR)/tools/layout_hooks.tcl NETLIST=$(CURDIR)/$(BUILD)/1_synth.v \
-	RESULTS_DIR=$(CURDIR)/$(BUILD) REPORTS_DIR=$(CURDIR)/$(REPORTS)
+	FAST_LIBS="$(FAST_LIBS)" SDC_FILE=$(abspath $(SDC_FILE)) SHIFT_SDC_FILE=$(abspath $(SHIFT_SDC_FILE)) \
+	LAYOUT_HOOKS=$(CURDIR)/tools/layout_hooks.tcl NETLIST=$(abspath $(BUILD))/1_synth.v \
+	RESULTS_DIR=$(abspath $(BUILD)) REPORTS_DIR=$(abspath $(REPORTS))
 
 # $(1): script, $(2): log
 define run_layout
@@ -49,7 +49,7 @@ endef
 # $(1): DEF, $(2): picture
 define run_picture
 	mkdir -p $(dir $(2))
-	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) DEF_FILE=$(CURDIR)/$(1) IMAGE_FILE=$(CURDIR)/$(2) \
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) DEF_FILE=$(abspath $(1)) IMAGE_FILE=$(abspath $(2)) \
 	  $(IMAGE_TOOL) -threads $(THREADS) -no_splash -no_init -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
 	  || { tail -20 $(LOGS)/picture.log; exit 1; }
 endef
