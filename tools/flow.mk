@@ -60,8 +60,8 @@ endef
 
 # The checker refuses inputs in its own folder and paths through links, so
 # it runs in the real build folder with its inputs one folder below. The
-# reference has unknown values (reads past the end of an array), which
-# golden_x: dont_care lets the netlist fill in.
+# reference's only unknowns are the defaults of one-hot case statements, and
+# they stay free (golden_x is not relaxed).
 # $(1): RTL files, $(2): placed netlist, $(3): work folder
 define run_equivalence
 	rm -rf $(3) && mkdir -p $(3)/in
@@ -77,7 +77,6 @@ define run_equivalence
 	  echo "verilog_design2_top: 'ple'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk', 'ring_clk']"; \
 	  echo "control_rule: off"; \
