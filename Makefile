@@ -45,7 +45,7 @@ include tools/flow.mk
 
 .PHONY: synth floorplan place picture ci-flow equivalence check-floorplan ci clean-layout tool-versions FORCE \
         scan cts route final gds signoff check-clock check-trunk check-topmetal2 picture-routed \
-        check-scan check-reset check-em
+        check-scan check-reset check-em check-hold
 
 # ============================================================================
 # Content stamps
@@ -196,6 +196,24 @@ check-trunk: final
 	python3 scripts/trunk_check.py --def $(BUILD)/6_final.def --spef $(BUILD)/6_final.spef \
 	  --tech-lef $(TECH_LEF) --liberty $(firstword $(FAST_LIBS)) --report $(REPORTS)/trunk_check.rpt
 
+# Worst hold slack by path class at the fast corner, on the sign-off run's
+# extracted parasitics, one mode a run
+HOLD_SIGNOFF ?= build/signoff/ple
+
+check-hold: final
+	test -s $(HOLD_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+	$(CHECK_ENV) SPEF_FILE=$(HOLD_SIGNOFF)/parasitics/fast_1p32V_m40C.spef MODE=func MODE_SDC_FILE=$(SDC_FILE) \
+	  REPORT=$(REPORTS)/hold_classes_func.rpt \
+	  openroad -threads $(THREADS) -no_splash -no_init -exit scripts/hold_classes.tcl > $(LOGS)/hold_classes_func.log 2>&1 \
+	  || { tail -20 $(LOGS)/hold_classes_func.log; exit 1; }
+	$(CHECK_ENV) SPEF_FILE=$(HOLD_SIGNOFF)/parasitics/fast_1p32V_m40C.spef MODE=shift MODE_SDC_FILE=$(SHIFT_SDC_FILE) \
+	  REPORT=$(REPORTS)/hold_classes_shift.rpt \
+	  openroad -threads $(THREADS) -no_splash -no_init -exit scripts/hold_classes.tcl > $(LOGS)/hold_classes_shift.log 2>&1 \
+	  || { tail -20 $(LOGS)/hold_classes_shift.log; exit 1; }
+	cat $(REPORTS)/hold_classes_func.rpt $(REPORTS)/hold_classes_shift.rpt
+	grep -q '^hold_classes: pass' $(REPORTS)/hold_classes_func.rpt
+	grep -q '^hold_classes: pass' $(REPORTS)/hold_classes_shift.rpt
+
 check-topmetal2: gds
 	python3 scripts/topmetal2_check.py --gds $(BUILD)/6_final.gds --layer-map $(LAYER_MAP) \
 	  --report $(REPORTS)/topmetal2_check.rpt
@@ -275,6 +293,7 @@ signoff: gds
 	$(MAKE) check-trunk || status=1; \
 	$(MAKE) check-topmetal2 || status=1; \
 	$(MAKE) check-em || status=1; \
+	$(MAKE) check-hold || status=1; \
 	$(MAKE) check-scan || status=1; \
 	$(MAKE) check-reset || status=1; \
 	exit $$status
