@@ -120,3 +120,22 @@ tool-versions:
 	@$(SYNTH_TOOL) --version
 	@$(LAYOUT_TOOL) -version
 	@$(EQUIV_TOOL) --version
+
+# ----------------------------------------------------------------------------
+# Power and power grid analysis
+# ----------------------------------------------------------------------------
+
+# Power, static drop and supply currents of a simulated window run in
+# OpenROAD, the sign-off command's own engine, so that they compare with the
+# sign-off run's figures. laypnr takes the dump's window and nets
+# (read_vcd -begin_time -end_time -nets), which OpenROAD's read_vcd lacks.
+# On the step storm's activity laypnr's report_power gave 29.5 mW where
+# OpenROAD gave 35.9 mW (half the clock pin energy of an idle flop), and its
+# analyze_power_grid, on the sign-off run's instance powers, gave Metal1 20.4%
+# of the derated limit where sign-off gave 36.8%.
+POWER_TOOL  := openroad
+
+# One shell command, so that several can run side by side.
+# $(1): script, $(2): threads, $(3): log
+run_power_analysis = $(POWER_TOOL) -threads $(2) -no_splash -no_init -exit $(1) > $(3) 2>&1 \
+	|| { grep -E "ERROR|Error|FAIL" $(3) | tail -20; exit 1; }
