@@ -43,3 +43,13 @@ proc hook_count_route_markers {drc_report} {
     close $file
     return $count
 }
+
+# ----------------------------------------------------------------------------
+# Activity
+# ----------------------------------------------------------------------------
+
+# Reads the activity of a dump of nets between two times in the dump's own
+# steps (read_vcd -nets -begin_time -end_time).
+proc hook_read_activity_window {dump scope begin end} {
+    read_vcd -nets -scope $scope -begin_time $begin -end_time $end $dump
+}
