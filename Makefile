@@ -294,6 +294,7 @@ signoff: gds
 	$(MAKE) check-topmetal2 || status=1; \
 	$(MAKE) check-em || status=1; \
 	$(MAKE) check-hold || status=1; \
+	$(MAKE) handoff || status=1; \
 	$(MAKE) check-scan || status=1; \
 	$(MAKE) check-reset || status=1; \
 	exit $$status
@@ -302,6 +303,230 @@ clean-layout:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# ============================================================================
+# Power, drop and current density in scan shift, and hand-off reports
+# ============================================================================
+
+.PHONY: shift-activity check-shift-power power-reports
+
+SHIFT_WORK     ?= $(BUILD)/shift_power
+SHIFT_VCD      := $(SHIFT_WORK)/shift.vcd
+SHIFT_WINDOWS  := $(SHIFT_WORK)/windows.txt
+SHIFT_PATTERNS := alternating random
+SUPPLY_VOLTS   := 1.2
+POWER_CONFIG   ?= signoff/ple.toml
+
+# ----------------------------------------------------------------------------
+# Activity of scan shift
+# ----------------------------------------------------------------------------
+
+# The scan bench of check-scan runs again on the same cell models, with a
+# dump of the netlist's nets. It must pass for its activity to count.
+shift-activity:
+	@mkdir -p $(SHIFT_WORK)
+	python3 scripts/scan_chain_lengths.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) \
+	  --args $(SHIFT_WORK)/chains.args
+	echo "+activity_vcd=$(abspath $(SHIFT_VCD))" >> $(SHIFT_WORK)/chains.args
+	sed -E 's/^(\s*)buf \((Q|Q_N), (int_fwire_IQN?)\);/\1buf #1 (\2, \3);/' \
+	  $(CELL_MODELS)/sg13g2_stdcell.v > $(SHIFT_WORK)/cells.v
+	grep -q 'buf #1 (Q,' $(SHIFT_WORK)/cells.v
+	rm -f $(SHIFT_VCD) $(SHIFT_WINDOWS)
+	$(call run_netlist_simulation,ple_scan_tb,tests/ple_scan_tb.sv $(SCAN_NETLIST) \
+	  $(CELL_MODELS)/sg13g2_udp.v $(SHIFT_WORK)/cells.v $(SRAM_MODELS),$(SHIFT_WORK)/chains.args,$(SHIFT_WORK)/scan.log)
+	grep -q '^scan: PASS' $(SHIFT_WORK)/scan.log
+	test -s $(SHIFT_VCD)
+	grep '^ACTIVITY ' $(SHIFT_WORK)/scan.log > $(SHIFT_WINDOWS)
+	test $$(wc -l < $(SHIFT_WINDOWS)) -eq 2
+
+# ----------------------------------------------------------------------------
+# Drop and current density in scan shift
+# ----------------------------------------------------------------------------
+
+# The activity of each window is taken from the dump and annotated on the
+# final layout with its parasitics. Its power is reported and both rails are
+# solved from the ten taps of the sign-off configuration, the two windows side
+# by side. Every report is written before the target fails.
+check-shift-power: export DEF_FILE      = $(abspath $(BUILD)/6_final.def)
+check-shift-power: export SPEF_FILE     = $(abspath $(BUILD)/6_final.spef)
+check-shift-power: export TYPICAL_LIBS  := $(TYPICAL_LIBS)
+check-shift-power: export TECH_LEF      := $(TECH_LEF)
+check-shift-power: export SC_LEF        := $(SC_LEF)
+check-shift-power: export MACRO_LEFS    := $(MACRO_LEFS)
+check-shift-power: export MODE_SDC_FILE = $(abspath $(SHIFT_SDC_FILE))
+check-shift-power: export SHIFT_FOLDER  = $(abspath $(SHIFT_WORK))
+check-shift-power: export SHIFT_VCD     = $(abspath $(SHIFT_WORK)/shift.vcd)
+check-shift-power: export SHIFT_WINDOWS = $(abspath $(SHIFT_WORK)/windows.txt)
+check-shift-power: export SUPPLY_VOLTS  := $(SUPPLY_VOLTS)
+
+check-shift-power: shift-activity
+	python3 scripts/drop_report.py sources --config $(POWER_CONFIG) --def $(BUILD)/6_final.def \
+	  --supply $(SUPPLY_VOLTS) --out $(SHIFT_WORK)
+	rm -rf $(addprefix $(SHIFT_WORK)/,$(SHIFT_PATTERNS))
+	rm -f $(foreach pattern,$(SHIFT_PATTERNS),$(REPORTS)/drop_shift_$(pattern).rpt $(REPORTS)/em_shift_$(pattern).rpt)
+	$(call run_layout,scripts/shift_activity.tcl,$(SHIFT_WORK)/shift_activity.log)
+	jobs=""; \
+	for pattern in $(SHIFT_PATTERNS); do \
+	  ( export SHIFT_WINDOW_FOLDER=$(abspath $(SHIFT_WORK))/$$pattern; \
+	    $(call run_power_analysis,scripts/shift_power.tcl,2,$(SHIFT_WORK)/$$pattern/power.log) ) & \
+	  jobs="$$jobs $$!"; \
+	done; \
+	status=0; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	for pattern in $(SHIFT_PATTERNS); do \
+	  python3 scripts/drop_report.py report --own --ir $(SHIFT_WORK)/$$pattern --limits signoff/ple.limits.toml \
+	    --supply $(SUPPLY_VOLTS) --report $(REPORTS)/drop_shift_$$pattern.rpt || status=1; \
+	  python3 scripts/em_check.py --own --ir $(SHIFT_WORK)/$$pattern --config $(POWER_CONFIG) \
+	    --def $(BUILD)/6_final.def --tech-lef $(TECH_LEF) --macro-lefs $(MACRO_LEFS) \
+	    --report $(REPORTS)/em_shift_$$pattern.rpt || status=1; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off reports
+# ----------------------------------------------------------------------------
+
+# Drop and current density of the step storm come from the whole sign-off
+# run's static analysis, those of scan shift from check-shift-power, and the
+# trunk's from the routed layout.
+power-reports: check-shift-power
+	@mkdir -p $(HANDOFF)
+	status=0; \
+	python3 scripts/drop_report.py report --ir $(EM_SIGNOFF)/ir --signoff-report $(EM_SIGNOFF)/report.json \
+	  --limits signoff/ple.limits.toml --supply $(SUPPLY_VOLTS) --report $(HANDOFF)/drop_func.rpt || status=1; \
+	python3 scripts/em_check.py --ir $(EM_SIGNOFF)/ir --signoff-report $(EM_SIGNOFF)/report.json \
+	  --config $(POWER_CONFIG) --def $(BUILD)/6_final.def --tech-lef $(TECH_LEF) --macro-lefs $(MACRO_LEFS) \
+	  --report $(HANDOFF)/em_func.rpt || status=1; \
+	for pattern in $(SHIFT_PATTERNS); do \
+	  cp $(REPORTS)/drop_shift_$$pattern.rpt $(REPORTS)/em_shift_$$pattern.rpt $(HANDOFF)/ || status=1; \
+	done; \
+	python3 scripts/trunk_check.py --def $(BUILD)/6_final.def --spef $(BUILD)/6_final.spef \
+	  --tech-lef $(TECH_LEF) --liberty $(firstword $(FAST_LIBS)) --report $(REPORTS)/trunk_check.rpt \
+	  --handoff $(HANDOFF)/clock_trunk.rpt || status=1; \
+	ls -l $(HANDOFF); \
+	exit $$status
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+HANDOFF         ?= $(BUILD)/handoff
+HANDOFF_WORK    ?= $(BUILD)/handoff_work
+HANDOFF_CORNERS := slow fast
+HANDOFF_VIEWS   := $(HANDOFF)/ple.gds $(HANDOFF)/ple.lef $(HANDOFF)/ple.v $(HANDOFF)/ple_lvs.v \
+                   $(HANDOFF)/ple_func.sdc $(HANDOFF)/ple_shift.sdc \
+                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ple_$(corner).lib $(HANDOFF)/ple_$(corner).spef)
+
+# Read-back tolerances in ps (derived in the hand-off run record)
+NETLIST_SLACK_TOLERANCE ?= 1
+MODEL_PORT_TOLERANCE    ?= 10
+
+# Sign-off configuration that lists the supply taps
+HANDOFF_CONFIG ?= signoff/ple.toml
+
+# Set empty to run the read-back checks on views that are already there
+HANDOFF_VIEWS_TARGET ?= handoff-views
+
+NETLIST_READBACKS := $(addprefix handoff-readback-netlist-,$(HANDOFF_CORNERS))
+BLOCK_READBACKS   := $(addprefix handoff-readback-block-,$(HANDOFF_CORNERS))
+MODEL_READBACKS   := $(addprefix handoff-readback-model-,$(HANDOFF_CORNERS))
+
+.PHONY: handoff handoff-views handoff-check-abstract handoff-check-netlist handoff-check-model \
+        handoff-readback-probe $(NETLIST_READBACKS) $(BLOCK_READBACKS) $(MODEL_READBACKS)
+
+handoff: handoff-check-abstract handoff-check-netlist handoff-check-model power-reports
+	@tail -1 $(REPORTS)/handoff_abstract.rpt
+	@tail -1 $(REPORTS)/handoff_netlist.rpt
+	@cat $(foreach corner,$(HANDOFF_CORNERS),$(REPORTS)/handoff_model_$(corner).rpt) | grep -E '^(pass|fail):'
+
+handoff-views: $(HANDOFF_VIEWS)
+
+$(HANDOFF)/% $(HANDOFF_WORK)/% handoff-check-% handoff-readback-%: export HANDOFF_SOURCE = $(abspath $(BUILD))
+$(HANDOFF)/% $(HANDOFF_WORK)/% handoff-check-% handoff-readback-%: export HANDOFF_DIR = $(abspath $(HANDOFF))
+$(HANDOFF)/% $(HANDOFF_WORK)/% handoff-check-% handoff-readback-%: export HANDOFF_WORK_DIR = $(abspath $(HANDOFF_WORK))
+$(NETLIST_READBACKS) $(BLOCK_READBACKS) $(MODEL_READBACKS): export VIEW_CORNER = $(lastword $(subst -, ,$@))
+$(BLOCK_READBACKS): export VIEW_SIDE = block
+$(MODEL_READBACKS): export VIEW_SIDE = model
+
+# ----------------------------------------------------------------------------
+# Views from the final routed database
+# ----------------------------------------------------------------------------
+
+$(HANDOFF)/ple.gds: $(BUILD)/6_final.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/ple.v: $(BUILD)/6_final.v
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/ple.lef $(HANDOFF)/ple_lvs.v &: $(BUILD)/6_final.odb $(LAYOUT_VIEWS) flow/libraries.tcl \
+                                           flow/handoff_abstract.tcl
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	$(call run_layout,flow/handoff_abstract.tcl,$(LOGS)/handoff_abstract.log)
+
+$(HANDOFF)/ple_func.sdc $(HANDOFF)/ple_shift.sdc $(HANDOFF_WORK)/views_func.sdc &: $(BUILD)/6_final.odb \
+        $(SDC_FILE) $(SHIFT_SDC_FILE) $(LAYOUT_VIEWS) $(FAST_LIBS) $(FLOW_COMMON) flow/scenes.tcl \
+        tools/layout_hooks.tcl flow/handoff_constraints.tcl
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	$(call run_layout,flow/handoff_constraints.tcl,$(LOGS)/handoff_constraints.log)
+	grep '^handoff:' $(LOGS)/handoff_constraints.log
+
+# One session a corner, so that no view sees the other corner's libraries
+$(HANDOFF)/ple_%.lib $(HANDOFF)/ple_%.spef $(HANDOFF_WORK)/%_database.txt: export VIEW_CORNER = $*
+$(HANDOFF)/ple_%.lib $(HANDOFF)/ple_%.spef $(HANDOFF_WORK)/%_database.txt: $(BUILD)/6_final.odb \
+        $(HANDOFF)/ple_func.sdc $(HANDOFF)/ple_shift.sdc $(HANDOFF_WORK)/views_func.sdc \
+        $(LAYOUT_VIEWS) $(FAST_LIBS) flow/handoff_corner.tcl
+	$(call run_layout,flow/handoff_corner.tcl,$(LOGS)/handoff_$*.log)
+	cat $(HANDOFF_WORK)/$*_database.txt
+
+# ----------------------------------------------------------------------------
+# Read-back checks
+# ----------------------------------------------------------------------------
+
+# LEF abstract against the final DEF
+handoff-check-abstract: | $(HANDOFF_VIEWS_TARGET)
+	@mkdir -p $(HANDOFF_WORK)
+	rm -f $(HANDOFF_WORK)/abstract_readback.txt
+	$(call run_layout,scripts/view_readback_abstract.tcl,$(LOGS)/handoff_readback_abstract.log)
+	python3 scripts/check_handoff_views.py abstract --records $(HANDOFF_WORK)/abstract_readback.txt \
+	  --config $(HANDOFF_CONFIG) --lvs-netlist $(HANDOFF)/ple_lvs.v --report $(REPORTS)/handoff_abstract.rpt
+
+# Netlist, SPEF and SDC in a fresh timer, against the database's own timing
+handoff-check-netlist: $(NETLIST_READBACKS)
+	python3 scripts/check_handoff_views.py netlist \
+	  --reference $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(corner)_database.txt) \
+	  --readback $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(corner)_netlist.txt) \
+	  --log $(foreach corner,$(HANDOFF_CORNERS),$(LOGS)/handoff_readback_netlist_$(corner).log) \
+	  --sdc $(HANDOFF)/ple_func.sdc $(HANDOFF)/ple_shift.sdc \
+	  --tolerance-ps $(NETLIST_SLACK_TOLERANCE) --report $(REPORTS)/handoff_netlist.rpt
+
+$(NETLIST_READBACKS): | $(HANDOFF_VIEWS_TARGET)
+	@mkdir -p $(HANDOFF_WORK)
+	rm -f $(HANDOFF_WORK)/$(VIEW_CORNER)_netlist.txt
+	$(call run_layout,scripts/view_readback_netlist.tcl,$(LOGS)/handoff_readback_netlist_$(VIEW_CORNER).log)
+
+# Timing models against the block's own port timing, each corner
+handoff-check-model: $(BLOCK_READBACKS) $(MODEL_READBACKS)
+	status=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  python3 scripts/check_handoff_views.py model --corner $$corner --model $(HANDOFF)/ple_$$corner.lib \
+	    --block $(HANDOFF_WORK)/$${corner}_ports_block.txt --model-table $(HANDOFF_WORK)/$${corner}_ports_model.txt \
+	    --block-log $(LOGS)/handoff_readback_ports_$${corner}_block.log \
+	    --model-log $(LOGS)/handoff_readback_ports_$${corner}_model.log \
+	    --tolerance-ps $(MODEL_PORT_TOLERANCE) --report $(REPORTS)/handoff_model_$$corner.rpt || status=1; \
+	done; \
+	exit $$status
+
+$(BLOCK_READBACKS) $(MODEL_READBACKS): handoff-readback-probe
+	rm -f $(HANDOFF_WORK)/$(VIEW_CORNER)_ports_$(VIEW_SIDE).txt
+	$(call run_layout,scripts/view_readback_ports.tcl,$(LOGS)/handoff_readback_ports_$(VIEW_CORNER)_$(VIEW_SIDE).log)
+
+handoff-readback-probe: | $(HANDOFF_VIEWS_TARGET)
+	@mkdir -p $(HANDOFF_WORK)
+	python3 scripts/check_handoff_views.py prepare-model --netlist $(HANDOFF)/ple.v \
+	  --sdc $(HANDOFF_WORK)/views_func.sdc --wrapper $(HANDOFF_WORK)/model_wrapper.v \
+	  --probe $(HANDOFF_WORK)/ports_probe.sdc
 
 # ============================================================================
 # Landing checks

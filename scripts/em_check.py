@@ -307,44 +307,85 @@ def record(worst, layer, density, net, where, basis, unit):
 
 
 # ============================================================================
+# Workloads
+# ============================================================================
+
+def signoff_workload(path):
+    """Workload, window, power and analysed layout of a sign-off run."""
+    report = json.load(open(path))
+    checks = report.get("checks", {})
+    power = checks.get("power", {})
+    total = next((item["text"] for item in power.get("items", []) if item["name"] == "total"), "")
+    workload = re.search(r"on the run (\S+), mode (\S+), corner (\S+)", total)
+    window = next((re.search(r"from (\S+) to (\S+) ns", note) for note in power.get("notes", [])
+                   if "counted from" in note), None)
+    statuses = (power.get("status"), checks.get("ir", {}).get("status"))
+    figures = report.get("figures", {})
+    digests = [value for name, value in report.get("inputs", {}).items() if name.endswith(".def")]
+    return (workload.groups() if workload else None,
+            tuple(float(value) for value in window.groups()) if window else None,
+            figures.get("power_mw"), figures.get("macro_power_mw"), digests, statuses)
+
+
+def own_workload(folder):
+    """Workload, window, power and analysed layout of an own analysis."""
+    fields = {}
+    for line in open("%s/workload.txt" % folder):
+        if line.strip():
+            key, value = line.split(None, 1)
+            fields[key] = value.strip()
+    groups = json.load(open("%s/power.json" % folder))
+    macros = 0.0
+    with open("%s/instances.tsv" % folder) as stream:
+        for row in csv.DictReader(stream, delimiter="\t"):
+            if row["cell"].startswith("RM_IHPSG13_"):
+                macros += float(row["total_w"])
+    return ((fields["run"], fields["mode"], fields["corner"]),
+            (float(fields["from_ns"]), float(fields["to_ns"])),
+            1e3 * float(groups["Total"]["total"]), 1e3 * macros, [fields["layout_sha256"]])
+
+
+# ============================================================================
 # Main
 # ============================================================================
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--ir", required=True, help="the sign-off run's folder of current files")
-    parser.add_argument("--signoff-report", required=True, help="the sign-off run's report.json")
+    parser.add_argument("--ir", required=True, help="folder of current files")
+    given = parser.add_mutually_exclusive_group(required=True)
+    given.add_argument("--signoff-report", help="report.json of the sign-off run whose files --ir holds")
+    given.add_argument("--own", action="store_true", help="workload and power files lie in the --ir folder")
     parser.add_argument("--config", required=True, help="sign-off configuration")
+    parser.add_argument("--bar", type=float, default=BAR, help="a tighter share of the derated limit")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--macro-lefs", nargs="*", default=[])
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--report", required=True)
-    parser.add_argument("--excerpt", required=True)
+    parser.add_argument("--excerpt", help="the report's main lines, indented for a run record")
     options = parser.parse_args()
 
     faults = []
+    if options.bar > BAR:
+        raise ValueError("a bar of %.0f%% is looser than the specification's %.0f%%" % (100 * options.bar, 100 * BAR))
+    bar = options.bar
 
-    # Workload and power of the sign-off run
-    report = json.load(open(options.signoff_report))
-    checks = report.get("checks", {})
-    power = checks.get("power", {})
-    if power.get("status") != "pass" or checks.get("ir", {}).get("status") != "pass":
-        faults.append("the sign-off run's power and ir checks did not both pass")
-    total = next((item["text"] for item in power.get("items", []) if item["name"] == "total"), "")
-    workload = re.search(r"on the run (\S+), mode (\S+), corner (\S+)", total)
-    window = next((re.search(r"from (\S+) to (\S+) ns", note) for note in power.get("notes", [])
-                   if "counted from" in note), None)
-    power_mw = report.get("figures", {}).get("power_mw")
-    if not workload or power_mw is None:
-        faults.append("the sign-off report names no workload or power")
-    config = tomllib.load(open(options.config, "rb")).get("power", {})
-
-    # The layout must be the one that the sign-off run analysed.
     digest = hashlib.sha256(open(options.def_file, "rb").read()).hexdigest()
-    analysed = report.get("inputs", {}).get(options.def_file)
-    if analysed != digest:
-        faults.append("%s is not the layout that the sign-off run analysed" % options.def_file)
+    if options.own:
+        workload, window, power_mw, macro_mw, analysed = own_workload(options.ir)
+        window_names = None
+    else:
+        workload, window, power_mw, macro_mw, analysed, statuses = signoff_workload(options.signoff_report)
+        if statuses != ("pass", "pass"):
+            faults.append("the sign-off run's power and ir checks did not both pass")
+        config = tomllib.load(open(options.config, "rb")).get("power", {})
+        window_names = (config.get("from_ns", "-"), config.get("to_ns", "-"))
+    if not workload or not window or power_mw is None:
+        faults.append("the analysis names no workload, window or power")
+
+    # The layout must be the one that was analysed.
+    if digest not in analysed:
+        faults.append("%s is not the layout that was analysed" % options.def_file)
 
     layers, lef_vias = read_tech_lef(options.tech_lef)
     macros = read_macro_lefs(options.macro_lefs)
@@ -375,7 +416,7 @@ def main():
               if layers[name]["dc"] is not None and layers[name]["type"] in ("ROUTING", "CUT")]
     top = max(layers[name]["order"] for name in counts)
     judged = [name for name in judged if layers[name]["order"] <= top]
-    header = "%-10s %-5s %7s  %-13s %-13s %-14s %10s  %-4s  %-10s  %s" % (
+    header = "%-10s %-5s %7s  %-13s %-13s %-14s %10s  %-4s  %-11s  %s" % (
         "Layer", "Kind", "Items", "LEF limit", "Derated", "Worst", "Of derated", "Net", "Width", "Where (um)")
     lines.append(header)
     lines.append("-" * len(header))
@@ -392,25 +433,28 @@ def main():
         entry = worst[name]
         share = entry["density"] / derated
         highest = max(highest, share)
-        lines.append("%-10s %-5s %7d  %-13s %-13s %-14s %9.1f%%  %-4s  %-10s  %s" % (
+        lines.append("%-10s %-5s %7d  %-13s %-13s %-14s %9.1f%%  %-4s  %-11s  %s" % (
             name, kind, counts[name], "%.3g %s" % (limit, unit), "%.3g %s" % (derated, unit),
             "%.4f %s" % (entry["density"], unit), 100 * share, entry["net"], entry["basis"], entry["where"]))
-        if share > BAR:
-            faults.append("%s at %.1f%% of the derated limit, over %.0f%%" % (name, 100 * share, 100 * BAR))
+        if share > bar:
+            faults.append("%s at %.1f%% of the derated limit, over %.0f%%" % (name, 100 * share, 100 * bar))
 
     out = []
-    out.append("Supply current density at peak power")
+    out.append("Supply current density, %s mode" % (workload[1] if workload else "unknown"))
     out.append("")
     if workload:
-        out.append("%-10s %s, mode %s, corner %s" % ("workload", *workload.groups()))
-    if window:
-        out.append("%-10s %s to %s (%.0f to %.0f ns)" % ("window", config.get("from_ns", "-"), config.get("to_ns", "-"),
-                                                       *(float(value) for value in window.groups())))
+        out.append("%-10s %s, mode %s, corner %s" % ("workload", *workload))
+    if window and window_names:
+        out.append("%-10s %s to %s (%.0f to %.0f ns)" % ("window", *window_names, *window))
+    elif window:
+        out.append("%-10s %.1f to %.1f ns (%.1f ns)" % ("window", *window, window[1] - window[0]))
     if power_mw is not None:
         out.append("%-10s %.2f mW" % ("power", power_mw))
+    if macro_mw is not None:
+        out.append("%-10s %.2f mW in the 16 SRAM macros, from the kit's Liberty (estimate)" % ("of which", macro_mw))
     out.append("%-10s %s" % ("layout", options.def_file))
     out.append("%-10s %.0f%% of the derated limit, which is %.0f%% of the technology LEF's DC limit"
-               % ("bar", 100 * BAR, 100 * DERATE))
+               % ("bar", 100 * bar, 100 * DERATE))
     out.append("")
     out.extend(lines)
     out.append("")
@@ -422,13 +466,15 @@ def main():
     for fault in faults:
         out.append("FAIL %s" % fault)
     verdict = "em: %s, worst %.1f%% of the derated limit (bar %.0f%%)" % (
-        "FAIL" if faults else "PASS", 100 * highest, 100 * BAR)
+        "FAIL" if faults else "PASS", 100 * highest, 100 * bar)
     out.append(verdict)
 
     with open(options.report, "w") as stream:
         stream.write("\n".join(out) + "\n")
-    with open(options.excerpt, "w") as stream:
-        stream.write("\n".join(["    " + line if line else "" for line in out[2:7] + [""] + lines + ["", verdict]]) + "\n")
+    if options.excerpt:
+        with open(options.excerpt, "w") as stream:
+            stream.write("\n".join(["    " + line if line else ""
+                                    for line in out[2:out.index("", 2)] + [""] + lines + ["", verdict]]) + "\n")
     print("\n".join(out))
     return 1 if faults else 0
 

@@ -110,6 +110,38 @@ module ple_scan_tb;
   endfunction
 
   // ==========================================================================
+  // Activity dump
+  // ==========================================================================
+
+  // With +activity_vcd=FILE the nets of the netlist are dumped for power
+  // analysis. A window holds the 32 cycles at the end of a pattern in which
+  // every chain carries only that pattern's bits, and is printed with its
+  // bounds 10 ns before a falling edge, where nothing switches. The dump
+  // covers the alternating and the pseudo-random window.
+  string activity_file;
+
+  function automatic real window_start(int pattern);
+    return PERIOD * (pattern * segment + longest) - 10.0;
+  endfunction
+
+  function automatic real window_end(int pattern);
+    return PERIOD * ((pattern + 1) * segment) - 10.0;
+  endfunction
+
+  initial begin
+    if ($value$plusargs("activity_vcd=%s", activity_file)) begin
+      #1;
+      $display("ACTIVITY alternating %0.1f %0.1f", window_start(2), window_end(2));
+      $display("ACTIVITY random %0.1f %0.1f", window_start(3), window_end(3));
+      #(window_start(2) - 6.0);
+      $dumpfile(activity_file);
+      $dumpvars(1, dut);
+      #(window_end(3) - window_start(2) + 10.0);
+      $dumpoff;
+    end
+  end
+
+  // ==========================================================================
   // Shift and compare
   // ==========================================================================
 

@@ -1,0 +1,16 @@
+# ============================================================================
+# handoff_abstract.tcl    LEF abstract and LVS netlist of the routed block
+# ============================================================================
+
+source $::env(FLOW_DIR)/libraries.tcl
+read_db $::env(HANDOFF_SOURCE)/6_final.odb
+
+set handoff $::env(HANDOFF_DIR)
+
+# The writer keeps the pin shapes, the supply taps as the VDD and VSS pins and
+# the antenna data of every signal pin, and merges the block's own metal into
+# obstructions by layer.
+write_abstract_lef $handoff/ple.lef
+
+# Physical cells stay in, with their supply pins, for the top's LVS
+write_verilog -include_pwr_gnd $handoff/ple_lvs.v

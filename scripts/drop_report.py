@@ -1,0 +1,276 @@
+#!/usr/bin/env python3
+# ============================================================================
+# drop_report.py    Static drop of each supply rail
+# ============================================================================
+
+import argparse
+import csv
+import json
+import re
+import sys
+import tomllib
+
+SUPPLY = 1.2
+TAP_LAYER = "TopMetal1"
+TAP_SIZE = 3.0
+AGREEMENT = 0.01
+
+
+# ============================================================================
+# Workloads
+# ============================================================================
+
+def signoff_workload(path):
+    """Workload, power and drop items of a whole sign-off run."""
+    report = json.load(open(path))
+    checks = report.get("checks", {})
+    power = checks.get("power", {})
+    total = next((item["text"] for item in power.get("items", []) if item["name"] == "total"), "")
+    found = re.search(r"on the run (\S+), mode (\S+), corner (\S+)", total)
+    window = next((re.search(r"from (\S+) to (\S+) ns", note) for note in power.get("notes", [])
+                   if "counted from" in note), None)
+    figures = report.get("figures", {})
+    if not found or not window or "power_mw" not in figures:
+        raise ValueError("%s names no workload, window or power" % path)
+    drops = {}
+    for item in checks.get("ir", {}).get("items", []):
+        value = re.match(r"([\d.]+) %", item["text"])
+        if item["name"].startswith("drop/") and value:
+            drops[item["name"][5:]] = float(value.group(1))
+    return {
+        "run": found.group(1),
+        "mode": found.group(2),
+        "corner": found.group(3),
+        "from_ns": float(window.group(1)),
+        "to_ns": float(window.group(2)),
+        "power_mw": figures["power_mw"],
+        "macro_mw": figures.get("macro_power_mw"),
+        "statuses": (power.get("status"), checks.get("ir", {}).get("status")),
+        "signoff_drops": drops,
+        "source": "the sign-off run's static analysis (%s)" % path,
+    }
+
+
+def macro_power(folder):
+    """Total power in W of the SRAM macros in an instance power table."""
+    total = 0.0
+    count = 0
+    with open("%s/instances.tsv" % folder) as stream:
+        for row in csv.DictReader(stream, delimiter="\t"):
+            if row["cell"].startswith("RM_IHPSG13_"):
+                total += float(row["total_w"])
+                count += 1
+    if count != 16:
+        raise ValueError("%s/instances.tsv holds %d SRAM macros, 16 expected" % (folder, count))
+    return total
+
+
+def own_workload(folder):
+    """Workload and power of an analysis of the project's own."""
+    fields = {}
+    for line in open("%s/workload.txt" % folder):
+        if line.strip():
+            key, value = line.split(None, 1)
+            fields[key] = value.strip()
+    groups = json.load(open("%s/power.json" % folder))
+    return {
+        "run": fields["run"],
+        "mode": fields["mode"],
+        "corner": fields["corner"],
+        "from_ns": float(fields["from_ns"]),
+        "to_ns": float(fields["to_ns"]),
+        "power_mw": 1e3 * float(groups["Total"]["total"]),
+        "macro_mw": 1e3 * macro_power(folder),
+        "annotated": (int(fields["annotated"]), int(fields["pins"])),
+        "statuses": ("pass", "pass"),
+        "signoff_drops": {},
+        "source": "the project's own static analysis (%s)" % folder,
+    }
+
+
+# ============================================================================
+# Drop
+# ============================================================================
+
+def rail_drop(path, supply):
+    """Worst and mean drop of one rail from a voltage file, in V."""
+    worst = None
+    total = 0.0
+    count = 0
+    with open(path) as stream:
+        rows = csv.DictReader(stream)
+        if rows.fieldnames is None or "Voltage" not in rows.fieldnames:
+            raise ValueError("%s has no voltage column" % path)
+        for row in rows:
+            drop = abs(supply - float(row["Voltage"]))
+            total += drop
+            count += 1
+            if worst is None or drop > worst[0]:
+                worst = (drop, row["Instance"], float(row["X location"]), float(row["Y location"]), row["Layer"])
+    if not count:
+        raise ValueError("%s holds no pin" % path)
+    return worst, total / count, count
+
+
+# ============================================================================
+# Commands
+# ============================================================================
+
+def read_taps(path):
+    """Supply pin shapes of the layout by net: layer and box in um."""
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    section = re.search(r"^PINS\s+\d+\s*;(.*?)^END PINS", text, re.M | re.S)
+    taps = {}
+    for pin in re.finditer(r"^\s*-\s+\S+\s+\+\s+NET\s+(\S+)(.*?);", section.group(1) if section else "", re.M | re.S):
+        if "+ SPECIAL" not in pin.group(2):
+            continue
+        for layer, x1, y1, x2, y2, x, y, orient in re.findall(
+                r"\+\s*LAYER\s+(\S+)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*"
+                r"\+\s*(?:FIXED|PLACED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", pin.group(2)):
+            box = [int(value) / units for value in (x1, y1, x2, y2)]
+            if orient in ("E", "W", "FE", "FW"):
+                box = [box[1], box[0], box[3], box[2]]
+            half_x, half_y = max(abs(box[0]), abs(box[2])), max(abs(box[1]), abs(box[3]))
+            centre = (int(x) / units, int(y) / units)
+            taps.setdefault(pin.group(1), []).append(
+                (layer, [centre[0] - half_x, centre[1] - half_y, centre[0] + half_x, centre[1] + half_y]))
+    return taps
+
+
+def write_sources(options):
+    """One file of feed points a rail, from the sign-off configuration."""
+    config = tomllib.load(open(options.config, "rb"))
+    sources = config.get("power", {}).get("sources", {})
+    taps = read_taps(options.def_file)
+    for net, volts in (("VDD", options.supply), ("VSS", 0.0)):
+        points = sources.get(net, [])
+        if len(points) != 5:
+            raise ValueError("%s has %d sources of %s, five expected" % (options.config, len(points), net))
+
+        # Each point must fall on its own tap of the layout, and every tap
+        # must be fed.
+        fed = set()
+        for layer, x, y in points:
+            found = [number for number, (tap_layer, box) in enumerate(taps.get(net, []))
+                     if tap_layer == layer and box[0] <= x <= box[2] and box[1] <= y <= box[3]]
+            if not found:
+                raise ValueError("the %s source at (%.2f, %.2f) on %s is on no tap of %s"
+                                 % (net, x, y, layer, options.def_file))
+            fed.add(found[0])
+        if len(fed) != len(taps.get(net, [])) or len(fed) != len(points):
+            raise ValueError("%d sources of %s feed %d of its %d taps"
+                             % (len(points), net, len(fed), len(taps.get(net, []))))
+        # The solver feeds a rail on its top layer, so every point must lie there.
+        if {point[0] for point in points} != {TAP_LAYER}:
+            raise ValueError("%s feeds %s on %s, not on %s alone"
+                             % (options.config, net, ", ".join(sorted({point[0] for point in points})), TAP_LAYER))
+        with open("%s/%s.vsrc" % (options.out, net), "w") as stream:
+            for layer, x, y in points:
+                stream.write("%.3f, %.3f, %.3f, %.3f\n" % (x, y, TAP_SIZE, volts))
+    return 0
+
+
+def write_report(options):
+    limits = tomllib.load(open(options.limits, "rb")).get("limits", {})
+    bar = float(limits["ir_drop_pct"])
+    if options.bar_pct is not None:
+        if options.bar_pct > bar:
+            raise ValueError("a bar of %.2f%% is looser than the specification's %.2f%%" % (options.bar_pct, bar))
+        bar = options.bar_pct
+
+    if options.signoff_report:
+        workload = signoff_workload(options.signoff_report)
+    else:
+        workload = own_workload(options.ir)
+
+    faults = []
+    if workload["statuses"] != ("pass", "pass"):
+        faults.append("the sign-off run's power and ir checks did not both pass")
+    if "annotated" in workload:
+        annotated, pins = workload["annotated"]
+        if annotated < 0.95 * pins:
+            faults.append("only %d of %d pins have activity from the dump" % (annotated, pins))
+
+    out = []
+    out.append("Static drop, %s mode" % workload["mode"])
+    out.append("")
+    out.append("%-12s %s, mode %s, corner %s" % ("workload", workload["run"], workload["mode"], workload["corner"]))
+    out.append("%-12s %.1f to %.1f ns (%.1f ns)" % ("window", workload["from_ns"], workload["to_ns"],
+                                                  workload["to_ns"] - workload["from_ns"]))
+    out.append("%-12s %.2f mW" % ("power", workload["power_mw"]))
+    if workload["macro_mw"] is not None:
+        out.append("%-12s %.2f mW in the 16 SRAM macros (estimate)" % ("of which", workload["macro_mw"]))
+    out.append("%-12s %s" % ("analysis", workload["source"]))
+    out.append("%-12s %.2f%% of %.2f V a rail, fed at the ten %s taps" % ("bar", bar, options.supply, TAP_LAYER))
+    out.append("")
+
+    shares = []
+    header = "%-5s %10s %8s %10s %7s  %-9s  %-22s  %s" % (
+        "Rail", "Worst mV", "Worst %", "Mean mV", "Pins", "Layer", "Where (um)", "Instance")
+    out.append(header)
+    out.append("-" * len(header))
+    for net in options.nets:
+        supply = 0.0 if net == "VSS" else options.supply
+        (worst, instance, x, y, layer), mean, count = rail_drop("%s/%s.voltage.csv" % (options.ir, net), supply)
+        share = 100 * worst / options.supply
+        shares.append(share)
+        out.append("%-5s %10.2f %7.3f%% %10.2f %7d  %-9s  %-22s  %s" % (
+            net, 1e3 * worst, share, 1e3 * mean, count, layer, "(%.2f, %.2f)" % (x, y), instance))
+        if share > bar:
+            faults.append("%s drops %.3f%%, over %.2f%%" % (net, share, bar))
+        signoff = workload["signoff_drops"].get(net)
+        if options.signoff_report:
+            if signoff is None:
+                faults.append("the sign-off report gives no drop of %s" % net)
+            elif abs(signoff - share) > AGREEMENT * max(signoff, share):
+                faults.append("%s drop of %.4f%% differs from the sign-off report's %.4f%%" % (net, share, signoff))
+            else:
+                out.append("%-5s agrees with the sign-off report's %.4f%%" % ("", signoff))
+    out.append("")
+
+    out.append("The SRAM macros' power is the internal energy of their clock, address and data pins")
+    out.append("in the kit's Liberty views, and is an estimate. Its clock energy of a read or write is")
+    out.append("conditioned on the enables, which the analysis takes as independent, so a macro whose")
+    out.append("enables switch together can be undercounted.")
+    for fault in faults:
+        out.append("FAIL %s" % fault)
+    out.append("drop: %s, worst %.3f%% (bar %.2f%%)" % ("FAIL" if faults else "PASS", max(shares), bar))
+
+    with open(options.report, "w") as stream:
+        stream.write("\n".join(out) + "\n")
+    print("\n".join(out))
+    return 1 if faults else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    sources = commands.add_parser("sources", help="feed points of each rail")
+    sources.add_argument("--config", required=True, help="sign-off configuration")
+    sources.add_argument("--def", dest="def_file", required=True, help="layout with the supply taps")
+    sources.add_argument("--supply", type=float, default=SUPPLY)
+    sources.add_argument("--out", required=True)
+
+    report = commands.add_parser("report", help="drop report of each rail")
+    report.add_argument("--ir", required=True, help="folder of the voltage files")
+    given = report.add_mutually_exclusive_group(required=True)
+    given.add_argument("--signoff-report", help="report.json of a whole sign-off run")
+    given.add_argument("--own", action="store_true", help="workload and power files lie in the folder")
+    report.add_argument("--limits", required=True, help="limits of the specification")
+    report.add_argument("--bar-pct", type=float, help="a tighter bar than the specification's")
+    report.add_argument("--supply", type=float, default=SUPPLY)
+    report.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
+    report.add_argument("--report", required=True)
+
+    options = parser.parse_args()
+    return write_sources(options) if options.command == "sources" else write_report(options)
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (OSError, KeyError, ValueError) as error:
+        print("drop: FAIL cannot read the inputs: %s" % error)
+        sys.exit(1)
