@@ -122,8 +122,10 @@ set_dont_touch [get_nets $trunk_nets]
 # Trunk wiring
 # ----------------------------------------------------------------------------
 
+# The wire from the west entry pin to the first trunk buffer takes the same
+# rule, because the trunk is twice the least width from the pin on.
 create_ndr -name clock_trunk -width *2 -spacing *2
-foreach net $trunk_nets {
+foreach net [linsert $trunk_nets 0 clk] {
     assign_ndr -ndr clock_trunk -net $net
 }
 hook_keep_to_layer $trunk_nets $trunk_layer

@@ -94,10 +94,10 @@ def read_def(path, rule_name, port):
     for match in re.finditer(r"^\s*-\s+(\S+)(.*?);\s*$", def_section(text, "NETS"), re.M | re.S):
         body = match.group(2)
         name = match.group(1).replace("\\", "")
-        if "NONDEFAULTRULE %s" % rule_name in body:
+        if re.match(r"\s*\(\s*PIN\s+%s\s*\)" % re.escape(port), body):
+            entry = (name, read_wires(body, units), "NONDEFAULTRULE %s" % rule_name in body)
+        elif "NONDEFAULTRULE %s" % rule_name in body:
             nets[name] = read_wires(body, units)
-        elif re.match(r"\s*\(\s*PIN\s+%s\s*\)" % re.escape(port), body):
-            entry = (name, read_wires(body, units))
     return units, rules.get(rule_name), nets, entry
 
 
@@ -172,7 +172,9 @@ def main():
         faults.append("no net is routed under the rule %s" % arguments.rule)
     if entry is None:
         faults.append("no net leaves the port %s" % arguments.clock)
-    segments = ([(entry[0], entry[1], {})] if entry else []) + [(name, net, rule or {}) for name, net in sorted(nets.items())]
+    # The entry wire is drawn at the rule's widths only where it carries the rule.
+    segments = ([(entry[0], entry[1], (rule or {}) if entry[2] else {})] if entry else []) \
+        + [(name, net, rule or {}) for name, net in sorted(nets.items())]
     caps = read_spef_caps(arguments.spef, {name for name, _, _ in segments})
 
     # Width: every layer of the rule is at least twice the layer's least width.
