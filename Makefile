@@ -45,7 +45,7 @@ include tools/flow.mk
 
 .PHONY: synth floorplan place picture ci-flow equivalence check-floorplan ci clean-layout tool-versions FORCE \
         scan cts route final gds signoff check-clock check-trunk check-topmetal2 picture-routed \
-        check-scan check-reset check-em check-hold
+        check-scan check-reset check-em check-hold check-die
 
 # ============================================================================
 # Content stamps
@@ -170,6 +170,11 @@ check-floorplan: place
 	python3 scripts/check_floorplan.py --def $(BUILD)/3_place.def --floorplan-def $(BUILD)/2_floorplan.def \
 	  --settings flow/settings.tcl --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
 
+# Every shape of the final layout and of its GDS inside the die
+check-die: gds
+	python3 scripts/check_floorplan.py --def $(BUILD)/6_final.def --floorplan-def $(BUILD)/2_floorplan.def \
+	  --settings flow/settings.tcl --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --gds $(BUILD)/6_final.gds
+
 equivalence: place
 	$(call run_equivalence,$(RTL_FILES),$(BUILD)/3_place.v,$(BUILD)/equivalence)
 
@@ -292,6 +297,7 @@ signoff: gds
 	$(MAKE) check-clock || status=1; \
 	$(MAKE) check-trunk || status=1; \
 	$(MAKE) check-topmetal2 || status=1; \
+	$(MAKE) check-die || status=1; \
 	$(MAKE) check-em || status=1; \
 	$(MAKE) check-hold || status=1; \
 	$(MAKE) handoff || status=1; \

@@ -286,18 +286,57 @@ register.
 
 The outline is a 4:1 rectangle between the sensor interface (north) and the
 coil-driver interface (south). Utilization is the standard-cell area of the scan
-netlist over the core area less the macro area, and the outline is sized for
+netlist over the core area less the macro area, and the outline was sized for
 53% at the first synthesis:
 
 ``core area = macro area + cell area / 0.53``, ``W = 2 x sqrt(core area)``,
 ``H = W / 4``.
 
-At the first synthesis (run 01) the scan netlist holds 650,125 um2 of cells,
-so the core is 3,430,204 um2 and the outline 3,704.4 x 926.1 um in 245 rows,
-with 52.99% utilization measured on the floorplan. The RTL is frozen, and with
-it the outline.
+At the first synthesis (run 01) the scan netlist held 650,125 um2 of cells,
+so the core came to 3,430,204 um2 and the outline to 3,704.4 x 926.1 um, which
+is 245 rows. The RTL is frozen, and with it the outline. The die is fixed at
+exactly 3,704.4 x 926.1 um (3,430,645 um2).
 
-8.2 Macro row
+8.2 Core margins
+----------------
+
+The core is inset in the die so that every shape of the block lies inside the
+die, which the block's LEF abstract and chip integration require. Each margin is
+the least whole number of rows or sites that holds the shapes at that edge.
+
+* North and south: the Metal1 rails are centred on the row boundaries and are
+  0.44 um wide, and the TopMetal1 straps end 0.63 um past the edge rails to
+  enclose the TopMetal1 pads of their via stacks. One row (3.78 um) holds them,
+  with 3.15 um to spare.
+* West and east: the rails and Metal5 straps end at the core edge, and the
+  TopMetal1 straps start at least 8 um inside it. The cells' own layouts reach
+  past their sides, NWell by 0.24 um and pSD by 0.07 um, so the core needs one
+  site (0.48 um). The die is 7,717.5 sites wide, and the east margin also takes
+  the half site left over.
+
+The resulting core and its utilization with the frozen RTL are listed below.
+
+.. table:: Outline and core
+
+   ==============================  ======================================
+   Figure                          Value
+   ==============================  ======================================
+   Die                             (0, 0) to (3,704.40, 926.10) um
+   Core                            (0.48, 3.78) to (3,703.68, 922.32) um
+   Rows                            243 of 7,715 sites
+   Margins                         3.78 um north and south, 0.48 um west,
+                                   0.72 um east
+   Core area                       3,401,537 um2
+   Cells of the scan netlist       649,989 um2
+   Utilization at the floorplan    54.25%
+   ==============================  ======================================
+
+The margins take 29,108 um2 of the die, which raises utilization from the
+53% that sized the outline to 54.25%. The floorplan check holds utilization at
+the floorplan within 2 points of 53%, and fails on any rail, strap, via, pin,
+macro or cell that reaches past the die.
+
+8.3 Macro row
 -------------
 
 The macros form one row along the north edge, flush with the core, each rotated
@@ -312,35 +351,66 @@ strip, six lane tiles and the east strip.
 * East strip: the gains and state macros facing the PD column, with the sensor
   pins above it on the north edge and the force pins below it on the south edge.
 
-A channel about 100 um high runs along the south edge under the row. It carries
-the step broadcast, the ring's write bus to the banks and its read-return bus,
+The macros stand flush with the north edge of the core (y = 922.32 um). Each
+column between facing pin edges gets a share of the free width in proportion to
+its logic, and at least 40 um. The PD column also holds the span of the sensor
+pins above it, and each lane column gets the mean of the lanes' logic. The
+columns at the frozen RTL are listed below.
+
+.. table:: Logic columns of the macro row
+
+   ==========  ==============  ==========  ===========
+   Column      West edge (um)  Width (um)  Logic (um2)
+   ==========  ==============  ==========  ===========
+   receiver    220.25          40.00       14,043
+   lane 0      676.16          75.73       47,376
+   lane 1      1,139.37        75.73       47,376
+   lane 2      1,602.58        75.73       47,376
+   lane 3      2,065.79        75.73       47,376
+   lane 4      2,529.00        75.73       47,376
+   lane 5      2,992.21        75.73       47,376
+   PD          3,328.44        310.88      194,482
+   ==========  ==============  ==========  ===========
+
+A channel runs along the south edge under the row, 134.06 um high under the
+banks (the core's 918.54 um less the banks' 784.48 um) and 233.05 um under the
+step buffers. It carries the step broadcast, the ring's write bus to the banks and its read-return bus,
 the result bus (which also carries the own steps to the commit), the clock trunk
 and the power straps. Buses of the channel also route on Metal5 over the banks,
 which block only Metal1 to Metal4.
 
-8.3 Pins
+8.4 Pins
 --------
 
 Sensor pins are on the north edge, force pins on the south edge, the clocks,
 resets, command stream, ring input, test and scan pins on the west edge, and the
-ring output on the east edge.
+ring output on the east edge. Each pin is a 0.2 x 0.72 um rectangle from the
+die edge inward, on Metal2 or Metal4 on the north and south edges and on
+Metal3 on the west and east edges, where the pins stay within the height of the
+core's rows. The via stacks of the edge rails start 3.15 um from the die edge,
+so no stack meets a pin.
 
 9. Power grid
 =============
 
 Layers are Metal1 to TopMetal1, and TopMetal2 belongs to the chip grid. The grid
-has Metal1 rails, TopMetal1 straps across the whole height, and Metal5 straps
-across the whole width, over the banks too. The macros' supply pins are Metal4
+has Metal1 rails, TopMetal1 straps across the core's height, and Metal5 straps
+across its width, over the banks too. The TopMetal1 straps end 0.63 um past the
+edge rails, inside the core margins. The macros' supply pins are Metal4
 bars along their native width, so once a macro is rotated they run east to west.
 The TopMetal1 straps cross them, and each crossing of a same-net bar gets a
 TopVia1, Metal5 and Via4 stack. The strap pitch gives every macro both nets
 with at least 48 Via4 cuts per rail. ``VDDARRAY`` connects to ``VDD``.
 
 Supply enters from TopMetal2 at five tap sites on the long centerline, at
-``x = k W / 6`` (``k`` = 1 to 5), ``y = H / 2``. At each site the VDD and VSS
-taps sit on neighbouring TopMetal1 straps, one strap pitch apart. The taps are
-3 x 3 um TopMetal1 pins, VDD west and VSS east, 16.24 um apart. These are the
-block's supply pins. Only the five TopMetal1 straps under the taps of a rail
+``x = x0 + k W / 6`` (``k`` = 1 to 5), where ``x0`` and ``W`` are the west edge
+and width of the core, and at ``y = H / 2``, which the die and core share. At
+the fixed outline ``W / 6`` is 617.12 um, nineteen TopMetal1 pitches of
+32.48 um, and the first VDD tap is at (609.48, 463.05) um. At each site the VDD
+and VSS taps sit on neighbouring TopMetal1 straps of the two nets, half the
+same-net pitch (16.24 um) apart, VDD west and VSS east. The taps are TopMetal1
+pins as wide as their straps (3 um) and 30 um long along them (section 9.1).
+These are the block's supply pins. Only the five TopMetal1 straps under the taps of a rail
 are fed directly, so current reaches every other TopMetal1 strap east or west
 through the Metal5 straps, which therefore run over the banks as well as the
 standard-cell areas.
@@ -363,7 +433,14 @@ of half the technology LEF's DC limit on every rail, strap and via.
    Via1 to Via4      0.4 mA/cut     0.2 mA/cut        0.14 mA/cut
    TopVia1           1.4 mA/cut     0.7 mA/cut        0.49 mA/cut
    TopMetal1         15 mA/um       7.5 mA/um         5.25 mA/um
+   TopVia2           10 mA/cut      5 mA/cut          3.5 mA/cut
    ================  =============  ================  ============
+
+The chip's TopMetal2 grid lands on the taps with TopVia2 cuts of 0.9 um at a
+pitch of 1.96 um, enclosed by 0.5 um, so a 3 um strap takes one column of
+cuts. The sizing bound of section 9.2 (158 mA a rail) and the busiest tap's
+share of its rail in the step storm (8.5 of 30.1 mA in run 13, 28%) give
+45 mA, or 13 cuts at the bar. A tap 30 um long holds 15 cuts (52 mA).
 
 9.2 Metal5 straps
 -----------------
@@ -382,7 +459,7 @@ where ``w`` is the total Metal5 width of one rail in um. Half of the 19.2 mV is
 given to this path, the rest to TopMetal1 and the vias, so ``w`` must be at
 least 84 um per rail over the block's height. Straps of 4 um at a pitch of
 37.8 um per rail, centred on Metal1 rails of the same net, give 24 straps and
-96 um on the 926 um core, and take
+96 um on the 918.54 um core, and take
 11% of the Metal5 tracks per rail, which leaves 78% to signals. The current
 density at the tap, 26 mA over 96 um, is 0.27 mA/um, under the 0.70 bar. The
 figures at the final outline and the measured power are recorded in the run

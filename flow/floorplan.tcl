@@ -69,19 +69,36 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [area_um2 $master]}]
 }
 
-# Core = cells / utilization + macros, a 4:1 rectangle of whole rows. The die
-# is exactly 4:1, and the core ends on the last whole site inside it.
-set core_area  [expr {$cell_area / $target_utilization + $macro_area}]
-set rows       [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
+# The 4:1 outline that 53% utilization gives, for comparison with the
+# fixed one
+set sized_area   [expr {$cell_area / $target_utilization + $macro_area}]
+set sized_height [expr {sqrt($sized_area / $aspect_ratio)}]
+puts [format "outline: cells %.0f um2 (%d flops as scan), macros %.0f um2, sized at %.0f%%: %.1f x %.1f um" \
+          $cell_area $flop_count $macro_area [expr {100 * $target_utilization}] \
+          [expr {$aspect_ratio * $sized_height}] $sized_height]
+
+# The die is the outline fixed at RTL freeze. The core is inset by whole rows
+# north and south, because the edge rails are centred on the row boundary and
+# the TopMetal1 straps reach past it to enclose their via stacks. It is inset
+# by whole sites west and east, because the cells' NWell reaches 0.24 um past
+# their sides, and the east margin also takes the half site left over.
+set core_x0    [expr {$core_margin_sites * $site_width}]
+set core_y0    [expr {$core_margin_rows * $row_height}]
+set rows       [expr {int(floor(($die_height - 2 * $core_y0) / $row_height + 1e-6))}]
 set height     [expr {$rows * $row_height}]
-set die_width  [expr {$aspect_ratio * $height}]
-set width      [expr {floor($die_width / $site_width + 1e-6) * $site_width}]
+set width      [expr {floor(($die_width - 2 * $core_x0) / $site_width + 1e-6) * $site_width}]
+set core_top   [expr {$core_y0 + $height}]
+set core_right [expr {$core_x0 + $width}]
+if {abs($core_top + $core_y0 - $die_height) > 1e-6} {
+    error [format "floorplan: die height %.2f um is not a whole number of rows" $die_height]
+}
 
-puts [format "outline: cells %.0f um2 (%d flops as scan), macros %.0f um2" $cell_area $flop_count $macro_area]
-puts [format "outline: die %.2f x %.2f um, core width %.2f um, %d rows, utilization %.4f" \
-          $die_width $height $width $rows [expr {$cell_area / ($width * $height - $macro_area)}]]
+puts [format "outline: die %.2f x %.2f um, core (%.2f %.2f) to (%.2f %.2f), %d rows, utilization %.4f" \
+          $die_width $die_height $core_x0 $core_y0 $core_right $core_top $rows \
+          [expr {$cell_area / ($width * $height - $macro_area)}]]
 
-initialize_floorplan -die_area "0 0 $die_width $height" -core_area "0 0 $width $height" -site $site_name
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_x0 $core_y0 $core_right $core_top] -site $site_name
 
 # ----------------------------------------------------------------------------
 # Tracks
@@ -268,12 +285,12 @@ foreach name $column_names {
 # the pin edge keep their height, so equal bits of facing macros line up.
 # Each macro goes to the site nearest its exact place, so snapping does not
 # add up along the row.
-set x 0.0
+set x $core_x0
 set column_span [dict create]
 proc place_in_row {inst orientation} {
-    global x height dbu site_width
+    global x core_top dbu site_width
     set snapped [expr {round($x / $site_width) * $site_width}]
-    set y [expr {$height - double([[$inst getMaster] getWidth]) / $dbu}]
+    set y [expr {$core_top - double([[$inst getMaster] getWidth]) / $dbu}]
     place_macro -macro_name [$inst getName] -location [list $snapped $y] -orientation $orientation
     set x [expr {$x + [rotated_width $inst]}]
 }
@@ -300,11 +317,11 @@ open_column pd
 # The last macro is flush with the east edge, and the PD column takes up the
 # rounding of the positions west of it.
 set pd_start [lindex [dict get $column_span pd] 0]
-set x [expr {$width - [rotated_width $state]}]
+set x [expr {$core_right - [rotated_width $state]}]
 dict set column_span pd [list $pd_start $x]
 place_macro -macro_name [$state getName] -orientation MXR90 \
-    -location [list $x [expr {$height - double([[$state getMaster] getWidth]) / $dbu}]]
-set x $width
+    -location [list $x [expr {$core_top - double([[$state getMaster] getWidth]) / $dbu}]]
+set x $core_right
 
 foreach name $column_names {
     lassign [dict get $column_span $name] start end
@@ -335,11 +352,11 @@ puts [format "channel: %.2f um under the banks, %.2f um under the step buffers" 
 # ============================================================================
 
 lassign [dict get $column_span pd] pd_start pd_end
-set west_top [expr {$height - $step_height - $macro_halo}]
-set east_top [expr {$height - $bank_height - $macro_halo}]
+set west_top [expr {$core_top - $step_height - $macro_halo}]
+set east_top [expr {$core_top - $bank_height - $macro_halo}]
 
-set_io_pin_constraint -pin_names [port_names $west_ports]  -region left:0-$west_top
-set_io_pin_constraint -pin_names [port_names $east_ports]  -region right:0-$east_top
+set_io_pin_constraint -pin_names [port_names $west_ports]  -region left:$core_y0-$west_top
+set_io_pin_constraint -pin_names [port_names $east_ports]  -region right:$core_y0-$east_top
 set_io_pin_constraint -pin_names [port_names $north_ports] -region top:$pd_start-$pd_end
 set_io_pin_constraint -pin_names [port_names $south_ports] -region bottom:$pd_start-$pd_end
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical

@@ -24,12 +24,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Strap positions
 # ----------------------------------------------------------------------------
 
-set core_width  [expr {double([[$block getCoreArea] dx]) / $dbu}]
-set core_height [expr {double([[$block getCoreArea] dy]) / $dbu}]
+set core        [$block getCoreArea]
+set core_x0     [expr {double([$core xMin]) / $dbu}]
+set core_y0     [expr {double([$core yMin]) / $dbu}]
+set core_width  [expr {double([$core dx]) / $dbu}]
+set core_height [expr {double([$core dy]) / $dbu}]
 
 # TopMetal1: the same-net pitch divides W/6 (to 0.02 um, so that its quarters
-# stay on the grid), and every tap site at x = kW/6 then falls midway between
-# a VDD strap and the VSS strap one spacing east of it.
+# stay on the grid), and every tap site at kW/6 from the core's west edge then
+# falls midway between a VDD strap and the VSS strap one spacing east of it.
 set tap_step        [expr {$core_width / ($tap_count + 1)}]
 set topmetal1_pitch [expr {floor($tap_step / ceil($tap_step / $topmetal1_pitch_max) / 0.02) * 0.02}]
 set topmetal1_space [expr {$topmetal1_pitch / 2.0}]
@@ -53,10 +56,10 @@ proc bar_spans {inst pin} {
 
 # Strap centres of one net in the periodic pattern
 proc periodic_straps {first} {
-    global topmetal1_pitch core_width
+    global topmetal1_pitch core_x0 core_width
     set centres {}
     for {set x $first} {$x < $core_width} {set x [expr {$x + $topmetal1_pitch}]} {
-        lappend centres $x
+        lappend centres [expr {$core_x0 + $x}]
     }
     return $centres
 }
@@ -121,7 +124,7 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -pitch $topme
     -offset $vss_first -spacing [expr {$topmetal1_space - $topmetal1_width}] -starts_with GROUND
 foreach {net centre} $added {
     add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -nets $net \
-        -pitch $core_width -offset $centre -number_of_straps 1
+        -pitch $core_width -offset [expr {$centre - $core_x0}] -number_of_straps 1
 }
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
@@ -179,71 +182,15 @@ add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
 pdngen -dont_add_pins
 
 # ----------------------------------------------------------------------------
-# Stacks at the signal pins
-# ----------------------------------------------------------------------------
-
-# The rails along the north and south edges are fed by via stacks under each
-# TopMetal1 strap, and where a signal pin stands under a strap the stack's
-# Metal2 to Metal4 pads short it. Those stacks go, and the rail is fed by the
-# next strap's stack.
-proc via_centre {box} {
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-set clearance [expr {round($pin_stack_clearance * $dbu)}]
-set pin_boxes {}
-foreach bterm [$block getBTerms] {
-    if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {
-        foreach bpin [$bterm getBPins] {
-            foreach pin_box [$bpin getBoxes] {
-                lappend pin_boxes [list [expr {[$pin_box xMin] - $clearance}] [expr {[$pin_box yMin] - $clearance}] \
-                                       [expr {[$pin_box xMax] + $clearance}] [expr {[$pin_box yMax] + $clearance}]]
-            }
-        }
-    }
-}
-# Only vias and their pads near the die's edges can meet a pin.
-set die  [$block getDieArea]
-set band [expr {round(5.0 * $dbu)}]
-set removed 0
-set stacks 0
-foreach net {VDD VSS} {
-    set vias {}
-    set doomed [dict create]
-    foreach swire [[$block findNet $net] getSWires] {
-        foreach box [$swire getWires] {
-            if {([$box xMin] > [$die xMin] + $band && [$box xMax] < [$die xMax] - $band &&
-                 [$box yMin] > [$die yMin] + $band && [$box yMax] < [$die yMax] - $band) ||
-                (![$box isVia] && max([$box getDX], [$box getDY]) > $band)} {
-                continue
-            }
-            lappend vias $box
-            foreach pin_box $pin_boxes {
-                lassign $pin_box x1 y1 x2 y2
-                if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
-                    dict set doomed [via_centre $box] 1
-                }
-            }
-        }
-    }
-    foreach box $vias {
-        if {[dict exists $doomed [via_centre $box]]} {
-            odb::dbSBox_destroy $box
-            incr removed
-        }
-    }
-    incr stacks [dict size $doomed]
-}
-puts "grid: $removed vias and pads of $stacks rail stacks removed at signal pins"
-
-# ----------------------------------------------------------------------------
 # Supply taps
 # ----------------------------------------------------------------------------
 
-# Five TopMetal1 pin squares a net on the long centreline, on the straps next
-# to each tap site, VDD to the west and VSS to the east.
+# Five TopMetal1 pins a net on the long centreline, on the straps next to
+# each tap site, VDD to the west and VSS to the east. Each is as wide as its
+# strap and runs along it, so that the chip's TopMetal2 lands on it with a
+# column of TopVia2 cuts.
 set topmetal1 [[[ord::get_db] getTech] findLayer TopMetal1]
-set tap_y [expr {$core_height / 2.0}]
+set tap_y [expr {$core_y0 + $core_height / 2.0}]
 foreach net {VDD VSS} {
     set supply [$block findNet $net]
     set bterm  [odb::dbBTerm_create $supply $net]
@@ -253,15 +200,16 @@ foreach net {VDD VSS} {
     for {set k 1} {$k <= $tap_count} {incr k} {
         set site [expr {$k * $tap_step}]
         set vdd_index [expr {round(($site - $vss_first - 1.5 * $topmetal1_space) / $topmetal1_pitch)}]
-        set centre [expr {$vss_first + $topmetal1_space + $vdd_index * $topmetal1_pitch}]
+        set centre [expr {$core_x0 + $vss_first + $topmetal1_space + $vdd_index * $topmetal1_pitch}]
         if {$net eq "VSS"} {
             set centre [expr {$centre + $topmetal1_space}]
         }
-        set half [expr {$topmetal1_width / 2.0}]
+        set half_width  [expr {$topmetal1_width / 2.0}]
+        set half_length [expr {$tap_length / 2.0}]
         set bpin [odb::dbBPin_create $bterm]
         odb::dbBox_create $bpin $topmetal1 \
-            [expr {round(($centre - $half) * $dbu)}] [expr {round(($tap_y - $half) * $dbu)}] \
-            [expr {round(($centre + $half) * $dbu)}] [expr {round(($tap_y + $half) * $dbu)}]
+            [expr {round(($centre - $half_width) * $dbu)}] [expr {round(($tap_y - $half_length) * $dbu)}] \
+            [expr {round(($centre + $half_width) * $dbu)}] [expr {round(($tap_y + $half_length) * $dbu)}]
         $bpin setPlacementStatus FIRM
         puts [format "tap: %s at x %.2f y %.2f" $net $centre $tap_y]
     }

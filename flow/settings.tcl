@@ -21,6 +21,13 @@ set dont_use_cells         {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_d
 
 set target_utilization     0.53
 set aspect_ratio           4.0
+
+# Fixed outline and core inset
+set die_width              3704.4
+set die_height             926.1
+set core_margin_rows       1
+set core_margin_sites      1
+
 set macro_halo             4.8
 set macro_back_gap         4.8
 set column_min_width       40.0
@@ -61,8 +68,11 @@ set topmetal1_width        3.0
 set topmetal1_pitch_max    34.0
 set topmetal1_min_space    1.64
 set tap_count              5
+
+# A tap holds 15 TopVia2 cuts in one column along its strap, enough for the
+# sizing bound's share of the busiest tap (specification 9.1).
+set tap_length             30.0
 set macro_min_cuts         48
-set pin_stack_clearance    0.5
 
 # ----------------------------------------------------------------------------
 # Routing layers

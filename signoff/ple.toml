@@ -57,10 +57,10 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [power]
 from_ns = "storm_start_ns"
 to_ns   = "storm_end_ns"
-sources.VDD = [["TopMetal1",  609.00, 463.05], ["TopMetal1", 1226.12, 463.05], ["TopMetal1", 1843.24, 463.05],
-               ["TopMetal1", 2460.36, 463.05], ["TopMetal1", 3077.48, 463.05]]
-sources.VSS = [["TopMetal1",  625.24, 463.05], ["TopMetal1", 1242.36, 463.05], ["TopMetal1", 1859.48, 463.05],
-               ["TopMetal1", 2476.60, 463.05], ["TopMetal1", 3093.72, 463.05]]
+sources.VDD = [["TopMetal1",  609.48, 463.05], ["TopMetal1", 1226.60, 463.05], ["TopMetal1", 1843.72, 463.05],
+               ["TopMetal1", 2460.84, 463.05], ["TopMetal1", 3077.96, 463.05]]
+sources.VSS = [["TopMetal1",  625.72, 463.05], ["TopMetal1", 1242.84, 463.05], ["TopMetal1", 1859.96, 463.05],
+               ["TopMetal1", 2477.08, 463.05], ["TopMetal1", 3094.20, 463.05]]
 
 # ----------------------------------------------------------------------------
 # Crossings
