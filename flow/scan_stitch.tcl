@@ -35,6 +35,22 @@ proc is_first_stage {inst} {
     return 0
 }
 
+# The scan outputs are timed against the core clock in function mode, so a
+# chain ends on a flop of that clock and never on a synchronizer's first
+# stage.
+proc ends_chain {inst} {
+    global scan_out_clock
+    if {[is_first_stage $inst]} {
+        return 0
+    }
+    set clock_pin [get_pins -quiet "[string map {[ \\[ ] \\]} [plain_name $inst]]/CLK"]
+    if {[llength $clock_pin] != 1} {
+        error "scan: no clock pin found on [plain_name $inst]"
+    }
+    set clocks [lmap clock [get_property $clock_pin clocks] {get_full_name $clock}]
+    expr {$clocks eq [list $scan_out_clock]}
+}
+
 # ============================================================================
 # Order by location
 # ============================================================================
@@ -65,20 +81,19 @@ if {$flop_count < $scan_chain_count} {
 # Cut into chains
 # ----------------------------------------------------------------------------
 
-# Chain lengths differ by one flop at most. A chain whose last flop is a
-# synchronizer's first stage would shift out a metastable bit, so the
-# nearest other flop before it moves to the end of the chain.
+# Chain lengths differ by one flop at most. Where a chain's last flop
+# cannot end it, the nearest flop before it that can moves to the end.
 set chains {}
 set start 0
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set end [expr {($chain + 1) * $flop_count / $scan_chain_count}]
     set members [lrange $order $start [expr {$end - 1}]]
     set keep [expr {[llength $members] - 1}]
-    while {$keep >= 0 && [is_first_stage [lindex $members $keep]]} {
+    while {$keep >= 0 && ![ends_chain [lindex $members $keep]]} {
         incr keep -1
     }
     if {$keep < 0} {
-        error "scan: chain $chain holds only synchronizer first stages"
+        error "scan: chain $chain holds no flop that can end it"
     }
     set members [concat [lreplace $members $keep $keep] [list [lindex $members $keep]]]
     lappend chains $members

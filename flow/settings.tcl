@@ -102,6 +102,7 @@ set scan_chain_count       8
 set scan_balance           0.05
 set scan_strip_width       30.0
 set sync_first_stages      {*_reset.stage1* *_sync.stage1*}
+set scan_out_clock         clk
 
 # ----------------------------------------------------------------------------
 # Global placement
