@@ -45,7 +45,7 @@ include tools/flow.mk
 
 .PHONY: synth floorplan place picture ci-flow equivalence check-floorplan ci clean-layout tool-versions FORCE \
         scan cts route final gds signoff check-clock check-trunk check-topmetal2 picture-routed \
-        check-scan check-reset check-em check-hold check-die
+        check-scan check-reset check-em check-hold check-die check-bank-reads
 
 # ============================================================================
 # Content stamps
@@ -269,6 +269,26 @@ check-reset:
 	grep -q '^reset: PASS' $(RESET_REPORT)
 
 # ----------------------------------------------------------------------------
+# Coefficient bank reads in the step storm
+# ----------------------------------------------------------------------------
+
+BENCH_FILES        ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BANK_READS_WORK    ?= $(BUILD)/bank_reads
+BANK_READS_REPORT  ?= $(REPORTS)/bank_reads.rpt
+
+# The sign-off bench runs its step storm unchanged inside a wrapper that
+# watches the banks' read enables, and both must pass.
+check-bank-reads:
+	@mkdir -p $(BANK_READS_WORK) $(dir $(BANK_READS_REPORT))
+	$(call run_rtl_simulation,ple_bank_reads_tb,$(RTL_FILES) $(BENCH_FILES) tests/ple_bank_reads_tb.sv \
+	  $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v $(SRAM_MODELS) +test=step_storm,$(BANK_READS_WORK)/bank_reads.log)
+	grep -E '^(FIGURE|BENCH)|bank_reads: cycle' $(BANK_READS_WORK)/bank_reads.log > $(BANK_READS_REPORT)
+	sed -n '/^bank  reads/,/bank_reads: /p' $(BANK_READS_WORK)/bank_reads.log >> $(BANK_READS_REPORT)
+	cat $(BANK_READS_REPORT)
+	grep -q '^BENCH PASS' $(BANK_READS_REPORT)
+	grep -q '^bank_reads: PASS' $(BANK_READS_REPORT)
+
+# ----------------------------------------------------------------------------
 # Current density
 # ----------------------------------------------------------------------------
 
@@ -303,6 +323,7 @@ signoff: gds
 	$(MAKE) handoff || status=1; \
 	$(MAKE) check-scan || status=1; \
 	$(MAKE) check-reset || status=1; \
+	$(MAKE) check-bank-reads || status=1; \
 	exit $$status
 
 clean-layout:
@@ -544,6 +565,7 @@ ci:
 	python3 model/ple_model.py --self-test
 	python3 model/ple_model.py --check tests/cases/*/
 	$(SIGNOFF) run signoff/ple.toml --only $(CI_CHECKS) --out build/signoff/ci
+	$(MAKE) check-bank-reads
 	$(MAKE) ci-flow check-floorplan equivalence
 	$(SIGNOFF) run signoff/ple.toml --early $(BUILD)/3_place.def --out build/signoff/ci-early
 
