@@ -252,7 +252,8 @@ the interface specification, section 3.
 In test mode the clock mux ``ple_clock_mux`` puts the ring domain on ``clk``,
 so the eight scan chains mix both domains without lockup latches. Chains are
 balanced within 5% of each other and stitched by location after global
-placement, and no chain ends on a synchronizer's first stage. Clock gates
+placement. Every chain ends on a ``clk`` register that is no synchronizer's
+first stage, because function mode times the scan outputs against ``clk``. Clock gates
 (``ple_clock_gate``) gate every lane, the PD pipeline, the receiver and the ring
 node, with the test enable on ``scan_en``.
 
@@ -261,9 +262,11 @@ node, with the test enable on ``scan_en``.
 
 The budgets are outside delays counted from the mean clock arrival at the
 registers. Every port is driven by ``sg13g2_buf_4`` and loaded with 20 fF. Every
-input is registered at its pin and every output leaves a register, so each
-budget leaves at least 4.5 ns of the core period for the wire and the
-register.
+output leaves a register. Every input reaches its first register through a
+few gates of input logic (``cmd_valid`` qualifies the receiver's data
+registers, which takes about 3.0 ns at the slow corner), so the largest core
+budget, 4.6 ns on ``cmd_*``, leaves 4.1 ns of the core period for the wire,
+that logic and the register.
 
 .. table:: Port budgets
 
