@@ -499,11 +499,15 @@ $(HANDOFF)/ple_func.sdc $(HANDOFF)/ple_shift.sdc $(HANDOFF_WORK)/views_func.sdc 
 	$(call run_layout,flow/handoff_constraints.tcl,$(LOGS)/handoff_constraints.log)
 	grep '^handoff:' $(LOGS)/handoff_constraints.log
 
-# One session a corner, so that no view sees the other corner's libraries
+# One session a corner, so that no view sees the other corner's libraries.
+# The parasitics are extracted with the kit's own rules.
+RCX_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
 $(HANDOFF)/ple_%.lib $(HANDOFF)/ple_%.spef $(HANDOFF_WORK)/%_database.txt: export VIEW_CORNER = $*
+$(HANDOFF)/ple_%.lib $(HANDOFF)/ple_%.spef $(HANDOFF_WORK)/%_database.txt: export RCX_RULES := $(RCX_RULES)
 $(HANDOFF)/ple_%.lib $(HANDOFF)/ple_%.spef $(HANDOFF_WORK)/%_database.txt: $(BUILD)/6_final.odb \
         $(HANDOFF)/ple_func.sdc $(HANDOFF)/ple_shift.sdc $(HANDOFF_WORK)/views_func.sdc \
-        $(LAYOUT_VIEWS) $(FAST_LIBS) flow/handoff_corner.tcl
+        $(LAYOUT_VIEWS) $(FAST_LIBS) $(RCX_RULES) flow/handoff_corner.tcl
 	$(call run_layout,flow/handoff_corner.tcl,$(LOGS)/handoff_$*.log)
 	cat $(HANDOFF_WORK)/$*_database.txt
 

@@ -26,13 +26,37 @@ read_sdc $work/views_func.sdc
 # Extraction
 # ============================================================================
 
-# The kit's rules are nominal. Capacitance is scaled to the corner by the
-# spread that sign-off timing applies to them (12% up at slow, down at fast),
-# so that the SPEF times the block as sign-off did.
+# The kit's own extraction rules are nominal. Capacitance is scaled to the
+# corner by the spread that sign-off timing applies to them (12% up at slow,
+# down at fast), so that the SPEF times the block as sign-off did.
 set capacitance_scale [dict get {slow 1.12 fast 0.88} $corner]
 
+# The extractor takes each cut's resistance from its layer, which the
+# technology LEF gives (RESISTANCE on every cut layer) but the database does
+# not keep.
+set tech_lef [open $::env(TECH_LEF) r]
+set cut_layer ""
+while {[gets $tech_lef line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+        set cut_layer $name
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+        set cuts($cut_layer) ""
+    } elseif {[info exists cuts($cut_layer)] && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+        set cuts($cut_layer) $ohms
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $cut_layer} {
+        set cut_layer ""
+    }
+}
+close $tech_lef
+foreach layer [array names cuts] {
+    if {$cuts($layer) eq ""} {
+        error "handoff: cut layer $layer has no RESISTANCE in $::env(TECH_LEF)"
+    }
+    [[ord::get_db_tech] findLayer $layer] setResistance $cuts($layer)
+}
+
 define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $work/${corner}_nominal.spef
 
 set source [open $work/${corner}_nominal.spef r]
