@@ -1,0 +1,691 @@
+.. ===========================================================================
+.. integration.rst    Integration datasheet of the position-loop engine
+.. ===========================================================================
+
+=====================================
+Cardigan-PLE integration notes
+=====================================
+
+1. Design
+=========
+
+Cardigan-PLE (cell ``ple``) is a hardened flat block in IHP SG13G2. The chip
+holds 19 instances, one for every 36 of the mirror's 672 voice-coil actuators.
+Each instance takes the command stream from the network interface, the gap
+samples from its sensor interface on the north edge, and returns the coil
+forces on the south edge. The instances are configured through an 8-bit
+register ring, which the chip connects from the east edge of one instance to
+the west edge of the next.
+
+Function, ports and registers are given in the Cardigan-PLE specification and
+the Cardigan-PLE interface specification. This document gives what the chip
+team needs to place, supply, clock, time and test the block. Measured figures
+come from run 20, the whole sign-off run of commit 7119ced (release 1.0),
+unless the text names another run.
+
+.. table:: Main figures
+
+   ========================  ===================================  ==========================
+   Figure                    Value                                Source
+   ========================  ===================================  ==========================
+   Die                       3,704.4 x 926.1 um (3.43 mm2)        fixed at RTL freeze
+   Layers used               Metal1 to TopMetal1                  specification, section 9
+   SRAM macros               16                                   specification, section 4
+   Standard cells            45,532, 728,502 um2 without fill     run 20, commit 7119ced
+   Core clock ``clk``        115 MHz (8.695 ns)                   specification, section 6
+   Ring clock ``ring_clk``   25 MHz (40 ns), asynchronous         specification, section 6
+   Supply                    VDD and VSS, 1.2 V typical           the kit's corners
+   Power, step storm         35.24 mW, typical (estimate)         run 20, commit 7119ced
+   ========================  ===================================  ==========================
+
+2. Outline and pins
+===================
+
+2.1 Outline
+-----------
+
+The die is a 4:1 rectangle of 3,704.4 x 926.1 um, fixed at RTL freeze. The
+16 SRAM macros form one row along the north edge, and a routing channel runs
+along the south edge under them. Edges below are those of the block in
+orientation N (R0). The core is inset in the die by one row at the north and
+south edges and by one site at the west and east edges, and runs from
+(0.48, 3.78) to (3,703.68, 922.32) um. The exact pin positions follow from the
+floorplan and are taken from the LEF abstract of the same rebuild (section 11).
+
+2.2 Signal pins
+---------------
+
+Every signal pin is a rectangle on the die edge, on the layer given below.
+Pins on the west and east edges are horizontal Metal3 shapes, and pins on the
+north and south edges are vertical shapes on Metal2 and Metal4.
+
+.. table:: Signal pins by edge
+
+   =====  ==========================================================  ====  ==============
+   Edge   Ports                                                       Pins  Layers
+   =====  ==========================================================  ====  ==============
+   West   ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``,           98    Metal3
+          ``cmd_valid``, ``cmd_last``, ``cmd_data[63:0]``,
+          ``cmd_ready``, ``ring_in_data[7:0]``, ``ring_in_frame``,
+          ``test_mode``, ``scan_en``, ``scan_in[7:0]``,
+          ``scan_out[7:0]``
+   East   ``ring_out_data[7:0]``, ``ring_out_frame``                  9     Metal3
+   North  ``sense_valid``, ``sense_data[63:0]``, ``sense_tick``       66    Metal2, Metal4
+   South  ``force_valid``, ``force_first``, ``force_data[63:0]``      66    Metal2, Metal4
+   =====  ==========================================================  ====  ==============
+
+The pin placer chooses the order of the pins within each edge and the split
+between Metal2 and Metal4. In run 20 the north edge held 56 pins on Metal2
+and 10 on Metal4, and the south edge 54 on Metal2 and 12 on Metal4. Each pin
+was 0.20 x 0.72 um, and the LEF abstract of the same run gave the same counts.
+
+The pins are grouped where their logic lies. The sensor and force pins sit
+above and below the PD column at the east end of the macro row, within the
+x range of that column. West and east pins sit in the lower part of their
+edge, below the macro row, because the macros fill the upper part.
+
+The span of the pin centers along each edge in run 20 is given below (um).
+
+.. table:: Pin spans along the edges, run 20
+
+   =====  ====  ===================================
+   Edge   Pins  Span of pin centers
+   =====  ====  ===================================
+   West   98    y = 4.62 to 231.42
+   East   9     y = 17.22 to 70.98
+   North  66    x = 3,357.60 to 3,579.36
+   South  66    x = 3,328.80 to 3,638.88
+   =====  ====  ===================================
+
+3. Supply
+=========
+
+3.1 Taps
+--------
+
+The block has no power ring and no supply pins on its edges. Supply enters
+at five tap sites a rail on the long centerline, at ``x = x0 + k W / 6``
+(``k`` = 1 to 5) and ``y = H / 2``, where ``x0`` and ``W`` are the west edge
+and the width of the core and ``H`` is the height of the die. Each tap is a
+TopMetal1 pin on a TopMetal1 strap of its net, as wide as the strap (3 um)
+and 30 um long along it, centered on the centerline. At each site the VDD
+tap lies on the strap west of the site and the VSS tap on the strap east of
+it, 16.24 um apart, which is the spacing of neighboring straps (half the
+same-net pitch of 32.48 um).
+
+The ten taps, as the floorplan places them in the fixed die and as the
+sign-off configuration feeds them, are listed below (centers, um). The LEF
+abstract and the analyses of run 20 use exactly these taps.
+
+.. table:: Supply taps
+
+   ====  ===========  ===========  ========
+   Site  VDD x        VSS x        y
+   ====  ===========  ===========  ========
+   1       609.48       625.72     463.05
+   2     1,226.60     1,242.84     463.05
+   3     1,843.72     1,859.96     463.05
+   4     2,460.84     2,477.08     463.05
+   5     3,077.96     3,094.20     463.05
+   ====  ===========  ===========  ========
+
+3.2 TopMetal2 landing
+---------------------
+
+The chip's TopMetal2 grid lands on each tap with TopVia2 cuts. Every tap must
+be connected, because the block's drop and current density were analyzed
+with current entering at all ten taps and nowhere else.
+
+The kit's rules for TopVia2 are a cut of 0.9 um, a cut spacing of 1.06 um and
+an enclosure of 0.5 um by TopMetal1 and by TopMetal2. Across a 3 um tap they
+leave room for one column of cuts, and along its 30 um for 15 cuts at a
+pitch of 1.96 um. The technology LEF's DC limit for TopVia2 is 10 mA a cut.
+Derated by half for the 20-year life and held to 70% of that, as the
+specification does for the block's own vias, one cut carries at most 3.5 mA,
+so a fully cut tap carries 52 mA.
+
+The current of each tap at peak power and in the alternating scan shift
+window (section 3.4) is listed below. It was summed over the supply segments
+that meet each feed point in the static analyses of run 20. The taps of a
+rail add up to 29.37 mA in the step storm (35.24 mW at 1.2 V) and to 41.01 mA
+in scan shift (49.21 mW). The cuts are counted for the larger of the two.
+
+.. table:: Tap currents (estimate, mA)
+
+   ====  ==========  ==========  ===========  ===========  ===========================
+   Site  VDD, storm  VSS, storm  VDD, shift   VSS, shift   TopVia2 cuts at 3.5 mA each
+   ====  ==========  ==========  ===========  ===========  ===========================
+   1     8.00        8.35        7.79         8.20         3
+   2     6.79        6.47        7.39         7.07         3
+   3     5.56        5.52        6.83         6.83         2
+   4     4.60        4.82        7.56         7.94         3
+   5     4.41        4.21        11.44        10.97        4
+   ====  ==========  ==========  ===========  ===========  ===========================
+
+Every tap therefore needs two to four cuts at the measured currents. The
+specification sizes the grid for every bank reading in every cycle (158 mA a
+rail, section 9.2 of the specification), which would give the busiest tap
+about 45 mA and 13 cuts. The chip grid must therefore place the full column
+of 15 cuts on every tap, with a TopMetal2 line at least 1.9 um wide over the
+whole 30 um of the tap.
+
+Because the VDD and VSS taps of every site lie on one east-west line, a
+TopMetal2 line along the centerline would join them. The chip grid therefore
+reaches the taps with north-south TopMetal2 lines, one over each tap, or
+with lines that end between the two taps of a site.
+
+3.3 TopMetal2 spacing
+---------------------
+
+The kit's rule TM2.bR requires 5.0 um between TopMetal2 lines where one of
+them is wider than 5.0 um and the two run side by side for more than 50 um.
+Lines narrower than that keep the 2.0 um of rule TM2.b. The rule holds for the
+chip grid over the block, in its power straps too. Over a tap site, two
+north-south lines centered on the VDD and VSS taps (16.24 um apart) keep
+5.0 um only if their widths add up to 22.48 um or less, for example two lines
+of 11.24 um.
+
+The block draws nothing on TopMetal2, as the project's TopMetal2 check
+measured on the GDS of run 20. The rule therefore concerns the chip's own
+shapes alone, and it is checked on the chip's merged GDS.
+
+3.4 Drop and current density
+----------------------------
+
+The specification allows 2% static drop a rail at 1.25 times peak power, and
+the drops of the chip grid and the block add. The block's limit at the
+measured peak power is 1.6% (2% / 1.25), measured from the taps. Peak power
+is the step-storm run of the testbench.
+
+The drop and the current density were computed with ideal supplies at the
+ten taps, at the typical corner, for three workloads. The step storm is the
+power window of the function-mode testbench. The two scan shift windows are
+each 32 shift cycles (1,280 ns) of the scan shift simulation at 25 MHz, one
+with alternating data, which toggles every scan register in every cycle, and
+one with pseudo-random data. The figures of run 20 are listed below.
+
+.. table:: Supply figures of the block by workload (estimates)
+
+   ====================  ==========  ==========  ============  ============  =========================
+   Workload              Power (mW)  SRAMs (mW)  Drop, VDD     Drop, VSS     Worst density of derated
+   ====================  ==========  ==========  ============  ============  =========================
+   Step storm (func)     35.24       1.49        0.274%        0.266%        25.7% (Metal1)
+                                                 (3.28 mV)     (3.19 mV)
+   Shift, alternating    49.21       18.93       0.380%        0.359%        37.8% (Metal1)
+                                                 (4.56 mV)     (4.30 mV)
+   Shift, pseudo-random  35.30       13.59       0.272%        0.256%        27.3% (Metal1)
+                                                 (3.27 mV)     (3.07 mV)
+   ====================  ==========  ==========  ============  ============  =========================
+
+The current density check gives the worst density of every layer as a share
+of half the technology LEF's DC limit, against a bar of 70%. Its figures for
+each layer are listed below. Metal2 and Metal3 carry no supply wiring.
+
+.. table:: Worst current density by layer, share of the derated limit (estimates)
+
+   ===========  ==========  ==================  ====================
+   Layer        Step storm  Shift, alternating  Shift, pseudo-random
+   ===========  ==========  ==================  ====================
+   Metal1       25.7%       37.8%               27.3%
+   Via1 to 3    2.7%        2.0%                1.5%
+   Metal4       22.2%       37.6%               26.7%
+   Via4         9.4%        14.7%               10.4%
+   Metal5       18.8%       25.4%               18.0%
+   TopVia1      16.5%       25.1%               17.9%
+   TopMetal1    20.0%       27.4%               19.5%
+   ===========  ==========  ==================  ====================
+
+In the storm the worst drop lies at the west end of the core. In scan shift
+it moves to the east end (on VDD, the state macro at the east end of the
+macro row), and the densest Metal4, TopVia1 and TopMetal1 sit at the east VDD
+tap, which also carries the largest tap current of section 3.2.
+
+Drop is linear in current, so the block's 0.274% at peak is 0.34% at 1.25
+times peak. The chip grid, from the chip's supply to the taps, may therefore
+drop at most 1.66% at 1.25 times peak power (1.33% at peak) for the sum to
+stay within 2%. Scan shift draws more than the step storm (section 12), and
+its 0.380% is 0.475% at 1.25 times the shift power, which leaves 1.52% to the
+chip grid in that mode.
+
+4. Keep-outs and the top's layers
+=================================
+
+Metal1 to TopMetal1 over the whole die belong to the block. The LEF abstract
+obstructs each of these layers over the block's own metal, and the chip must
+not route on them inside the die. Every obstruction of run 20 lies inside the
+die. TopMetal1 carries the block's supply straps across the whole height
+(section 3.1) and some signal wiring.
+
+TopMetal2 and the layers above it belong to the chip. The block leaves
+TopMetal2 free over its whole area for the chip grid, which connects to the
+block only at the ten taps (section 3).
+
+The chip connects to the signal pins at the die edge only, and keeps the
+kit's spacing rules to the block's shapes there, which the abstract's pins
+and obstructions show.
+
+No metal fill is drawn in the block, and the kit's density rules were not run
+on it, so metal fill over the block and the density check are left to the
+chip.
+
+5. Clocks
+=========
+
+5.1 Clocks and modes
+--------------------
+
+The block has two clocks, which enter on the west edge. The constraints
+assume an ``sg13g2_buf_4`` driving every input, the clock pins included, so
+the chip's drivers must be at least that strong.
+
+.. table:: Clocks by mode
+
+   ==========  ===========================================  ===========================
+   Clock       Function mode (``func``)                     Scan shift mode (``shift``)
+   ==========  ===========================================  ===========================
+   clk         8.695 ns (115 MHz), setup uncertainty        40 ns (25 MHz), drives
+               0.3 ns, hold uncertainty 0.05 ns             every register
+   ring_clk    40 ns (25 MHz), asynchronous to clk,         unused, the ring domain
+               setup uncertainty 1.0 ns, hold 0.05 ns       takes clk
+   ==========  ===========================================  ===========================
+
+The two clocks need no phase relation. Every path between them ends on a
+two-stage synchronizer or on data that a synchronized toggle qualifies, and
+is bounded to one core period inside the block.
+
+5.2 Insertion delay at the ports
+--------------------------------
+
+Each clock pin feeds a tree of its own. ``clk`` drives a Metal5 trunk along
+the channel with a balanced tree below it, and ``ring_clk`` drives a tree
+behind the ring clock mux. The specification's limits are 3.0 ns insertion and 0.6 ns
+skew at every corner. The arrival at the registers, counted from the clock
+pin, is listed below for function mode, from the timing tables of run 20 (ns).
+
+.. table:: Clock arrival at the registers
+
+   ==========  ========  =====  ========  =====  ======
+   Clock       Corner    Sinks  Earliest  Mean   Latest
+   ==========  ========  =====  ========  =====  ======
+   clk         slow      5,657  1.892     1.978  2.171
+   clk         typical   5,657  1.227     1.295  1.445
+   clk         fast      5,657  0.831     0.904  1.048
+   ring_clk    slow        241  1.589     1.604  1.681
+   ring_clk    typical     241  0.994     1.002  1.037
+   ring_clk    fast        241  0.656     0.661  0.680
+   ==========  ========  =====  ========  =====  ======
+
+The macros' clock pins arrive earlier than the registers. Over registers and
+macro clock pins together, the project's clock check of the same layout, on
+the flow's own extraction, read 1.679 to 2.111 ns on ``clk`` at the slow
+corner (skew 0.432 ns), the same in function mode and in scan shift. The
+registers on port paths lie within 0.19 ns of the mean arrival of their clock
+in every mode and corner, and the clock-pin slew is at most 63.5 ps at the
+typical corner (limit 150 ps).
+
+The ``clk`` trunk, from the clock pin to the first branch, is drawn at 0.4 um
+on Metal2 to Metal5, twice the least width, apart from tapers at the pins. Its
+largest segment current in run 20 was 24.2 uA, 17.3% of the bar (70% of the
+derated limit) on a single via cut, as the clock trunk report of section 11
+gives.
+
+The port budgets of section 6 count from the mean arrival in this table.
+The timing models of section 11 carry the arrival in their arcs, so a chip
+timed with them needs no separate latency. A chip that balances its own
+clock tree against the block should aim its registers at the mean arrival.
+
+6. Port budgets
+===============
+
+Every port of the block is timed against a budget for the logic and wire
+outside it, counted from the mean clock arrival at the block's registers.
+An input may reach its pin up to the input budget after that arrival. An
+output leaves its pin early enough that the chip has the output budget from
+the pin to the setup of its own register. The minimum delays are zero, so an
+input must not change before the mean arrival, and the chip's capture of an
+output must not need it held past the mean arrival.
+
+The budgets of function mode, and the worst setup slack over each group in
+run 20 at the slow corner, are listed below (ns).
+
+.. table:: Port budgets, function mode
+
+   ===========================================  =====  ========  ======  ======  ===========
+   Ports                                        Edge   Clock     Input   Output  Setup slack
+   ===========================================  =====  ========  ======  ======  ===========
+   ``sense_valid``, ``sense_data``              north  clk       3.1     none    1.680
+   ``sense_tick``                               north  clk       none    3.1     3.554
+   ``force_*``                                  south  clk       none    3.5     3.714
+   ``cmd_valid``, ``cmd_last``, ``cmd_data``    west   clk       4.6     none    0.947
+   ``cmd_ready``                                west   clk       none    4.6     1.331
+   ``ring_in_*``                                west   ring_clk  16.0    none    13.955
+   ``ring_out_*``                               east   ring_clk  none    16.0    20.967
+   ``scan_in``                                  west   clk       3.478   none    1.880
+   ``scan_out``                                 west   clk       none    3.478   1.470
+   ===========================================  =====  ========  ======  ======  ===========
+
+The scan budgets in function mode are 40% of the core period. In scan shift
+mode every port has 16.0 ns each way, 40% of the 40 ns shift period. Every
+input was timed with an ``sg13g2_buf_4`` driving it, and every output with a
+load of 20 fF. Hold passed at every port, mode and corner, by 0.113 ns at
+least (the sensor inputs at the fast corner).
+
+The resets have no budget. ``rst_n`` and ``ring_rst_n`` reach only the clear
+pins of the reset synchronizers, within one core period (8.695 ns) of the pin.
+``test_mode`` and ``scan_en`` are held constant in each mode and are not
+timed, so the chip changes them only while the clocks are stopped or with
+time to settle before the next edge.
+
+7. Resets and start-up
+======================
+
+Both resets are asserted low, asynchronously, and leave through a two-stage
+synchronizer in their own domain. Each must be held low for its minimum
+length while its clock runs, so that the synchronizers and the bridge
+between the domains are cleared.
+
+.. table:: Reset lengths
+
+   ==============  ===============================  ===============================
+   Reset           Minimum low time                 Clears
+   ==============  ===============================  ===============================
+   ``rst_n``       3 clk cycles (26.1 ns)           core domain, both bridge halves
+   ``ring_rst_n``  3 ring_clk cycles (120 ns)       ring domain, both bridge halves
+   ==============  ===============================  ===============================
+
+The resets need no order. A reset of one domain alone leaves the other
+running, as the interface specification describes in section 3. After
+``rst_n`` rises, the block clears all 16 memories and is ready at most 520
+clk cycles (4.52 us) later. Until then ``cmd_ready`` stays low, samples are
+discarded and ring accesses to the core are refused. In test mode
+(``test_mode`` = 1) both internal resets are held inactive.
+
+At power-up the chip holds both resets low with both clocks running,
+``test_mode`` and ``scan_en`` low, and then releases them. The host then
+brings up the ring as follows:
+
+1. An enumerate packet numbers the nodes 0 to 18 in ring order.
+2. The host polls ``ring_status`` of each node until ``core_ready`` is 1.
+3. It writes each node's ``actuator_base`` (36 k for node k, so 648 for the
+   last node, which serves 24 actuators), ``shifts``, ``hop_offset``, gains
+   and coefficients.
+4. It sets ``frame_enable`` and ``loop_enable`` in ``control``, and aligns the
+   ticks of all nodes by a broadcast write of ``align``.
+
+8. Ring between nodes
+=====================
+
+The ring runs from the host to node 0, from each node to the next, and from
+node 18 back to the host. The chip connects ``ring_out_data`` and
+``ring_out_frame`` on the east edge of each node to ``ring_in_data`` and
+``ring_in_frame`` on the west edge of the next, bit for bit, with no logic
+between. All nodes and the host must run on one ``ring_clk``, because each
+hop is a single-cycle path on that clock.
+
+Every node forwards each byte one ring cycle later, so a packet returns to
+the host 19 ring cycles (760 ns) after it leaves, plus the host's own
+registers. Node k sees a packet k ring cycles after node 0, which is 4.6 k
+core cycles (40 ns over 8.695 ns). The host writes that delay, rounded, into
+the node's ``hop_offset`` before the broadcast alignment.
+
+The budgets of the ring ports (16 ns each way) are not meant to be added
+across a hop, because each assumes that the other side takes no more than
+16 ns. The block's own share is far smaller. From the slack of run 20 at
+the slow corner, the block takes about 2.0 ns from the mean ring_clk arrival
+to its ``ring_out`` pins (40 - 1.0 - 16 - 20.97) and needs about 9.0 ns from
+its ``ring_in`` pins to its registers (40 - 1.0 - 16 - 13.96). A hop
+therefore leaves about 28 ns of the ring period for the wire between the
+nodes and for the difference of ring_clk arrival between them. Hold on a hop
+depends on that difference too. The chip times every hop at the slow and
+fast corners with the timing models.
+
+9. Scan
+=======
+
+The block is fully scanned in eight chains, which mix both clock domains.
+Scan shift runs at 25 MHz with ``test_mode`` = 1 and ``scan_en`` = 1. In test
+mode the ring clock mux puts the ring domain on ``clk``, so every register
+shifts on ``clk`` without lockup latches, the clock gates are held open, and
+both internal resets are held inactive.
+
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The chains are
+stitched by location after placement, so the order of the registers in each
+chain is taken from the netlist of the same rebuild. Every chain ends on a
+``clk`` register that is no synchronizer's first stage, because function
+mode times ``scan_out`` against ``clk``. The chain lengths of run 20 are
+listed below.
+
+.. table:: Scan chains
+
+   =========================  ===========================
+   Chains                     Registers
+   =========================  ===========================
+   0, 1, 2, 4, 5, 6           737 each
+   3, 7                       738 each
+   All                        5,898 (spread 0.14%, limit 5%)
+   =========================  ===========================
+
+The project's scan shift simulation of the final netlist of the same rebuild
+shifted four patterns of 770 bits through every chain in 3,080 cycles and
+found no mismatch. The scan enable reaches its registers through a buffer
+tree of its own.
+
+The shift mode's timing also covers the capture cycle at 25 MHz. In test
+mode both domains run on ``clk``, so every path between them is a path on one
+clock, and the scan flops' setup and hold checks on ``D`` do not depend on
+``scan_en`` in the cells' Liberty, so they are timed with ``scan_en`` held at
+1 as well. Capture at a higher speed than 25 MHz is not timed. The SRAM macros are not in the
+chains (section 10).
+
+10. Production test of the SRAMs
+================================
+
+The kit's SRAM macros have BIST ports, and every wrapper ties them off, so the
+macros' own test logic cannot be reached. The block contains no BIST
+controller. The design supports a test of the macros through the ring's
+memory spaces (interface specification, section 7.6) and the memory clear
+that follows every core reset, which writes zero to every word of all 16
+macros. Running that test in production is the chip team's task.
+
+The access that each macro group offers is listed below.
+
+.. table:: Test access of the macros
+
+   ============  =====  =============================  ==============  ===============================
+   Macros        Count  Written by                     Read by         Not reached
+   ============  =====  =============================  ==============  ===============================
+   Banks         12     ring space 2, any data         ring space 2    words 504 to 511, written only
+                                                                       by the clear and never read
+   Gains         1      ring space 3, any data         ring space 3    none
+   State         1      the clear, and the loop        ring space 4    data other than zero, except
+                        (commit, PD pass, results)                     through the loop
+   Step buffers  2      the clear, and command frames  ring space 5    words 168 to 255 and 424 to 511
+                        (words 0 to 167, 256 to 423)                   hold only the clear's zeros
+   ============  =====  =============================  ==============  ===============================
+
+A test in this way writes background patterns (zeros by a core reset, then
+data patterns by burst writes and command frames) and reads every reachable
+word back through the ring. Ring writes run at one word every 8 ring cycles,
+so the whole coefficient set of a node (6,048 words, one packet of 48,392
+ring bytes) loads in 1.94 ms, and a broadcast loads all 19 nodes at once. A
+read returns one word a packet of 22 ring bytes, so with one separating byte
+a word takes 23 ring cycles (0.92 us). Reading every coefficient word of all
+19 nodes takes 19 x 6,048 x 0.92 us = 106 ms. The macros' retention,
+timing margins and the words not reached are not covered.
+
+11. Hand-off views
+==================
+
+``make handoff`` builds the views into ``build/ple/handoff/`` from the final
+routed database of the same rebuild, and reads each of them back against
+that database. It also writes the supply and clock trunk reports there. The
+views and what they cover are listed below.
+
+.. table:: Hand-off views
+
+   ================  ======================  =================================================
+   View              Files                   Content
+   ================  ======================  =================================================
+   GDS               ``ple.gds``             the final layout, with the kit's cell and SRAM
+                                             layouts merged
+   LEF abstract      ``ple.lef``             die size, signal pins, the ten TopMetal1 taps as
+                                             VDD and VSS, obstructions on Metal1 to TopMetal1,
+                                             antenna data on every signal pin
+   Timing models     ``ple_slow.lib``,       function mode, one Liberty file a corner
+                     ``ple_fast.lib``
+   Netlist           ``ple.v``               the final netlist
+   Netlist for LVS   ``ple_lvs.v``           the final netlist with physical cells and supply
+                                             connections
+   Parasitics        ``ple_slow.spef``,      the final layout, one file a corner
+                     ``ple_fast.spef``
+   Constraints       ``ple_func.sdc``,       one file a mode, with every value resolved and
+                     ``ple_shift.sdc``       no file sourced
+   Drop              ``drop_*.rpt``          static drop of each rail for each workload of
+                                             section 3.4, with the workload and its window
+   Current density   ``em_*.rpt``            worst supply current density of every layer
+                                             for the same workloads, against the derated limit
+   Clock trunk       ``clock_trunk.rpt``     width and current of every segment of the
+                                             ``clk`` trunk, from the routed layout
+   ================  ======================  =================================================
+
+The files that ``make signoff`` wrote in run 20 are listed below with their
+sizes.
+
+.. table:: Hand-off files of run 20
+
+   ==============================  ============
+   File                            Size (bytes)
+   ==============================  ============
+   ``ple.gds``                       64,393,914
+   ``ple.lef``                          369,374
+   ``ple.v``                          5,954,916
+   ``ple_lvs.v``                      9,957,603
+   ``ple_slow.lib``                     812,841
+   ``ple_fast.lib``                     801,378
+   ``ple_slow.spef``                 81,048,277
+   ``ple_fast.spef``                 81,048,287
+   ``ple_func.sdc``                     111,970
+   ``ple_shift.sdc``                    106,867
+   ``drop_func.rpt``                      1,165
+   ``drop_shift_alternating.rpt``         1,096
+   ``drop_shift_random.rpt``              1,094
+   ``em_func.rpt``                        2,104
+   ``em_shift_alternating.rpt``           2,111
+   ``em_shift_random.rpt``                2,108
+   ``clock_trunk.rpt``                    3,949
+   ==============================  ============
+
+The corners of the views are those of sign-off timing, listed below. The
+typical corner was used by sign-off for the clock-pin slew limit and for
+power, and has no hand-off view.
+
+.. table:: Corners
+
+   ========  ===============  ===================  ===========================
+   Corner    Cells            SRAM views           Parasitics
+   ========  ===============  ===================  ===========================
+   slow      1.08 V, 125 C    1.08 V, 125 C        kit rules, capacitance x 1.12
+   fast      1.32 V, -40 C    1.32 V, -55 C        kit rules, capacitance x 0.88
+   typical   1.20 V, 25 C     1.20 V, 25 C         nominal, no hand-off view
+   ========  ===============  ===================  ===========================
+
+The timing models cover function mode. Scan shift is timed at the chip from
+the netlist, the SPEF and ``ple_shift.sdc``.
+
+Every view of run 20 was read back, and every read-back passed. A failed or
+unrun read-back fails ``make handoff``. The checks and their results are
+listed below.
+
+.. table:: Read-back of the hand-off views, run 20
+
+   ==================  ===============================================  ==========  ==============================
+   Check               Compared                                         Tolerance   Result
+   ==================  ===============================================  ==========  ==============================
+   Abstract            size, pin names, directions, shapes, layers and  exact       pass, pin counts as in
+                       sides against the final DEF, VDD and VSS pins                section 2.2, 5 pins a rail on
+                       against the ten configured taps, obstruction                 the configured taps
+                       layers
+   Antenna data        gate and diffusion area of every signal pin      1e-4 um2    matched on 154 inputs and
+                       against the cells that its net reaches                       85 outputs
+   LVS netlist         cells by master against the DEF                  exact       90,926 cells of 59 masters
+                                                                                    on both sides
+   Netlist, SPEF, SDC  worst slack and TNS, setup and hold, both modes  1 ps        0.00 ps difference
+                       and corners, in a fresh timer against the
+                       database
+   Timing models       slack at every port against the routed block,    10 ps       largest difference 5.13 ps
+                       both corners                                                 (``scan_out[4]``, clock to
+                                                                                    output, slow)
+   ==================  ===============================================  ==========  ==============================
+
+The worst slack with the hand-off views, equal to that of the database, is
+given below (ns).
+
+.. table:: Worst slack with the hand-off views, run 20
+
+   ======  =====  =======  ======
+   Corner  Mode   Setup    Hold
+   ======  =====  =======  ======
+   slow    func   0.554    0.258
+   slow    shift  14.489   0.262
+   fast    func   2.605    0.060
+   fast    shift  20.161   0.060
+   ======  =====  =======  ======
+
+Sign-off timing of the same layout gave 0.700 ns setup (function mode,
+slow) and 0.061 ns hold (fast, on an internal scan path). The hand-off SPEF
+is extracted with the kit's own rules and the cut layers' resistance, as
+sign-off extracts, and the views read hold within 1 ps of sign-off. The
+hand-off SDC refers the port budgets of ``clk`` to one register for both
+corners, while sign-off resolves it in each corner's session, so the views
+read setup 0.146 ns lower than sign-off, on the pessimistic side.
+
+The abstract check also noted that the nine east pins (``ring_out_data``,
+``ring_out_frame``) keep only 0.14 um of their Metal3 shape free of
+obstruction at the die edge (section 12).
+
+12. Estimates and open points
+=============================
+
+The figures below rest on an estimate, and this document marks them as such
+where it gives them.
+
+.. table:: Figures that rest on an estimate
+
+   ==============================  ==========================================================
+   Figure                          Estimate behind it
+   ==============================  ==========================================================
+   Power, drop, current density,   the SRAM power of the kit's views, 1.49 mW for all 16
+   tap currents                    macros in the storm, far below the 190 mW bound that
+                                   sized the grid, and the typical corner only (1.20 V,
+                                   25 C)
+   Slow and fast timing, SPEF,     nominal-only extraction rules, with capacitance scaled by
+   timing models                   1.12 and 0.88 and resistance unscaled
+   Fast timing, fast model         SRAM views characterized at -55 C, cells at -40 C
+   ==============================  ==========================================================
+
+The kit's SRAM Liberty views condition the clock energy of a read on the
+enables (``MEN``, ``WEN`` and ``REN``) together, while the power analysis
+takes them as independent. The SRAM share of the step storm (1.49 mW) is
+therefore an undercount. A count of one read energy for every cycle with
+``REN`` asserted and one write energy for every cycle with ``WEN`` asserted
+gave an estimate of about 11.9 mW for the SRAMs and 46.5 mW in all in the
+storm. This estimate was made once, on the layout of commit 61d1e84, and is
+given in the run record of run 15 (Drop and current density in scan shift,
+section 3). With it the drop and current density of that layout stayed
+within both bars in every workload, at most 0.410% and 47.2% of the derated
+limit in the alternating shift window.
+
+Scan shift draws more power than the step storm, about 49 mW in the
+alternating window of run 20 against 35.24 mW (section 3.4), because the SRAM
+enables follow the shifted data. The step storm remains the peak power of the
+specification, and section 3 gives the supply figures of both modes.
+
+The following were not checked at the block, or fail, and are left open:
+
+* Metal fill and the kit's density rules over the block.
+* Rule TM2.bR on the chip's TopMetal2 over the block.
+* Timing of the ring hops, which the chip times with the models (section 8).
+* The inside of the SRAM macros, which DRC and LVS take as black boxes.
+* The per-access SRAM count, which was not repeated on the layout of run 20.
+* Access to the nine east pins, whose Metal3 shapes are almost wholly covered
+  by obstruction at the die edge (section 11).
