@@ -45,7 +45,7 @@ include tools/flow.mk
 
 .PHONY: synth floorplan place picture ci-flow equivalence check-floorplan ci clean-layout tool-versions FORCE \
         scan cts route final gds signoff check-clock check-trunk check-topmetal2 picture-routed \
-        check-scan check-reset check-em check-hold check-die check-bank-reads
+        check-scan check-reset check-em check-hold check-die check-bank-reads check-sram-power check-home
 
 # ============================================================================
 # Content stamps
@@ -289,6 +289,20 @@ check-bank-reads:
 	grep -q '^bank_reads: PASS' $(BANK_READS_REPORT)
 
 # ----------------------------------------------------------------------------
+# SRAM access power in the step storm
+# ----------------------------------------------------------------------------
+
+SRAM_TYPICAL_LIBS := $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+SRAM_POWER_REPORT ?= $(REPORTS)/sram_power.rpt
+
+# The macros' access counts of the bank read check, over the storm window,
+# priced at the views' read and write energy, must stay within the
+# sign-off configuration's macro_mw.
+check-sram-power: check-bank-reads
+	python3 scripts/sram_power.py storm --log $(BANK_READS_WORK)/bank_reads.log --liberty $(SRAM_TYPICAL_LIBS) \
+	  --netlist $(BUILD)/6_final.v --config $(POWER_CONFIG) --report $(SRAM_POWER_REPORT)
+
+# ----------------------------------------------------------------------------
 # Current density
 # ----------------------------------------------------------------------------
 
@@ -311,7 +325,7 @@ check-em:
 # Every stage is rebuilt where its inputs changed (all of them from a clean
 # checkout), then the sign-off command and the project's own checks run. The
 # checks all run, and the target fails after them if any failed.
-signoff: gds
+signoff: check-home gds
 	status=0; \
 	$(SIGNOFF) run signoff/ple.toml -j $(THREADS) --record || status=1; \
 	$(MAKE) check-clock || status=1; \
@@ -323,8 +337,14 @@ signoff: gds
 	$(MAKE) handoff || status=1; \
 	$(MAKE) check-scan || status=1; \
 	$(MAKE) check-reset || status=1; \
-	$(MAKE) check-bank-reads || status=1; \
+	$(MAKE) check-sram-power || status=1; \
 	exit $$status
+
+# Magic, which the LVS check runs, crashes at start-up where HOME is unset
+# (an empty value serves), so the run stops here instead of at the end.
+check-home:
+	@if [ -z "$${HOME+set}" ]; then \
+	  echo "make signoff: HOME is unset, and the LVS check needs it set (an empty value serves)"; exit 1; fi
 
 clean-layout:
 	rm -rf $(BUILD)
@@ -392,6 +412,8 @@ check-shift-power: shift-activity
 	rm -rf $(addprefix $(SHIFT_WORK)/,$(SHIFT_PATTERNS))
 	rm -f $(foreach pattern,$(SHIFT_PATTERNS),$(REPORTS)/drop_shift_$(pattern).rpt $(REPORTS)/em_shift_$(pattern).rpt)
 	$(call run_layout,scripts/shift_activity.tcl,$(SHIFT_WORK)/shift_activity.log)
+	python3 scripts/sram_power.py shift --netlist $(SCAN_NETLIST) --vcd $(SHIFT_VCD) --windows $(SHIFT_WINDOWS) \
+	  --liberty $(SRAM_TYPICAL_LIBS) --out $(SHIFT_WORK)
 	jobs=""; \
 	for pattern in $(SHIFT_PATTERNS); do \
 	  ( export SHIFT_WINDOW_FOLDER=$(abspath $(SHIFT_WORK))/$$pattern; \
@@ -402,7 +424,7 @@ check-shift-power: shift-activity
 	for job in $$jobs; do wait $$job || status=1; done; \
 	for pattern in $(SHIFT_PATTERNS); do \
 	  python3 scripts/drop_report.py report --own --ir $(SHIFT_WORK)/$$pattern --limits signoff/ple.limits.toml \
-	    --supply $(SUPPLY_VOLTS) --report $(REPORTS)/drop_shift_$$pattern.rpt || status=1; \
+	    --config $(POWER_CONFIG) --supply $(SUPPLY_VOLTS) --report $(REPORTS)/drop_shift_$$pattern.rpt || status=1; \
 	  python3 scripts/em_check.py --own --ir $(SHIFT_WORK)/$$pattern --config $(POWER_CONFIG) \
 	    --def $(BUILD)/6_final.def --tech-lef $(TECH_LEF) --macro-lefs $(MACRO_LEFS) \
 	    --report $(REPORTS)/em_shift_$$pattern.rpt || status=1; \
@@ -420,7 +442,8 @@ power-reports: check-shift-power
 	@mkdir -p $(HANDOFF)
 	status=0; \
 	python3 scripts/drop_report.py report --ir $(EM_SIGNOFF)/ir --signoff-report $(EM_SIGNOFF)/report.json \
-	  --limits signoff/ple.limits.toml --supply $(SUPPLY_VOLTS) --report $(HANDOFF)/drop_func.rpt || status=1; \
+	  --limits signoff/ple.limits.toml --config $(POWER_CONFIG) --supply $(SUPPLY_VOLTS) \
+	  --report $(HANDOFF)/drop_func.rpt || status=1; \
 	python3 scripts/em_check.py --ir $(EM_SIGNOFF)/ir --signoff-report $(EM_SIGNOFF)/report.json \
 	  --config $(POWER_CONFIG) --def $(BUILD)/6_final.def --tech-lef $(TECH_LEF) --macro-lefs $(MACRO_LEFS) \
 	  --report $(HANDOFF)/em_func.rpt || status=1; \

@@ -468,6 +468,65 @@ density at the tap, 26 mA over 96 um, is 0.27 mA/um, under the 0.70 bar. The
 figures at the final outline and the measured power are recorded in the run
 records.
 
+9.3 SRAM access power
+---------------------
+
+The kit's SRAM Liberty views give the energy of one access as the internal
+power of the port's clock pin, in a table by the state of ``MEN``, ``WEN`` and
+``REN`` (typical views, 1.20 V and 25 C, pin ``A_CLK``, and ``B_CLK`` alike for
+the two-port macro). The power analysis takes the three enables as
+independent, so a workload in which they switch together is counted with only
+a fraction of its accesses. The sign-off configuration therefore adds the
+power of each macro's accesses to every instance of that macro (``macro_mw``),
+and the views' own share stays in, so the figure errs high. The energies are
+listed below.
+
+.. table:: Energy of one access, typical corner
+
+   ================================  ===========  ============
+   Macro                             Read (pJ)    Write (pJ)
+   ================================  ===========  ============
+   RM_IHPSG13_1P_512x64_c2_bm_bist   68.90        80.02
+   RM_IHPSG13_2P_512x32_c2_bm_bist   36.01        42.32
+   RM_IHPSG13_1P_64x64_c2_bm_bist    39.05        50.50
+   ================================  ===========  ============
+
+The access rates of the step storm follow the schedule of section 3, with a
+product taken as running without a gap, although at 6 lanes it runs 4,132 of
+every 4,600 cycles. In each frame interval of 4,600 cycles:
+
+* A coefficient bank reads once in 8 cycles.
+* Port B of a step buffer reads a step word every 4 cycles, and 9 own-step
+  words for the commit.
+* Port A of a step buffer writes the frame's 168 beats.
+* The state memory serves two ticks of the PD pipeline (36 reads and 36 writes
+  each), the commit (36 state words and 23 staging words read, 36 state words
+  written) and at most 72 staging writes of the product (the low and high part
+  of 36 results, each under its bit mask). This is 131 reads and 180 writes.
+* The gains memory serves one read for each actuator in each tick, 72 in all.
+
+The power of an instance is its rate of reads and writes in a cycle, times
+their energy, times 115 MHz. The gains memory draws 0.070 mW, so its master
+takes the state memory's figure. Each figure is rounded up.
+
+.. table:: Scheduled access power of each macro in the step storm
+
+   ================================  ================  ================  ==========
+   Macro                             Reads a cycle     Writes a cycle    macro_mw
+   ================================  ================  ================  ==========
+   RM_IHPSG13_1P_512x64_c2_bm_bist   0.1250            0                 0.991 mW
+   RM_IHPSG13_2P_512x32_c2_bm_bist   0.2520 (port B)   0.0365 (port A)   1.222 mW
+   RM_IHPSG13_1P_64x64_c2_bm_bist    0.0285            0.0391            0.356 mW
+   ================================  ================  ================  ==========
+
+The 16 macros add 15.05 mW to the power of the views. The testbench's step
+storm reads the banks at 0.103 a cycle and the state memory at 0.026 reads and
+0.037 writes a cycle, so the scheduled figures lie above what it draws, and
+``make check-sram-power`` holds them there. In scan shift the enables follow the
+shifted data, so the shift analysis counts every macro's reads and writes at
+each rising clock edge of its window in the simulation dump, and adds the same
+energies to each instance.
+
 10. Clock tree
 ==============
 

@@ -45,24 +45,27 @@ def signoff_workload(path):
         "to_ns": float(window.group(2)),
         "power_mw": figures["power_mw"],
         "macro_mw": figures.get("macro_power_mw"),
+        "added_mw": None,
         "statuses": (power.get("status"), checks.get("ir", {}).get("status")),
         "signoff_drops": drops,
         "source": "the sign-off run's static analysis (%s)" % path,
     }
 
 
-def macro_power(folder):
-    """Total power in W of the SRAM macros in an instance power table."""
-    total = 0.0
+def instance_power(folder):
+    """Total, SRAM and counted SRAM access power in W of an instance power table."""
+    total = macros = added = 0.0
     count = 0
     with open("%s/instances.tsv" % folder) as stream:
         for row in csv.DictReader(stream, delimiter="\t"):
+            total += float(row["total_w"])
+            added += float(row["added_w"])
             if row["cell"].startswith("RM_IHPSG13_"):
-                total += float(row["total_w"])
+                macros += float(row["total_w"])
                 count += 1
     if count != 16:
         raise ValueError("%s/instances.tsv holds %d SRAM macros, 16 expected" % (folder, count))
-    return total
+    return total, macros, added
 
 
 def own_workload(folder):
@@ -73,14 +76,18 @@ def own_workload(folder):
             key, value = line.split(None, 1)
             fields[key] = value.strip()
     groups = json.load(open("%s/power.json" % folder))
+    total, macros, added = instance_power(folder)
+    if abs(total - added - float(groups["Total"]["total"])) > 1e-3 * total:
+        raise ValueError("%s/instances.tsv does not add up to the power report" % folder)
     return {
         "run": fields["run"],
         "mode": fields["mode"],
         "corner": fields["corner"],
         "from_ns": float(fields["from_ns"]),
         "to_ns": float(fields["to_ns"]),
-        "power_mw": 1e3 * float(groups["Total"]["total"]),
-        "macro_mw": 1e3 * macro_power(folder),
+        "power_mw": 1e3 * total,
+        "macro_mw": 1e3 * macros,
+        "added_mw": 1e3 * added,
         "annotated": (int(fields["annotated"]), int(fields["pins"])),
         "statuses": ("pass", "pass"),
         "signoff_drops": {},
@@ -110,6 +117,47 @@ def rail_drop(path, supply):
     if not count:
         raise ValueError("%s holds no pin" % path)
     return worst, total / count, count
+
+
+def tap_currents(path, points):
+    """Current in A that each feed point gives its rail, from a current file.
+
+    The solver joins a feed point to the nodes of its layer inside the tap's
+    square, so a tap's current is that of every segment that leaves them."""
+    segments = []
+    with open(path) as stream:
+        rows = csv.reader(stream)
+        header = next(rows)
+        if len(header) != 7 or header[-1] != "Current":
+            raise ValueError("%s has no current column" % path)
+        for row in rows:
+            segments.append(((row[0], float(row[1]), float(row[2])), (row[3], float(row[4]), float(row[5])),
+                             float(row[6])))
+    currents = []
+    for layer, x, y in points:
+        fed = {node for segment in segments for node in segment[:2]
+               if node[0] == layer and abs(node[1] - x) <= TAP_SIZE / 2 and abs(node[2] - y) <= TAP_SIZE / 2}
+        if not fed:
+            raise ValueError("no node of %s lies on the feed point (%.2f, %.2f) in %s" % (layer, x, y, path))
+        currents.append(sum(abs(current) for first, second, current in segments
+                            if (first in fed) != (second in fed)))
+    return currents
+
+
+def macro_drops(path, supply):
+    """Worst drop in V at the supply pins of each SRAM macro, and the pins' west edge."""
+    worst = {}
+    west = {}
+    with open(path) as stream:
+        for row in csv.DictReader(stream):
+            found = re.match(r"(.*u_sram)_\d+$", row["Instance"])
+            if found:
+                name = found.group(1).replace("\\", "")
+                worst[name] = max(worst.get(name, 0.0), abs(supply - float(row["Voltage"])))
+                west[name] = min(west.get(name, float("inf")), float(row["X location"]))
+    if len(worst) != 16:
+        raise ValueError("%s holds the pins of %d SRAM macros, 16 expected" % (path, len(worst)))
+    return worst, west
 
 
 # ============================================================================
@@ -201,6 +249,13 @@ def write_report(options):
     out.append("%-12s %.2f mW" % ("power", workload["power_mw"]))
     if workload["macro_mw"] is not None:
         out.append("%-12s %.2f mW in the 16 SRAM macros (estimate)" % ("of which", workload["macro_mw"]))
+    if workload["added_mw"] is not None:
+        out.append("%-12s %.2f mW of it counted per access from the dump" % ("", workload["added_mw"]))
+    elif options.config:
+        given = tomllib.load(open(options.config, "rb")).get("power", {}).get("macro_mw", {})
+        if given:
+            out.append("%-12s macro_mw of the sign-off configuration added to each macro (%s)" % (
+                "", ", ".join("%s %.3f mW" % (master, value) for master, value in sorted(given.items()))))
     out.append("%-12s %s" % ("analysis", workload["source"]))
     out.append("%-12s %.2f%% of %.2f V a rail, fed at the ten %s taps" % ("bar", bar, options.supply, TAP_LAYER))
     out.append("")
@@ -229,10 +284,36 @@ def write_report(options):
                 out.append("%-5s agrees with the sign-off report's %.4f%%" % ("", signoff))
     out.append("")
 
-    out.append("The SRAM macros' power is the internal energy of their clock, address and data pins")
-    out.append("in the kit's Liberty views, and is an estimate. Its clock energy of a read or write is")
-    out.append("conditioned on the enables, which the analysis takes as independent, so a macro whose")
-    out.append("enables switch together can be undercounted.")
+    # Tap currents
+    points = tomllib.load(open(options.config, "rb")).get("power", {}).get("sources", {})
+    currents = {net: tap_currents("%s/%s.current.csv" % (options.ir, net), points.get(net, []))
+                for net in options.nets}
+    header = "%-5s" % "Tap" + "".join(" %12s" % ("%s (mA)" % net) for net in options.nets)
+    out.append(header)
+    out.append("-" * len(header))
+    for site in range(max(len(values) for values in currents.values())):
+        out.append("%-5d" % (site + 1) + "".join(" %12.2f" % (1e3 * currents[net][site]) for net in options.nets))
+    out.append("%-5s" % "Sum" + "".join(" %12.2f" % (1e3 * sum(currents[net])) for net in options.nets))
+    expected = workload["power_mw"] / options.supply
+    for net in options.nets:
+        if abs(1e3 * sum(currents[net]) - expected) > 0.02 * expected:
+            faults.append("the taps of %s give %.2f mA, not the %.2f mA of the power" % (
+                net, 1e3 * sum(currents[net]), expected))
+    out.append("")
+
+    # Drop at the macros
+    drops = {net: macro_drops("%s/%s.voltage.csv" % (options.ir, net), 0.0 if net == "VSS" else options.supply)
+             for net in options.nets}
+    header = "%-42s" % "SRAM macro, west to east" + "".join(" %12s" % ("%s (mV)" % net) for net in options.nets)
+    out.append(header)
+    out.append("-" * len(header))
+    west = drops[options.nets[0]][1]
+    for name in sorted(west, key=west.get):
+        out.append("%-42s" % name + "".join(" %12.2f" % (1e3 * drops[net][0][name]) for net in options.nets))
+    out.append("")
+
+    out.append("The SRAM macros' power is the internal energy of their pins in the kit's Liberty views,")
+    out.append("with the read and write energy of each access added, and is an estimate.")
     for fault in faults:
         out.append("FAIL %s" % fault)
     out.append("drop: %s, worst %.3f%% (bar %.2f%%)" % ("FAIL" if faults else "PASS", max(shares), bar))
@@ -261,6 +342,7 @@ def main():
     report.add_argument("--limits", required=True, help="limits of the specification")
     report.add_argument("--bar-pct", type=float, help="a tighter bar than the specification's")
     report.add_argument("--supply", type=float, default=SUPPLY)
+    report.add_argument("--config", required=True, help="sign-off configuration with the feed points")
     report.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     report.add_argument("--report", required=True)
 

@@ -335,14 +335,19 @@ def own_workload(folder):
             key, value = line.split(None, 1)
             fields[key] = value.strip()
     groups = json.load(open("%s/power.json" % folder))
-    macros = 0.0
+    total = macros = added = 0.0
     with open("%s/instances.tsv" % folder) as stream:
         for row in csv.DictReader(stream, delimiter="\t"):
+            total += float(row["total_w"])
+            added += float(row["added_w"])
             if row["cell"].startswith("RM_IHPSG13_"):
                 macros += float(row["total_w"])
+    # The counted SRAM accesses come on top of the power report's total
+    if abs(total - added - float(groups["Total"]["total"])) > 1e-3 * total:
+        raise ValueError("%s/instances.tsv does not add up to the power report" % folder)
     return ((fields["run"], fields["mode"], fields["corner"]),
             (float(fields["from_ns"]), float(fields["to_ns"])),
-            1e3 * float(groups["Total"]["total"]), 1e3 * macros, [fields["layout_sha256"]])
+            1e3 * total, 1e3 * macros, [fields["layout_sha256"]])
 
 
 # ============================================================================
@@ -451,7 +456,9 @@ def main():
     if power_mw is not None:
         out.append("%-10s %.2f mW" % ("power", power_mw))
     if macro_mw is not None:
-        out.append("%-10s %.2f mW in the 16 SRAM macros, from the kit's Liberty (estimate)" % ("of which", macro_mw))
+        out.append("%-10s %.2f mW in the 16 SRAM macros, the kit's Liberty with the read and write energy"
+                   % ("of which", macro_mw))
+        out.append("%-10s of each access added (estimate)" % "")
     out.append("%-10s %s" % ("layout", options.def_file))
     out.append("%-10s %.0f%% of the derated limit, which is %.0f%% of the technology LEF's DC limit"
                % ("bar", 100 * bar, 100 * DERATE))

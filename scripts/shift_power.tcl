@@ -68,13 +68,47 @@ if {$matched != [dict size $activity]} {
 report_power > $out/power.rpt
 report_power -digits 6 -format json > $out/power.json
 
+# The macros' read and write energy is counted per access from the dump and
+# added to the power that their views give, because the views condition it
+# on enables that the analysis takes as independent. The solver adds an
+# instance power that is set this way to the timer's own, so only the added
+# part is set (the tap currents of the drop report add up to the total).
+set added {}
+set table [open $out/macro_access.tsv]
+gets $table
+while {[gets $table line] >= 0} {
+    lassign [split $line "\t"] name master port edges reads writes watts
+    if {![string is double -strict $watts]} {
+        puts "shift_power: FAIL unread access line: $line"
+        exit 1
+    }
+    if {![dict exists $added $name]} {
+        dict set added $name 0.0
+    }
+    dict set added $name [expr {[dict get $added $name] + $watts}]
+}
+close $table
+
 set instances [open $out/instances.tsv w]
-puts $instances "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+puts $instances "instance\tcell\tinternal_w\tswitching_w\tleakage_w\tadded_w\ttotal_w"
+set found 0
 foreach inst [get_cells *] {
-    puts $instances [join [list [string map {\\ {}} [get_full_name $inst]] [get_property $inst ref_name] \
-                                {*}[sta::instance_power $inst [sta::cmd_scene]]] "\t"]
+    set name [string map {\\ {}} [get_full_name $inst]]
+    lassign [sta::instance_power $inst [sta::cmd_scene]] internal switching leakage total
+    set extra 0.0
+    if {[dict exists $added $name]} {
+        set extra [dict get $added $name]
+        set total [expr {$total + $extra}]
+        set_pdnsim_inst_power -inst [[sta::sta_to_db_inst $inst] getName] -power $extra
+        incr found
+    }
+    puts $instances [join [list $name [get_property $inst ref_name] $internal $switching $leakage $extra $total] "\t"]
 }
 close $instances
+if {$found != [dict size $added]} {
+    puts "shift_power: FAIL $found of [dict size $added] macros with counted accesses found"
+    exit 1
+}
 
 # ----------------------------------------------------------------------------
 # Drop and currents

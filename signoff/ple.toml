@@ -62,6 +62,13 @@ sources.VDD = [["TopMetal1",  609.48, 463.05], ["TopMetal1", 1226.60, 463.05], [
 sources.VSS = [["TopMetal1",  625.72, 463.05], ["TopMetal1", 1242.84, 463.05], ["TopMetal1", 1859.96, 463.05],
                ["TopMetal1", 2477.08, 463.05], ["TopMetal1", 3094.20, 463.05]]
 
+# Read and write energy of each macro at its scheduled access rate in the
+# step storm, added to each instance because the kit's views undercount it
+# (specification, section 9.3)
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 0.991
+macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 1.222
+macro_mw.RM_IHPSG13_1P_64x64_c2_bm_bist  = 0.356
+
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------

@@ -189,6 +189,90 @@ module ple_bank_reads_tb;
   end
 
   // ==========================================================================
+  // Accesses of every macro port
+  // ==========================================================================
+
+  // Each port's reads and writes are counted at its own clock's rising edge
+  // and printed, as running totals, at every loop tick, so that the access
+  // rate of any window between two ticks can be read from the log.
+  localparam int PORTS = BANKS + 6;
+
+  logic [PORTS-1:0] port_clock;
+  logic [PORTS-1:0] port_men;
+  logic [PORTS-1:0] port_ren;
+  logic [PORTS-1:0] port_wen;
+  string            port_name [PORTS];
+  longint           port_reads  [PORTS];
+  longint           port_writes [PORTS];
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank_port
+    assign port_clock[b] = bench.dut.u_feedforward.g_bank[b].u_bank.u_sram.A_CLK;
+    assign port_men[b]   = bench.dut.u_feedforward.g_bank[b].u_bank.u_sram.A_MEN;
+    assign port_ren[b]   = bench.dut.u_feedforward.g_bank[b].u_bank.u_sram.A_REN;
+    assign port_wen[b]   = bench.dut.u_feedforward.g_bank[b].u_bank.u_sram.A_WEN;
+    initial port_name[b] = $sformatf("u_feedforward.g_bank[%0d].u_bank.u_sram/A", b);
+  end
+
+  assign port_clock[BANKS]     = bench.dut.u_receiver.u_step_lo.u_sram.A_CLK;
+  assign port_men[BANKS]       = bench.dut.u_receiver.u_step_lo.u_sram.A_MEN;
+  assign port_ren[BANKS]       = bench.dut.u_receiver.u_step_lo.u_sram.A_REN;
+  assign port_wen[BANKS]       = bench.dut.u_receiver.u_step_lo.u_sram.A_WEN;
+  assign port_clock[BANKS + 1] = bench.dut.u_receiver.u_step_lo.u_sram.B_CLK;
+  assign port_men[BANKS + 1]   = bench.dut.u_receiver.u_step_lo.u_sram.B_MEN;
+  assign port_ren[BANKS + 1]   = bench.dut.u_receiver.u_step_lo.u_sram.B_REN;
+  assign port_wen[BANKS + 1]   = bench.dut.u_receiver.u_step_lo.u_sram.B_WEN;
+  assign port_clock[BANKS + 2] = bench.dut.u_receiver.u_step_hi.u_sram.A_CLK;
+  assign port_men[BANKS + 2]   = bench.dut.u_receiver.u_step_hi.u_sram.A_MEN;
+  assign port_ren[BANKS + 2]   = bench.dut.u_receiver.u_step_hi.u_sram.A_REN;
+  assign port_wen[BANKS + 2]   = bench.dut.u_receiver.u_step_hi.u_sram.A_WEN;
+  assign port_clock[BANKS + 3] = bench.dut.u_receiver.u_step_hi.u_sram.B_CLK;
+  assign port_men[BANKS + 3]   = bench.dut.u_receiver.u_step_hi.u_sram.B_MEN;
+  assign port_ren[BANKS + 3]   = bench.dut.u_receiver.u_step_hi.u_sram.B_REN;
+  assign port_wen[BANKS + 3]   = bench.dut.u_receiver.u_step_hi.u_sram.B_WEN;
+  assign port_clock[BANKS + 4] = bench.dut.u_pd.u_gains.u_sram.A_CLK;
+  assign port_men[BANKS + 4]   = bench.dut.u_pd.u_gains.u_sram.A_MEN;
+  assign port_ren[BANKS + 4]   = bench.dut.u_pd.u_gains.u_sram.A_REN;
+  assign port_wen[BANKS + 4]   = bench.dut.u_pd.u_gains.u_sram.A_WEN;
+  assign port_clock[BANKS + 5] = bench.dut.u_pd.u_state.u_sram.A_CLK;
+  assign port_men[BANKS + 5]   = bench.dut.u_pd.u_state.u_sram.A_MEN;
+  assign port_ren[BANKS + 5]   = bench.dut.u_pd.u_state.u_sram.A_REN;
+  assign port_wen[BANKS + 5]   = bench.dut.u_pd.u_state.u_sram.A_WEN;
+
+  initial begin
+    port_name[BANKS]     = "u_receiver.u_step_lo.u_sram/A";
+    port_name[BANKS + 1] = "u_receiver.u_step_lo.u_sram/B";
+    port_name[BANKS + 2] = "u_receiver.u_step_hi.u_sram/A";
+    port_name[BANKS + 3] = "u_receiver.u_step_hi.u_sram/B";
+    port_name[BANKS + 4] = "u_pd.u_gains.u_sram/A";
+    port_name[BANKS + 5] = "u_pd.u_state.u_sram/A";
+    for (int p = 0; p < PORTS; p++) begin
+      port_reads[p]  = 0;
+      port_writes[p] = 0;
+    end
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port_count
+    always @(posedge port_clock[p]) begin
+      if (port_men[p] === 1'b1 && port_wen[p] === 1'b1) begin
+        port_writes[p]++;
+      end else if (port_men[p] === 1'b1 && port_ren[p] === 1'b1) begin
+        port_reads[p]++;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (bench.sense_tick === 1'b1) begin
+      string line;
+      line = $sformatf("ACCESS %0d %0d", longint'($floor($realtime / 1.0ns)), cycle);
+      for (int p = 0; p < PORTS; p++) begin
+        line = {line, $sformatf(" %s:%0d:%0d", port_name[p], port_reads[p], port_writes[p])};
+      end
+      $display("%s", line);
+    end
+  end
+
+  // ==========================================================================
   // Report
   // ==========================================================================
 
