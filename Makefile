@@ -510,10 +510,15 @@ $(HANDOFF)/ple.v: $(BUILD)/6_final.v
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
+# Each pin's shape, grown by its layer's spacing, is cut out of the written
+# obstructions, which cover the pin's own stub.
 $(HANDOFF)/ple.lef $(HANDOFF)/ple_lvs.v &: $(BUILD)/6_final.odb $(LAYOUT_VIEWS) flow/libraries.tcl \
-                                           flow/handoff_abstract.tcl
+                                           flow/handoff_abstract.tcl scripts/abstract_clearance.py
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	rm -f $(HANDOFF_WORK)/ple_merged.lef $(HANDOFF)/ple.lef
 	$(call run_layout,flow/handoff_abstract.tcl,$(LOGS)/handoff_abstract.log)
+	python3 scripts/abstract_clearance.py --tech-lef $(TECH_LEF) --abstract $(HANDOFF_WORK)/ple_merged.lef \
+	  --out $(HANDOFF)/ple.lef
 
 $(HANDOFF)/ple_func.sdc $(HANDOFF)/ple_shift.sdc $(HANDOFF_WORK)/views_func.sdc &: $(BUILD)/6_final.odb \
         $(SDC_FILE) $(SHIFT_SDC_FILE) $(LAYOUT_VIEWS) $(FAST_LIBS) $(FLOW_COMMON) flow/scenes.tcl \
@@ -581,6 +586,31 @@ handoff-readback-probe: | $(HANDOFF_VIEWS_TARGET)
 	python3 scripts/check_handoff_views.py prepare-model --netlist $(HANDOFF)/ple.v \
 	  --sdc $(HANDOFF_WORK)/views_func.sdc --wrapper $(HANDOFF_WORK)/model_wrapper.v \
 	  --probe $(HANDOFF_WORK)/ports_probe.sdc
+
+# ============================================================================
+# Trial top on the LEF abstract
+# ============================================================================
+
+.PHONY: handoff-trial-top
+
+TRIAL_DIR ?= $(BUILD)/trial_top
+
+# The abstract is placed with a margin of 30.24 um on every side, and each
+# signal pin is routed to a port straight out from it on the die edge. A pin
+# without an access point, a router marker or an unjoined net fails it. Note
+# that the router takes an obstruction over a pin's own shape as part of the
+# pin, so the pin clearance is held by the abstract read-back and not here.
+handoff-trial-top: export TRIAL_ABSTRACT := $(abspath $(HANDOFF))/ple.lef
+handoff-trial-top: export TRIAL_NETLIST  := $(abspath $(TRIAL_DIR))/ple_trial.v
+handoff-trial-top: export TRIAL_DIR      := $(abspath $(TRIAL_DIR))
+
+handoff-trial-top: | $(HANDOFF_VIEWS_TARGET)
+	rm -rf $(TRIAL_DIR) && mkdir -p $(TRIAL_DIR)
+	python3 scripts/trial_top_netlist.py --abstract $(HANDOFF)/ple.lef --out $(TRIAL_DIR)/ple_trial.v
+	$(call run_layout,flow/trial_top.tcl,$(LOGS)/handoff_trial_top.log)
+	cat $(TRIAL_DIR)/trial_top.rpt
+
+handoff: handoff-trial-top
 
 # ============================================================================
 # Landing checks

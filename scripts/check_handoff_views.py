@@ -55,27 +55,28 @@ def pin_side(box, width, height):
     return sides[0] if len(sides) == 1 else "inside" if not sides else "corner"
 
 
-def free_depth(box, side, obstructions):
-    """Depth of the pin shape, from the die edge inward, that no obstruction on its layer covers."""
+def clearance(box, obstructions):
+    """Gap from the pin shape to the nearest obstruction on its layer, the larger of its x and y parts,
+    so that a gap under the spacing means an obstruction inside the shape grown by the spacing."""
     layer, x0, y0, x1, y1 = box
-    depth = {"west": x1 - x0, "east": x1 - x0, "south": y1 - y0, "north": y1 - y0}[side]
+    gap = None
     for other, a0, b0, a1, b1 in obstructions:
-        if other != layer or a0 >= x1 or a1 <= x0 or b0 >= y1 or b1 <= y0:
-            continue
-        depth = min(depth, {"west": a0 - x0, "east": x1 - a1, "south": b0 - y0, "north": y1 - b1}[side])
-    return max(depth, 0)
+        if other == layer:
+            apart = max(a0 - x1, x0 - a1, b0 - y1, y0 - b1, 0)
+            gap = apart if gap is None else min(gap, apart)
+    return gap
 
 
 def check_abstract(args):
     records = {}
     lef_shapes, def_shapes, lef_pins, def_pins, antenna = {}, {}, {}, {}, {}
-    obstructions, widths, masters = [], {}, {}
+    obstructions, spacings, masters = [], {}, {}
     for line in read_text(args.records).splitlines():
         kind, *fields = line.split()
         if kind in ("lef_size", "def_die"):
             records[kind] = fields
         elif kind == "tech_layer":
-            widths[fields[0]] = int(fields[1])
+            spacings[fields[0]] = int(fields[2])
         elif kind in ("lef_pin", "def_pin"):
             (lef_pins if kind == "lef_pin" else def_pins)[fields[0]] = tuple(fields[1:])
         elif kind in ("lef_shape", "def_shape"):
@@ -108,7 +109,7 @@ def check_abstract(args):
     # Pins, layers and sides
     for name in sorted(set(lef_pins) ^ set(def_pins)):
         failures.append(f"pin {name} only in the {'abstract' if name in lef_pins else 'DEF'}")
-    sides, narrow = {}, []
+    sides, least, short = {}, {}, {}
     for name in sorted(set(lef_pins) & set(def_pins)):
         if lef_pins[name] != def_pins[name]:
             failures.append(f"pin {name}: {' '.join(lef_pins[name])} in the abstract, {' '.join(def_pins[name])} in the DEF")
@@ -118,23 +119,27 @@ def check_abstract(args):
             side = pin_side(box, width, height)
             key = (side, box[0], lef_pins[name][1])
             sides[key] = sides.get(key, 0) + 1
-            if lef_pins[name][1] == "SIGNAL":
-                if side not in ("west", "east", "south", "north"):
-                    failures.append(f"pin {name}: signal pin not on one edge of the die ({side})")
-                    continue
-                depth = free_depth(box, side, obstructions)
-                if depth < widths.get(box[0], 0):
-                    narrow.append(f"{name} ({side}, {box[0]}, {depth / 1000:.3f} um)")
-    lines += ["", f"{'Side':8s} {'Layer':10s} {'Use':8s} {'Shapes':>6s}"]
-    for (side, layer, use), count in sorted(sides.items()):
-        lines.append(f"{side:8s} {layer:10s} {use:8s} {count:6d}")
+            if lef_pins[name][1] == "SIGNAL" and side not in ("west", "east", "south", "north"):
+                failures.append(f"pin {name}: signal pin not on one edge of the die ({side})")
 
-    # The abstract merges every wire into the obstructions, the stub on the
-    # pin's own net too, so a narrow free part is reported and not failed.
-    if narrow:
-        lines += ["", f"note: {len(narrow)} signal pins keep less than their layer's width free of "
-                  "obstruction at the die edge:"]
-        lines += [f"  {entry}" for entry in narrow]
+            # A top router may keep its spacing to every obstruction, the one
+            # over the pin's own stub too, so the pin shape grown by its
+            # layer's spacing must be clear of them all.
+            if box[0] not in spacings:
+                raise CheckError(f"pin {name}: no spacing known for layer {box[0]}")
+            gap = clearance(box, obstructions)
+            if gap is not None:
+                least[key] = gap if key not in least else min(least[key], gap)
+            if gap is not None and gap < spacings[box[0]]:
+                short[key] = short.get(key, 0) + 1
+                failures.append(f"pin {name}: {box[0]} shape ({side}) {gap / 1000:.3f} um from an obstruction, "
+                                f"spacing {spacings[box[0]] / 1000:.3f} um")
+    lines += ["", "Pin shapes and their clearance to the obstructions of their layer (um)", "",
+              f"{'Side':8s} {'Layer':10s} {'Use':8s} {'Shapes':>6s} {'Spacing':>8s} {'Least':>8s} {'Short':>6s}"]
+    for (side, layer, use), count in sorted(sides.items()):
+        gap = least.get((side, layer, use))
+        lines.append(f"{side:8s} {layer:10s} {use:8s} {count:6d} {spacings[layer] / 1000:8.3f} "
+                     f"{'none' if gap is None else f'{gap / 1000:.3f}':>8s} {short.get((side, layer, use), 0):6d}")
 
     # Supply taps
     power = tomllib.loads(read_text(args.config))["power"]["sources"]

@@ -40,7 +40,7 @@ set dump [open $work/abstract_readback.txt w]
 
 foreach layer [[$db getTech] getLayers] {
     if {[$layer getType] eq "ROUTING"} {
-        puts $dump "tech_layer [$layer getName] [$layer getWidth]"
+        puts $dump "tech_layer [$layer getName] [$layer getWidth] [$layer getSpacing]"
     }
 }
 
