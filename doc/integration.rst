@@ -9,13 +9,14 @@ Cardigan-PLE integration notes
 1. Design
 =========
 
-Cardigan-PLE (cell ``ple``) is a hardened flat block in IHP SG13G2. The chip
-holds 19 instances, one for every 36 of the mirror's 672 voice-coil actuators.
-Each instance takes the command stream from the network interface, the gap
-samples from its sensor interface on the north edge, and returns the coil
-forces on the south edge. The instances are configured through an 8-bit
-register ring, which the chip connects from the east edge of one instance to
-the west edge of the next.
+Cardigan-PLE (cell ``ple``) is a hardened flat block in IHP SG13G2. The
+mirror's 672 voice-coil actuators are served by 19 chips, each of which holds
+one instance of the block for 36 of them. Each instance takes the command
+stream from the network interface, the gap samples from its sensor interface
+on the north edge, and returns the coil forces on the south edge. The 19
+instances are configured through an 8-bit register ring that runs from chip to
+chip, from the east edge of one instance through the pads of both chips and
+the board to the west edge of the next (section 8).
 
 Function, ports and registers are given in the Cardigan-PLE specification and
 the Cardigan-PLE interface specification. This document gives what the chip
@@ -415,29 +416,74 @@ brings up the ring as follows:
 8. Ring between nodes
 =====================
 
-The ring runs from the host to node 0, from each node to the next, and from
-node 18 back to the host. The chip connects ``ring_out_data`` and
-``ring_out_frame`` on the east edge of each node to ``ring_in_data`` and
-``ring_in_frame`` on the west edge of the next, bit for bit, with no logic
-between. All nodes and the host must run on one ``ring_clk``, because each
-hop is a single-cycle path on that clock.
+Each of the 19 chips holds one node. The ring runs from the host to node 0,
+from each node to the next, and from node 18 back to the host. Each chip
+brings its block's ``ring_in_data``, ``ring_in_frame``, ``ring_out_data`` and
+``ring_out_frame`` to pads, and the board connects the ring output of one
+chip to the ring input of the next, bit for bit. A hop holds no register, so
+that every node adds exactly one ring cycle, as the ``hop_offset`` values
+below assume. All chips and the host must take ``ring_clk`` from one source,
+because each hop is a single-cycle path on that clock, from the forwarding
+register of one block to a register of the next.
 
-Every node forwards each byte one ring cycle later, so a packet returns to
-the host 19 ring cycles (760 ns) after it leaves, plus the host's own
-registers. Node k sees a packet k ring cycles after node 0, which is 4.6 k
-core cycles (40 ns over 8.695 ns). The host writes that delay, rounded, into
-the node's ``hop_offset`` before the broadcast alignment.
+Every node forwards each byte one ring cycle later. When every hop, the two
+at the host included, fits in one ring cycle, a packet returns to the host 19
+ring cycles (760 ns) after it leaves, plus the host's own registers, and the
+pads and the board add no cycle to that. Node k sees a packet k ring cycles
+after node 0, which is 4.6 k core cycles (40 ns over 8.695 ns). The host
+writes that delay, rounded, into the node's ``hop_offset`` before the
+broadcast alignment.
 
-The budgets of the ring ports (16 ns each way) are not meant to be added
-across a hop, because each assumes that the other side takes no more than
-16 ns. The block's own share is far smaller. From the slack of run 20 at
-the slow corner, the block takes about 2.0 ns from the mean ring_clk arrival
-to its ``ring_out`` pins (40 - 1.0 - 16 - 20.97) and needs about 9.0 ns from
-its ``ring_in`` pins to its registers (40 - 1.0 - 16 - 13.96). A hop
-therefore leaves about 28 ns of the ring period for the wire between the
-nodes and for the difference of ring_clk arrival between them. Hold on a hop
-depends on that difference too. The chip times every hop at the slow and
-fast corners with the timing models.
+Between the two blocks of a hop lie the first chip's wiring from the block to
+its pads, its output pad and package, the board trace, and the package, input
+pad and wiring to the block of the next chip. The ring port budgets of
+section 6 (16 ns each way) bound the block's side of the hop. Within them a
+block drives ``ring_out_*`` at its pins at most 23 ns after the mean
+``ring_clk`` arrival at its registers (40 - 1.0 - 16), and takes ``ring_in_*``
+up to 16 ns after that arrival. The budgets alone therefore do not close a
+hop between two blocks, since one block may drive its output as late as
+23 ns while the next is only sure to take its input until 16 ns, and a hop is
+closed on the blocks' measured delays. From the setup slack of section 6 at the slow corner, a
+block drives ``ring_out_*`` about 2.0 ns after its mean arrival
+(40 - 1.0 - 16 - 20.97) and takes ``ring_in_*`` up to about 30.0 ns after it
+(16 + 13.96), with the specification's 1.0 ns of setup uncertainty already
+taken out. The block's side of a hop is listed below (ns), with the arrival
+of section 5.2.
+
+.. table:: The block's side of a ring hop, run 20
+
+   ==================================================  ======  =====  ============
+   Figure                                              Budget  Slow   Fast
+   ==================================================  ======  =====  ============
+   ``ring_clk`` pin to the mean arrival                none    1.604  0.661
+   Mean arrival to ``ring_out_*`` valid, latest        23.0    2.0    timing model
+   Mean arrival to ``ring_in_*`` at the pins, latest   16.0    30.0   timing model
+   ==================================================  ======  =====  ============
+
+At the slow corner a hop therefore leaves about 28 ns (30.0 - 2.0) to the
+chips and the board. The chip team must hold the following on every hop
+between two chips, and on the two hops at the host with the host's own
+figures in place of a block's:
+
+* Setup. The delay from the ``ring_out_*`` pins of one block to the
+  ``ring_in_*`` pins of the next, plus the time by which ``ring_clk`` reaches
+  the next block's registers earlier than this block's, must stay within
+  about 28 ns. Jitter between the two chips beyond the 1.0 ns uncertainty
+  comes off that figure.
+* Hold. The shortest delay of the same path must exceed the time by which
+  ``ring_clk`` reaches the next block's registers later than this block's.
+  The block's minimum delays are zero (section 6), so its output may change
+  from its own mean arrival on, and its input must not change before its own
+  mean arrival.
+* Clock. The arrival at a block's registers is the sum of the board's delay
+  to the chip, the chip's own path from its pad to the block's ``ring_clk``
+  pin, and the block's insertion in the table. Two chips at opposite corners
+  differ by up to 0.94 ns in the block's insertion alone, and the setup and
+  hold terms above must include that difference.
+
+The chip team times every hop at the slow and fast corners with the timing
+models of section 11, which also give the block's fast-corner figures, and
+with its own pad, package, board and clock delays.
 
 9. Scan
 =======
@@ -684,7 +730,8 @@ The following were not checked at the block, or fail, and are left open:
 
 * Metal fill and the kit's density rules over the block.
 * Rule TM2.bR on the chip's TopMetal2 over the block.
-* Timing of the ring hops, which the chip times with the models (section 8).
+* Timing of the ring hops between chips, which the chip team closes with the
+  models and its own pad, package, board and clock delays (section 8).
 * The inside of the SRAM macros, which DRC and LVS take as black boxes.
 * The per-access SRAM count, which was not repeated on the layout of run 20.
 * Access to the nine east pins, whose Metal3 shapes are almost wholly covered

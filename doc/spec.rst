@@ -10,13 +10,14 @@ Cardigan-PLE specification
 =========
 
 Cardigan-PLE (top module ``ple``) is the local position-loop engine of an
-adaptive-secondary mirror controller. Nineteen copies serve the mirror's 672
-voice-coil actuators, 36 each. On every loop tick of 2,300 core cycles (50 kHz
-at 115 MHz) the block turns 36 capacitive gap samples into 36 saturated coil
-forces. Each force is a PD term on the position error plus a stored feedforward
-and a bias. The feedforward is the product of the block's 36 rows of the
-672-column stiffness matrix with the command frames of 672 position steps, and
-it integrates from frame to frame as the command does, because steps are
+adaptive-secondary mirror controller. The mirror's 672 voice-coil actuators are
+served by 19 chips, each of which holds one block for 36 of them, and the 19
+blocks are joined in a register ring. On every loop tick of 2,300 core cycles
+(50 kHz at 115 MHz) the block turns 36 capacitive gap samples into 36 saturated
+coil forces. Each force is a PD term on the position error plus a stored
+feedforward and a bias. The feedforward is the product of the block's 36 rows of
+the 672-column stiffness matrix with the command frames of 672 position steps,
+and it integrates from frame to frame as the command does, because steps are
 increments.
 
 The block is hardened flat as one level in IHP SG13G2 and holds 16 SRAM macros

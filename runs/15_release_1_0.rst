@@ -9,8 +9,8 @@ Runs 20 and 21: release 1.0
 1. Release
 ==========
 
-Release 1.0 is commit 7119ced, tagged ``v1.0``. It differs from the closure
-run's commit e5ee3c0 (run 19) only in the hand-off SPEF's extraction, which
+Release 1.0 is commit 7119ced. It differs from the closure run's commit
+e5ee3c0 (run 19) only in the hand-off SPEF's extraction, which
 now takes the kit's own rules and the cut layers' resistance, so that the
 views time the block as sign-off does. Later commits change only documents
 and records.
