@@ -90,6 +90,9 @@ $(STAMPS)/final: $(BUILD)/5_route.odb FORCE
 $(STAMPS)/gds: $(BUILD)/6_final.def FORCE
 	$(call stamp,$@,$< $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(CELL_GDS) $(MACRO_GDS) $(LAYER_MAP) flow/gds.py,)
 
+$(STAMPS)/fill: $(BUILD)/6_unfilled.gds FORCE
+	$(call stamp,$@,$< $(LAYER_MAP) flow/fill.py,$(MACROS))
+
 $(STAMPS)/picture: $(BUILD)/3_place.def FORCE
 	$(call stamp,$@,$< $(LAYOUT_VIEWS) flow/picture.tcl,)
 
@@ -144,14 +147,22 @@ $(BUILD)/6_final.odb: $(STAMPS)/final
 $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: | $(BUILD)/6_final.odb
 
 # The GDS is streamed from the final DEF with the platform's layer map, and
-# the cells' and SRAMs' own layouts are merged in.
+# the cells' and SRAMs' own layouts are merged in. Metal and device fill is
+# then added to its top cell alone, so the database and its DEF hold none.
 gds: $(BUILD)/6_final.gds
 
-$(BUILD)/6_final.gds: $(STAMPS)/gds
+$(BUILD)/6_unfilled.gds: $(STAMPS)/gds
+	@mkdir -p $(LOGS)
 	klayout -zz -rd def_file=$(BUILD)/6_final.def -rd out=$@ -rd layer_map=$(LAYER_MAP) \
 	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd gds="$(CELL_GDS) $(MACRO_GDS)" \
 	  -r flow/gds.py > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }
 	tail -3 $(LOGS)/6_gds.log
+
+$(BUILD)/6_final.gds: $(STAMPS)/fill
+	klayout -zz -rd source=$(BUILD)/6_unfilled.gds -rd out=$@ -rd layer_map=$(LAYER_MAP) \
+	  -rd macros="$(MACROS)" -rd threads=$(THREADS) \
+	  -r flow/fill.py > $(LOGS)/6_fill.log 2>&1 || { rm -f $@; tail -20 $(LOGS)/6_fill.log; exit 1; }
+	grep -A8 '^fill: layer' $(LOGS)/6_fill.log
 
 picture: $(IMAGE)
 
@@ -338,6 +349,7 @@ signoff: check-home gds
 	$(MAKE) check-scan || status=1; \
 	$(MAKE) check-reset || status=1; \
 	$(MAKE) check-sram-power || status=1; \
+	$(MAKE) fill-timing || status=1; \
 	exit $$status
 
 # Magic, which the LVS check runs, crashes at start-up where HOME is unset
@@ -637,3 +649,34 @@ picture-routed: final
 
 picture-file:
 	$(call run_picture,$(DEF),$(IMAGE_OUT))
+
+# ============================================================================
+# Timing with the metal fill
+# ============================================================================
+
+FILL_TIMING_WORK    ?= $(BUILD)/fill_timing
+FILL_TIMING_CORNERS := slow fast
+FILL_TIMING_RUNS    := $(addprefix fill-timing-,$(FILL_TIMING_CORNERS))
+
+.PHONY: fill-timing $(FILL_TIMING_RUNS)
+
+# The final DEF holds none of the GDS fill. Its metal fill is added to a
+# fresh copy of the layout as wires of a grounded net, and both modes are
+# timed with and without it on the kit's extraction, one corner a session.
+fill-timing: $(FILL_TIMING_RUNS)
+	cat $(foreach corner,$(FILL_TIMING_CORNERS),$(FILL_TIMING_WORK)/$(corner).txt)
+
+$(FILL_TIMING_RUNS): export FILL_CORNER = $(lastword $(subst -, ,$@))
+$(FILL_TIMING_RUNS): export FILL_TIMING_WORK := $(abspath $(FILL_TIMING_WORK))
+$(FILL_TIMING_RUNS): export FILL_SHAPES := $(abspath $(FILL_TIMING_WORK))/fill_shapes.txt
+$(FILL_TIMING_RUNS): export DEF_FILE := $(abspath $(BUILD))/6_final.def
+$(FILL_TIMING_RUNS): export RCX_RULES := $(RCX_RULES)
+
+$(FILL_TIMING_RUNS): $(FILL_TIMING_WORK)/fill_shapes.txt
+	rm -f $(FILL_TIMING_WORK)/$(FILL_CORNER).txt
+	$(call run_layout,scripts/fill_timing.tcl,$(LOGS)/fill_timing_$(FILL_CORNER).log)
+	test -s $(FILL_TIMING_WORK)/$(FILL_CORNER).txt
+
+$(FILL_TIMING_WORK)/fill_shapes.txt: $(BUILD)/6_final.gds scripts/fill_shapes.py
+	@mkdir -p $(FILL_TIMING_WORK)
+	python3 scripts/fill_shapes.py --gds $< --layer-map $(LAYER_MAP) --out $@

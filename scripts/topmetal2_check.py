@@ -38,8 +38,11 @@ def main():
     layout.read(arguments.gds)
     top = layout.top_cell()
     number, datatype = layer_of(arguments.layer_map, "TopMetal2")
-    index = layout.find_layer(number, datatype)
-    metal = db.Region() if index is None else db.Region(top.begin_shapes_rec(index))
+    # Every datatype of the layer counts, fill and pins too
+    metal = db.Region()
+    for index in layout.layer_indexes():
+        if layout.get_info(index).layer == number:
+            metal.insert(top.begin_shapes_rec(index))
     metal.merge()
     scale = layout.dbu
 
@@ -60,8 +63,8 @@ def main():
 
     lines = [
         "gds %s, top cell %s" % (arguments.gds, top.name),
-        "TopMetal2 (%d/%d): %d shapes, %.1f um2; %d wider than %.1f um"
-        % (number, datatype, metal.count(), metal.area() * scale * scale,
+        "TopMetal2 (%d, every datatype): %d shapes, %.1f um2; %d wider than %.1f um"
+        % (number, metal.count(), metal.area() * scale * scale,
            wide.count(), WIDE),
         "TM2.bR: %d places under %.1f um between lines running side by side over %.0f um, "
         "one of them wider than %.1f um" % (len(faults), SPACE, RUN, WIDE),
@@ -72,11 +75,11 @@ def main():
                      % (box.left * scale, box.bottom * scale, box.right * scale, box.top * scale,
                         pair.distance() * scale))
     if metal.count():
-        lines.append("topmetal2_check: FAIL %d shapes drawn on TopMetal2, which belongs to the chip grid"
+        lines.append("topmetal2_check: FAIL %d shapes on TopMetal2, which belongs to the chip grid"
                      % metal.count())
     if faults:
         lines.append("topmetal2_check: FAIL %d places break TM2.bR" % len(faults))
-    lines.append("topmetal2_check: %s" % ("FAIL" if faults or metal.count() else "pass, nothing drawn on TopMetal2"))
+    lines.append("topmetal2_check: %s" % ("FAIL" if faults or metal.count() else "pass, nothing on TopMetal2"))
     open(arguments.report, "w").write("\n".join(lines) + "\n")
     print("\n".join(lines))
     return 1 if faults or metal.count() else 0
