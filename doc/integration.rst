@@ -21,8 +21,9 @@ the board to the west edge of the next (section 8).
 Function, ports and registers are given in the Cardigan-PLE specification and
 the Cardigan-PLE interface specification. This document gives what the chip
 team needs to place, supply, clock, time and test the block. Measured figures
-come from run 20, the whole sign-off run of commit 7119ced (release 1.0),
-unless the text names another run.
+come from run 22, the whole sign-off run of commit 021be6a (release 1.0.1),
+or from run 20 (commit 7119ced, release 1.0), whose routed layout run 22
+rebuilt byte for byte, as the text names them.
 
 .. table:: Main figures
 
@@ -36,7 +37,7 @@ unless the text names another run.
    Core clock ``clk``        115 MHz (8.695 ns)                   specification, section 6
    Ring clock ``ring_clk``   25 MHz (40 ns), asynchronous         specification, section 6
    Supply                    VDD and VSS, 1.2 V typical           the kit's corners
-   Power, step storm         35.24 mW, typical (estimate)         run 20, commit 7119ced
+   Power, step storm         50.29 mW, typical (estimate)         run 22, commit 021be6a
    ========================  ===================================  ==========================
 
 2. Outline and pins
@@ -116,7 +117,7 @@ same-net pitch of 32.48 um).
 
 The ten taps, as the floorplan places them in the fixed die and as the
 sign-off configuration feeds them, are listed below (centers, um). The LEF
-abstract and the analyses of run 20 use exactly these taps.
+abstract and the analyses of run 22 use exactly these taps.
 
 .. table:: Supply taps
 
@@ -146,24 +147,24 @@ specification does for the block's own vias, one cut carries at most 3.5 mA,
 so a fully cut tap carries 52 mA.
 
 The current of each tap at peak power and in the alternating scan shift
-window (section 3.4) is listed below. It was summed over the supply segments
-that meet each feed point in the static analyses of run 20. The taps of a
-rail add up to 29.37 mA in the step storm (35.24 mW at 1.2 V) and to 41.01 mA
-in scan shift (49.21 mW). The cuts are counted for the larger of the two.
+window (section 3.4) is listed below. The drop reports of run 22 sum it over
+the supply segments that leave each feed point. The taps of a rail add up to
+41.91 mA in the step storm (50.29 mW at 1.2 V) and to 58.07 mA in scan shift
+(69.69 mW). The cuts are counted for the larger of the two.
 
-.. table:: Tap currents (estimate, mA)
+.. table:: Tap currents, run 22 (estimate, mA)
 
    ====  ==========  ==========  ===========  ===========  ===========================
    Site  VDD, storm  VSS, storm  VDD, shift   VSS, shift   TopVia2 cuts at 3.5 mA each
    ====  ==========  ==========  ===========  ===========  ===========================
-   1     8.00        8.35        7.79         8.20         3
-   2     6.79        6.47        7.39         7.07         3
-   3     5.56        5.52        6.83         6.83         2
-   4     4.60        4.82        7.56         7.94         3
-   5     4.41        4.21        11.44        10.97        4
+   1     11.20       11.68       11.66        12.27        4
+   2     9.33        8.89        10.85        10.38        4
+   3     7.78        7.75        9.92         9.92         3
+   4     6.83        7.15        10.41        10.92        4
+   5     6.78        6.45        15.23        14.59        5
    ====  ==========  ==========  ===========  ===========  ===========================
 
-Every tap therefore needs two to four cuts at the measured currents. The
+Every tap therefore needs three to five cuts at the measured currents. The
 specification sizes the grid for every bank reading in every cycle (158 mA a
 rail, section 9.2 of the specification), which would give the busiest tap
 about 45 mA and 13 cuts. The chip grid must therefore place the full column
@@ -187,7 +188,7 @@ north-south lines centered on the VDD and VSS taps (16.24 um apart) keep
 of 11.24 um.
 
 The block draws nothing on TopMetal2, as the project's TopMetal2 check
-measured on the GDS of run 20. The rule therefore concerns the chip's own
+measured on the GDS of run 22. The rule therefore concerns the chip's own
 shapes alone, and it is checked on the chip's merged GDS.
 
 3.4 Drop and current density
@@ -203,49 +204,65 @@ ten taps, at the typical corner, for three workloads. The step storm is the
 power window of the function-mode testbench. The two scan shift windows are
 each 32 shift cycles (1,280 ns) of the scan shift simulation at 25 MHz, one
 with alternating data, which toggles every scan register in every cycle, and
-one with pseudo-random data. The figures of run 20 are listed below.
+one with pseudo-random data. The SRAM power is that of the kit's views with
+the read and write energy of every access added, at the scheduled rates of
+the specification (section 9.3) in the storm and at the rates counted in the
+simulation in scan shift. The figures of run 22 are listed below.
 
-.. table:: Supply figures of the block by workload (estimates)
+.. table:: Supply figures of the block by workload, run 22 (estimates)
 
    ====================  ==========  ==========  ============  ============  =========================
    Workload              Power (mW)  SRAMs (mW)  Drop, VDD     Drop, VSS     Worst density of derated
    ====================  ==========  ==========  ============  ============  =========================
-   Step storm (func)     35.24       1.49        0.274%        0.266%        25.7% (Metal1)
-                                                 (3.28 mV)     (3.19 mV)
-   Shift, alternating    49.21       18.93       0.380%        0.359%        37.8% (Metal1)
-                                                 (4.56 mV)     (4.30 mV)
-   Shift, pseudo-random  35.30       13.59       0.272%        0.256%        27.3% (Metal1)
-                                                 (3.27 mV)     (3.07 mV)
+   Step storm (func)     50.29       16.54       0.363%        0.354%        33.7% (Metal1)
+                                                 (4.36 mV)     (4.25 mV)
+   Shift, alternating    69.69       39.41       0.488%        0.462%        50.4% (Metal4)
+                                                 (5.86 mV)     (5.54 mV)
+   Shift, pseudo-random  53.87       32.15       0.368%        0.348%        37.9% (Metal4)
+                                                 (4.41 mV)     (4.17 mV)
    ====================  ==========  ==========  ============  ============  =========================
 
 The current density check gives the worst density of every layer as a share
 of half the technology LEF's DC limit, against a bar of 70%. Its figures for
 each layer are listed below. Metal2 and Metal3 carry no supply wiring.
 
-.. table:: Worst current density by layer, share of the derated limit (estimates)
+.. table:: Worst current density by layer, share of the derated limit, run 22 (estimates)
 
    ===========  ==========  ==================  ====================
    Layer        Step storm  Shift, alternating  Shift, pseudo-random
    ===========  ==========  ==================  ====================
-   Metal1       25.7%       37.8%               27.3%
-   Via1 to 3    2.7%        2.0%                1.5%
-   Metal4       22.2%       37.6%               26.7%
-   Via4         9.4%        14.7%               10.4%
-   Metal5       18.8%       25.4%               18.0%
-   TopVia1      16.5%       25.1%               17.9%
-   TopMetal1    20.0%       27.4%               19.5%
+   Metal1       33.7%       44.8%               33.3%
+   Via1 to 3    2.8%        2.3%                1.7%
+   Metal4       30.9%       50.4%               37.9%
+   Via4         13.2%       19.7%               14.8%
+   Metal5       26.6%       33.7%               25.2%
+   TopVia1      23.0%       33.7%               25.4%
+   TopMetal1    28.0%       36.4%               27.6%
    ===========  ==========  ==================  ====================
 
 In the storm the worst drop lies at the west end of the core. In scan shift
 it moves to the east end (on VDD, the state macro at the east end of the
 macro row), and the densest Metal4, TopVia1 and TopMetal1 sit at the east VDD
-tap, which also carries the largest tap current of section 3.2.
+tap, which also carries the largest tap current of section 3.2. The worst
+drop at the supply pins of the macros at both ends of the row is listed
+below (mV, VDD and VSS).
 
-Drop is linear in current, so the block's 0.274% at peak is 0.34% at 1.25
+.. table:: Drop at the end macros, run 22 (estimates, mV)
+
+   ==============================  ===========  ==================  ====================
+   Macro                           Step storm   Shift, alternating  Shift, pseudo-random
+   ==============================  ===========  ==================  ====================
+   Step buffer, west end           3.99, 3.89   3.88, 3.87          3.43, 3.41
+   Bank 0                          2.93, 2.90   2.86, 2.85          2.34, 2.32
+   Bank 11                         1.69, 1.68   3.26, 3.28          2.49, 2.51
+   State memory, east end          2.10, 2.03   5.69, 5.41          4.28, 4.06
+   ==============================  ===========  ==================  ====================
+
+Drop is linear in current, so the block's 0.363% at peak is 0.45% at 1.25
 times peak. The chip grid, from the chip's supply to the taps, may therefore
-drop at most 1.66% at 1.25 times peak power (1.33% at peak) for the sum to
+drop at most 1.55% at 1.25 times peak power (1.24% at peak) for the sum to
 stay within 2%. Scan shift draws more than the step storm (section 12), and
-its 0.380% is 0.475% at 1.25 times the shift power, which leaves 1.52% to the
+its 0.488% is 0.61% at 1.25 times the shift power, which leaves 1.39% to the
 chip grid in that mode.
 
 4. Keep-outs and the top's layers
@@ -253,8 +270,11 @@ chip grid in that mode.
 
 Metal1 to TopMetal1 over the whole die belong to the block. The LEF abstract
 obstructs each of these layers over the block's own metal, and the chip must
-not route on them inside the die. Every obstruction of run 20 lies inside the
-die. TopMetal1 carries the block's supply straps across the whole height
+not route on them inside the die. Every obstruction of run 22 lies inside the
+die. Each pin is cut out of the obstruction of its layer, with a clearance of
+that layer's least spacing (0.21 um on Metal2 to Metal4, 1.64 um on TopMetal1)
+around its shape, and the block's own metal inside the clearance belongs to
+the pin's net. TopMetal1 carries the block's supply straps across the whole height
 (section 3.1) and some signal wiring.
 
 TopMetal2 and the layers above it belong to the chip. The block leaves
@@ -265,9 +285,12 @@ The chip connects to the signal pins at the die edge only, and keeps the
 kit's spacing rules to the block's shapes there, which the abstract's pins
 and obstructions show.
 
-No metal fill is drawn in the block, and the kit's density rules were not run
-on it, so metal fill over the block and the density check are left to the
-chip.
+The GDS holds the kit's fill on Activ, GatPoly, Metal1 to Metal5 and
+TopMetal1 over the whole die, and the kit's density rules pass on the
+block's area (run 22), with one exception. Rule TM2.c asks for 25% TopMetal2
+over the die, and the block draws nothing on TopMetal2, so the chip's grid and
+TopMetal2 fill must give at least that density over the block. The chip must
+add no fill of its own on Metal1 to TopMetal1 inside the die.
 
 5. Clocks
 =========
@@ -573,10 +596,11 @@ views and what they cover are listed below.
    View              Files                   Content
    ================  ======================  =================================================
    GDS               ``ple.gds``             the final layout, with the kit's cell and SRAM
-                                             layouts merged
+                                             layouts merged and the fill added
    LEF abstract      ``ple.lef``             die size, signal pins, the ten TopMetal1 taps as
-                                             VDD and VSS, obstructions on Metal1 to TopMetal1,
-                                             antenna data on every signal pin
+                                             VDD and VSS, obstructions on Metal1 to TopMetal1
+                                             with every pin cleared, antenna data on every
+                                             signal pin
    Timing models     ``ple_slow.lib``,       function mode, one Liberty file a corner
                      ``ple_fast.lib``
    Netlist           ``ple.v``               the final netlist
@@ -594,16 +618,16 @@ views and what they cover are listed below.
                                              ``clk`` trunk, from the routed layout
    ================  ======================  =================================================
 
-The files that ``make signoff`` wrote in run 20 are listed below with their
+The files that ``make signoff`` wrote in run 22 are listed below with their
 sizes.
 
-.. table:: Hand-off files of run 20
+.. table:: Hand-off files of run 22
 
    ==============================  ============
    File                            Size (bytes)
    ==============================  ============
-   ``ple.gds``                       64,393,914
-   ``ple.lef``                          369,374
+   ``ple.gds``                       72,036,674
+   ``ple.lef``                          389,877
    ``ple.v``                          5,954,916
    ``ple_lvs.v``                      9,957,603
    ``ple_slow.lib``                     812,841
@@ -612,12 +636,12 @@ sizes.
    ``ple_fast.spef``                 81,048,287
    ``ple_func.sdc``                     111,970
    ``ple_shift.sdc``                    106,867
-   ``drop_func.rpt``                      1,165
-   ``drop_shift_alternating.rpt``         1,096
-   ``drop_shift_random.rpt``              1,094
-   ``em_func.rpt``                        2,104
-   ``em_shift_alternating.rpt``           2,111
-   ``em_shift_random.rpt``                2,108
+   ``drop_func.rpt``                      2,723
+   ``drop_shift_alternating.rpt``         2,522
+   ``drop_shift_random.rpt``              2,514
+   ``em_func.rpt``                        2,163
+   ``em_shift_alternating.rpt``           2,169
+   ``em_shift_random.rpt``                2,166
    ``clock_trunk.rpt``                    3,949
    ==============================  ============
 
@@ -638,11 +662,11 @@ power, and has no hand-off view.
 The timing models cover function mode. Scan shift is timed at the chip from
 the netlist, the SPEF and ``ple_shift.sdc``.
 
-Every view of run 20 was read back, and every read-back passed. A failed or
+Every view of run 22 was read back, and every read-back passed. A failed or
 unrun read-back fails ``make handoff``. The checks and their results are
 listed below.
 
-.. table:: Read-back of the hand-off views, run 20
+.. table:: Read-back of the hand-off views, run 22
 
    ==================  ===============================================  ==========  ==============================
    Check               Compared                                         Tolerance   Result
@@ -651,6 +675,8 @@ listed below.
                        sides against the final DEF, VDD and VSS pins                section 2.2, 5 pins a rail on
                        against the ten configured taps, obstruction                 the configured taps
                        layers
+   Pin clearance       every pin shape, grown by its layer's least      exact       pass, 249 pin shapes clear
+                       spacing, against the obstructions of its layer
    Antenna data        gate and diffusion area of every signal pin      1e-4 um2    matched on 154 inputs and
                        against the cells that its net reaches                       85 outputs
    LVS netlist         cells by master against the DEF                  exact       90,926 cells of 59 masters
@@ -666,7 +692,7 @@ listed below.
 The worst slack with the hand-off views, equal to that of the database, is
 given below (ns).
 
-.. table:: Worst slack with the hand-off views, run 20
+.. table:: Worst slack with the hand-off views, run 22
 
    ======  =====  =======  ======
    Corner  Mode   Setup    Hold
@@ -685,9 +711,25 @@ hand-off SDC refers the port budgets of ``clk`` to one register for both
 corners, while sign-off resolves it in each corner's session, so the views
 read setup 0.146 ns lower than sign-off, on the pessimistic side.
 
-The abstract check also noted that the nine east pins (``ring_out_data``,
-``ring_out_frame``) keep only 0.14 um of their Metal3 shape free of
-obstruction at the die edge (section 12).
+The abstract is also placed in a trial top with a margin of 30.24 um, where
+each of its 239 signal pins is routed to a port on the same side, on Metal1
+to TopMetal1, with the supply taps left to the chip grid. The trial fails on
+a pin without access, a router marker or an unjoined net. Its results are
+listed below.
+
+.. table:: Trial top on the abstract
+
+   ==================  =========================  ===============  =======  ========
+   Abstract            Access points              East pins        Markers  Unjoined
+   ==================  =========================  ===============  =======  ========
+   Run 22              5,034, at least 11 a pin   13 to 38 a pin   0        0
+   Release 1.0         3,586, at least 6 a pin    6 to 11 a pin    0        0
+   ==================  =========================  ===============  =======  ========
+
+The router takes an obstruction over a pin's own shape as part of the pin, so
+the abstract of release 1.0 routed clean as well, although it covered every
+pin. The pin clearance is therefore held by the read-back, which fails that
+abstract on all 249 pin shapes.
 
 12. Estimates and open points
 =============================
@@ -700,39 +742,44 @@ where it gives them.
    ==============================  ==========================================================
    Figure                          Estimate behind it
    ==============================  ==========================================================
-   Power, drop, current density,   the SRAM power of the kit's views, 1.49 mW for all 16
-   tap currents                    macros in the storm, far below the 190 mW bound that
-                                   sized the grid, and the typical corner only (1.20 V,
-                                   25 C)
+   Power, drop, current density,   the SRAM power of the kit's views with each access's
+   tap currents                    read or write energy added, at the scheduled rates in
+                                   the storm (16 macros, 15.05 mW) and at the counted
+                                   rates in scan shift, and the typical corner only
+                                   (1.20 V, 25 C)
    Slow and fast timing, SPEF,     nominal-only extraction rules, with capacitance scaled by
    timing models                   1.12 and 0.88 and resistance unscaled
    Fast timing, fast model         SRAM views characterized at -55 C, cells at -40 C
    ==============================  ==========================================================
 
-The kit's SRAM Liberty views condition the clock energy of a read on the
+The kit's SRAM Liberty views condition the clock energy of an access on the
 enables (``MEN``, ``WEN`` and ``REN``) together, while the power analysis
-takes them as independent. The SRAM share of the step storm (1.49 mW) is
-therefore an undercount. A count of one read energy for every cycle with
-``REN`` asserted and one write energy for every cycle with ``WEN`` asserted
-gave an estimate of about 11.9 mW for the SRAMs and 46.5 mW in all in the
-storm. This estimate was made once, on the layout of commit 61d1e84, and is
-given in the run record of run 15 (Drop and current density in scan shift,
-section 3). With it the drop and current density of that layout stayed
-within both bars in every workload, at most 0.410% and 47.2% of the derated
-limit in the alternating shift window.
+takes them as independent, so they alone undercount the macros (1.49 mW in
+the storm). The supply figures of section 3 therefore add each macro's read
+and write energy at its access rate, as the specification derives in its
+section 9.3. In the storm the rates are those of the schedule, with a product
+taken as running without a gap, which lie above the rates that the
+testbench's storm shows (12.18 mW against 15.05 mW added). In scan shift the
+accesses are counted in the simulation dump.
 
-Scan shift draws more power than the step storm, about 49 mW in the
-alternating window of run 20 against 35.24 mW (section 3.4), because the SRAM
-enables follow the shifted data. The step storm remains the peak power of the
-specification, and section 3 gives the supply figures of both modes.
+Scan shift draws more power than the step storm, 69.69 mW in the alternating
+window of run 22 against 50.29 mW, because the SRAM enables follow the shifted
+data and the macros read or write in half of the shift cycles or more. The
+step storm remains the peak power of the specification, and section 3 gives
+the supply figures of both modes.
+
+The extracted timing is taken from the routed database, which does not hold
+the fill of the GDS. With the fill added as grounded wires, the pessimistic
+bound of floating fill, one timing pass of run 22 lost 0.094 ns of setup at
+the slow corner and 0.004 ns of hold, which the sign-off margins of +0.700 ns
+and +0.061 ns cover.
 
 The following were not checked at the block, or fail, and are left open:
 
-* Metal fill and the kit's density rules over the block.
+* Rule TM2.c, the 25% TopMetal2 density over the die, which only the chip's
+  grid and fill can meet (section 4).
 * Rule TM2.bR on the chip's TopMetal2 over the block.
 * Timing of the ring hops between chips, which the chip team closes with the
   models and its own pad, package, board and clock delays (section 8).
 * The inside of the SRAM macros, which DRC and LVS take as black boxes.
-* The per-access SRAM count, which was not repeated on the layout of run 20.
-* Access to the nine east pins, whose Metal3 shapes are almost wholly covered
-  by obstruction at the die edge (section 11).
+* The SRAMs' own power at corners other than the typical one.

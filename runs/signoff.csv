@@ -10,7 +10,7 @@ ple,exceptions,10
 ple,hold_slack_ns,0.060683
 ple,max_delays_ns,8.695
 ple,period_ns,8.695
-ple,power_mw,35.2426
+ple,power_mw,50.2906
 ple,setup_slack_ns,0.700272
 ple,synth_cells,35781
 ple,timed_endpoints,32126
