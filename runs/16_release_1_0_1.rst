@@ -94,8 +94,8 @@ listed below, all at the typical corner.
    ==========================  =================  =================  =================  =================
    Figure                      Storm, 1.0         Storm, 1.0.1       Shift alt., 1.0    Shift alt., 1.0.1
    ==========================  =================  =================  =================  =================
-   Power                       35.24 mW           50.29 mW        49.21 mW           69.69 mW
-   SRAMs                       1.49 mW            16.54 mW      18.93 mW           39.41 mW
+   Power                       35.24 mW           50.29 mW           49.21 mW           69.69 mW
+   SRAMs                       1.49 mW            16.54 mW           18.93 mW           39.41 mW
    Drop, VDD                   0.274% (3.28 mV)   0.363% (4.36 mV)   0.380% (4.56 mV)   0.488% (5.86 mV)
    Drop, VSS                   0.266% (3.19 mV)   0.354% (4.25 mV)   0.359% (4.30 mV)   0.462% (5.54 mV)
    Worst density of derated    25.7% (Metal1)     33.7% (Metal1)     37.8% (Metal1)     50.4% (Metal4)
