@@ -5,7 +5,8 @@
 THREADS      ?= 8
 SDC_FILE     ?= constraints/func.sdc
 SHIFT_SDC_FILE ?= constraints/shift.sdc
-RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES    ?= $(DESIGN_RTL_FILES)
 
 PDK_ROOT     ?= /opt/pdk
 FLOW_HOME    ?= /opt/orfs/flow
@@ -43,7 +44,7 @@ include tools/flow.mk
 
 .DEFAULT_GOAL := place
 
-.PHONY: synth floorplan place picture ci-flow equivalence check-floorplan ci clean-layout tool-versions FORCE \
+.PHONY: synth floorplan place picture ci-flow equivalence check-floorplan ci clean-layout tool-versions FORCE signoff-checks \
         scan cts route final gds signoff check-clock check-trunk check-topmetal2 picture-routed \
         check-scan check-reset check-em check-hold check-die check-bank-reads check-sram-power check-home
 
@@ -140,9 +141,25 @@ $(BUILD)/5_route.odb: $(STAMPS)/route
 
 final: $(BUILD)/6_final.odb
 
+# An ECO build (ECO set) takes its final database from a change script run
+# on the routed database of ECO_START instead of from its own route stage.
+ifeq ($(ECO),)
 $(BUILD)/6_final.odb: $(STAMPS)/final
 	$(call run_layout,flow/final.tcl,$(LOGS)/6_final.log)
 	cat $(REPORTS)/6_timing.rpt
+else
+$(STAMPS)/$(ECO): FORCE
+	$(call stamp,$@,$(ECO_START)/6_final.def $(LAYOUT_VIEWS) $(ROUTE_COMMON) flow/$(ECO).tcl,$(THREADS))
+
+$(BUILD)/6_final.odb: export ECO_START_DIR = $(abspath $(ECO_START))
+$(BUILD)/6_final.odb: $(STAMPS)/$(ECO)
+	@mkdir -p $(REPORTS)
+	cp $(ECO_START)/2_floorplan.def $(BUILD)/2_floorplan.def
+	cp $(ECO_START)/reports/3_scan_chains.rpt $(REPORTS)/3_scan_chains.rpt
+	$(call run_layout,flow/$(ECO).tcl,$(LOGS)/6_$(ECO).log)
+	tail -4 $(REPORTS)/$(ECO)_changes.rpt
+	cat $(REPORTS)/6_timing.rpt
+endif
 
 $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: | $(BUILD)/6_final.odb
 
@@ -245,6 +262,7 @@ SRAM_MODELS  := $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
                 $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                 $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
+SCAN_BENCH   ?= tests/ple_scan_tb.sv
 SCAN_NETLIST ?= $(BUILD)/6_final.v
 SCAN_CHAINS  ?= $(REPORTS)/3_scan_chains.rpt
 SCAN_WORK    ?= $(BUILD)/scan_shift
@@ -261,7 +279,7 @@ check-scan:
 	sed -E 's/^(\s*)buf \((Q|Q_N), (int_fwire_IQN?)\);/\1buf #1 (\2, \3);/' \
 	  $(CELL_MODELS)/sg13g2_stdcell.v > $(SCAN_WORK)/cells.v
 	grep -q 'buf #1 (Q,' $(SCAN_WORK)/cells.v
-	$(call run_netlist_simulation,ple_scan_tb,tests/ple_scan_tb.sv $(SCAN_NETLIST) \
+	$(call run_netlist_simulation,ple_scan_tb,$(SCAN_BENCH) $(SCAN_NETLIST) \
 	  $(CELL_MODELS)/sg13g2_udp.v $(SCAN_WORK)/cells.v $(SRAM_MODELS),$(SCAN_WORK)/chains.args,$(SCAN_WORK)/scan.log)
 	sed -n '/^chain  length/,$$p' $(SCAN_WORK)/scan.log > $(SCAN_REPORT)
 	cat $(SCAN_REPORT)
@@ -326,19 +344,28 @@ EM_EXCERPT   ?= $(REPORTS)/em_check_excerpt.txt
 check-em:
 	@mkdir -p $(dir $(EM_REPORT)) $(dir $(EM_EXCERPT))
 	python3 scripts/em_check.py --ir $(EM_SIGNOFF)/ir --signoff-report $(EM_SIGNOFF)/report.json \
-	  --config signoff/ple.toml --def $(BUILD)/6_final.def --tech-lef $(TECH_LEF) --macro-lefs $(MACRO_LEFS) \
+	  --config $(POWER_CONFIG) --def $(BUILD)/6_final.def --tech-lef $(TECH_LEF) --macro-lefs $(MACRO_LEFS) \
 	  --report $(EM_REPORT) --excerpt $(EM_EXCERPT)
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every stage is rebuilt where its inputs changed (all of them from a clean
-# checkout), then the sign-off command and the project's own checks run. The
-# checks all run, and the target fails after them if any failed.
-signoff: check-home gds
+SIGNOFF_CONFIG ?= signoff/ple.toml
+
+# Release 1.0.1 and then ECO 1 on its routed database. Every stage is rebuilt
+# where its inputs changed (all of them from a clean checkout), then the
+# sign-off command and the project's own checks run on each. The checks all
+# run, and the target fails after them if any failed.
+signoff: check-home
 	status=0; \
-	$(SIGNOFF) run signoff/ple.toml -j $(THREADS) --record || status=1; \
+	$(MAKE) signoff-checks || status=1; \
+	$(MAKE) eco1-source && $(MAKE) $(ECO1_VARS) signoff-eco1 || status=1; \
+	exit $$status
+
+signoff-checks: check-home gds
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --record || status=1; \
 	$(MAKE) check-clock || status=1; \
 	$(MAKE) check-trunk || status=1; \
 	$(MAKE) check-topmetal2 || status=1; \
@@ -391,7 +418,7 @@ shift-activity:
 	  $(CELL_MODELS)/sg13g2_stdcell.v > $(SHIFT_WORK)/cells.v
 	grep -q 'buf #1 (Q,' $(SHIFT_WORK)/cells.v
 	rm -f $(SHIFT_VCD) $(SHIFT_WINDOWS)
-	$(call run_netlist_simulation,ple_scan_tb,tests/ple_scan_tb.sv $(SCAN_NETLIST) \
+	$(call run_netlist_simulation,ple_scan_tb,$(SCAN_BENCH) $(SCAN_NETLIST) \
 	  $(CELL_MODELS)/sg13g2_udp.v $(SHIFT_WORK)/cells.v $(SRAM_MODELS),$(SHIFT_WORK)/chains.args,$(SHIFT_WORK)/scan.log)
 	grep -q '^scan: PASS' $(SHIFT_WORK)/scan.log
 	test -s $(SHIFT_VCD)
@@ -680,3 +707,149 @@ $(FILL_TIMING_RUNS): $(FILL_TIMING_WORK)/fill_shapes.txt
 $(FILL_TIMING_WORK)/fill_shapes.txt: $(BUILD)/6_final.gds scripts/fill_shapes.py
 	@mkdir -p $(FILL_TIMING_WORK)
 	python3 scripts/fill_shapes.py --gds $< --layer-map $(LAYER_MAP) --out $@
+
+# ============================================================================
+# ECO 1: macro enables held off in scan shift (release 1.1)
+# ============================================================================
+
+.PHONY: eco1 eco1-run eco1-source signoff-eco1 eco1-checks eco1-scan-baseline eco1-equivalence eco1-equivalence-changed \
+        eco1-equivalence-release eco1-enable-timing eco1-shift-power
+
+ECO1_BUILD   ?= build/eco1
+ECO1_SOURCE  := $(ECO1_BUILD)/source
+ECO1_PATCHES := eco/eco1_rtl.patch eco/eco1_tests.patch
+ECO1_COPIED  := $(DESIGN_RTL_FILES) tests/ple_scan_tb.sv
+ECO1_RTL     := $(addprefix $(ECO1_SOURCE)/,$(DESIGN_RTL_FILES))
+BASE_BUILD   := build/ple
+
+# The ECO build follows the release's targets with these settings. Its final
+# database comes from flow/eco1.tcl on the release's routed database, and its
+# own synthesis of the changed RTL serves the equivalence checks only.
+ECO1_VARS = ECO=eco1 ECO_START=$(BASE_BUILD) BUILD=$(ECO1_BUILD) RTL_FILES="$(ECO1_RTL)" \
+	SCAN_BENCH=$(ECO1_SOURCE)/tests/ple_scan_tb.sv SIGNOFF_CONFIG=signoff/ple_eco1.toml \
+	POWER_CONFIG=signoff/ple_eco1.toml HANDOFF_CONFIG=signoff/ple_eco1.toml \
+	HOLD_SIGNOFF=build/signoff/ple-eco1 EM_SIGNOFF=build/signoff/ple-eco1
+
+# ----------------------------------------------------------------------------
+# Changed sources
+# ----------------------------------------------------------------------------
+
+# The RTL and the scan bench are copied and patched, and the design
+# description is rewritten to name the copies, so that the release's own
+# files stay as they are.
+eco1-source: $(ECO1_SOURCE)/design.json
+
+$(ECO1_BUILD)/stamps/source: FORCE
+	@mkdir -p $(dir $@)
+	$(call stamp,$@,design.json $(ECO1_COPIED) $(ECO1_PATCHES),)
+
+$(ECO1_SOURCE)/design.json: $(ECO1_BUILD)/stamps/source
+	rm -rf $(ECO1_SOURCE) && mkdir -p $(ECO1_SOURCE)
+	cp --parents $(ECO1_COPIED) $(ECO1_SOURCE)/
+	for patch in $(ECO1_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -s -d $(ECO1_SOURCE) < $$patch || exit 1; done
+	python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	  d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; \
+	  json.dump(d, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(ECO1_SOURCE)
+
+# ----------------------------------------------------------------------------
+# ECO build
+# ----------------------------------------------------------------------------
+
+# The release's layout, then the changed sources, their synthesis and the ECO
+# layout with its GDS
+eco1: gds eco1-source
+	$(MAKE) $(ECO1_VARS) synth gds
+
+# Any target of the ECO build, as in make eco1-run ECO1_TARGETS=check-scan
+eco1-run:
+	$(MAKE) $(ECO1_VARS) $(ECO1_TARGETS)
+
+# ----------------------------------------------------------------------------
+# Sign-off of the ECO build
+# ----------------------------------------------------------------------------
+
+# Run with ECO1_VARS, after the release's sign-off has built its layout
+signoff-eco1: check-home synth gds
+	status=0; \
+	$(MAKE) signoff-checks || status=1; \
+	$(MAKE) eco1-checks || status=1; \
+	exit $$status
+
+eco1-checks:
+	status=0; \
+	$(MAKE) eco1-scan-baseline || status=1; \
+	$(MAKE) eco1-equivalence || status=1; \
+	$(MAKE) eco1-enable-timing || status=1; \
+	$(MAKE) eco1-shift-power || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Macro enables in scan shift, on the release 1.0.1 netlist
+# ----------------------------------------------------------------------------
+
+BASELINE_WORK ?= $(ECO1_BUILD)/scan_baseline
+
+# The ECO's scan bench must fail on the release's netlist, whose macro
+# enables follow the shifted data, while its chains still pass.
+eco1-scan-baseline:
+	@mkdir -p $(BASELINE_WORK)
+	if $(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(BASE_BUILD)/6_final.v \
+	    SCAN_CHAINS=$(BASE_BUILD)/reports/3_scan_chains.rpt SCAN_WORK=$(BASELINE_WORK) \
+	    SCAN_REPORT=$(BASELINE_WORK)/scan_shift.rpt > $(BASELINE_WORK)/make.log 2>&1; then \
+	  echo "eco1-scan-baseline: FAIL, the macro enable check passes on the release 1.0.1 netlist"; exit 1; fi
+	grep -E '^(macro_enables|fault):' $(BASELINE_WORK)/scan.log | tail -4
+	grep -q '^macro_enables: FAIL, [1-9][0-9]* shift faults, 0 capture faults' $(BASELINE_WORK)/scan.log
+	grep -q 'scan: FAIL, 0 of 8 chains' $(BASELINE_WORK)/scan.log
+	@echo "eco1-scan-baseline: pass, macro enables are active in shift on the release 1.0.1 netlist"
+
+# ----------------------------------------------------------------------------
+# Equivalence of the ECO netlist in function mode
+# ----------------------------------------------------------------------------
+
+# Against the changed RTL and against the release's own RTL, both with
+# scan_en held low, each with the hints of its own synthesis
+eco1-equivalence: eco1-equivalence-changed eco1-equivalence-release
+
+eco1-equivalence-changed:
+	$(call run_equivalence,$(ECO1_RTL),$(BUILD)/6_final.v,$(BUILD)/equivalence_changed)
+
+eco1-equivalence-release: STAGES = $(BASE_BUILD)/synth_stages
+eco1-equivalence-release:
+	$(call run_equivalence,$(DESIGN_RTL_FILES),$(BUILD)/6_final.v,$(BUILD)/equivalence_release)
+
+# ----------------------------------------------------------------------------
+# Scan enable to macro enable timing
+# ----------------------------------------------------------------------------
+
+# Sign-off holds scan_en by case analysis in both modes. These paths are
+# timed here in shift with scan_en released, on the sign-off run's
+# parasitics, one corner a session.
+ENABLE_TIMING_SIGNOFF ?= $(HOLD_SIGNOFF)
+
+eco1-enable-timing:
+	test -s $(ENABLE_TIMING_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+	test -s $(ENABLE_TIMING_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+	rm -f $(REPORTS)/enable_hold_timing_slow.rpt $(REPORTS)/enable_hold_timing_fast.rpt
+	$(CHECK_ENV) CORNER=slow_1p08V_125C CORNER_LIBS="$(SLOW_LIBS)" MODE_SDC_FILE=$(SHIFT_SDC_FILE) \
+	  SPEF_FILE=$(ENABLE_TIMING_SIGNOFF)/parasitics/slow_1p08V_125C.spef REPORT=$(REPORTS)/enable_hold_timing_slow.rpt \
+	  openroad -threads $(THREADS) -no_splash -no_init -exit scripts/enable_hold_timing.tcl \
+	  > $(LOGS)/enable_hold_timing_slow.log 2>&1 || { tail -20 $(LOGS)/enable_hold_timing_slow.log; exit 1; }
+	$(CHECK_ENV) CORNER=fast_1p32V_m40C CORNER_LIBS="$(FAST_LIBS)" MODE_SDC_FILE=$(SHIFT_SDC_FILE) \
+	  SPEF_FILE=$(ENABLE_TIMING_SIGNOFF)/parasitics/fast_1p32V_m40C.spef REPORT=$(REPORTS)/enable_hold_timing_fast.rpt \
+	  openroad -threads $(THREADS) -no_splash -no_init -exit scripts/enable_hold_timing.tcl \
+	  > $(LOGS)/enable_hold_timing_fast.log 2>&1 || { tail -20 $(LOGS)/enable_hold_timing_fast.log; exit 1; }
+	cat $(REPORTS)/enable_hold_timing_slow.rpt $(REPORTS)/enable_hold_timing_fast.rpt
+	grep -q '^enable_hold_timing: PASS' $(REPORTS)/enable_hold_timing_slow.rpt
+	grep -q '^enable_hold_timing: PASS' $(REPORTS)/enable_hold_timing_fast.rpt
+
+# ----------------------------------------------------------------------------
+# Scan shift power before and after
+# ----------------------------------------------------------------------------
+
+# Each shift window of the ECO build must fall below the release's by at
+# least the release's SRAM share in that window, with the step storm beside.
+eco1-shift-power:
+	python3 scripts/shift_power_compare.py --before $(BASE_BUILD)/reports --after $(REPORTS) \
+	  --storm-before build/signoff/ple/report.json --storm-after $(EM_SIGNOFF)/report.json \
+	  --report $(REPORTS)/eco1_shift_power.rpt
