@@ -713,7 +713,7 @@ $(FILL_TIMING_WORK)/fill_shapes.txt: $(BUILD)/6_final.gds scripts/fill_shapes.py
 # ============================================================================
 
 .PHONY: eco1 eco1-run eco1-source signoff-eco1 eco1-checks eco1-scan-baseline eco1-equivalence eco1-equivalence-changed \
-        eco1-equivalence-release eco1-enable-timing eco1-shift-power
+        eco1-equivalence-release eco1-enable-timing eco1-shift-power picture-eco1
 
 ECO1_BUILD   ?= build/eco1
 ECO1_SOURCE  := $(ECO1_BUILD)/source
@@ -853,3 +853,15 @@ eco1-shift-power:
 	python3 scripts/shift_power_compare.py --before $(BASE_BUILD)/reports --after $(REPORTS) \
 	  --storm-before build/signoff/ple/report.json --storm-after $(EM_SIGNOFF)/report.json \
 	  --report $(REPORTS)/eco1_shift_power.rpt
+
+# ----------------------------------------------------------------------------
+# Picture of the hold gates
+# ----------------------------------------------------------------------------
+
+# The channel between banks 0 and 1, with the gates in red and the banks'
+# enable pins in green on their facing edges
+ECO1_IMAGE ?= doc/images/eco1_bank0_gates.png
+
+picture-eco1:
+	python3 scripts/eco_picture.py --def $(ECO1_BUILD)/6_final.def --lef $(SC_LEF) $(MACRO_LEFS) \
+	  --area 665 505 765 545 --out $(ECO1_IMAGE)
