@@ -15,3 +15,19 @@ ple,setup_slack_ns,0.700272
 ple,synth_cells,35781
 ple,timed_endpoints,32126
 ple,wire_length_um,3.50851e+06
+ple-eco1,bench_frame_cycles,4600
+ple-eco1,bench_storm_end_ns,2.34493e+06
+ple-eco1,bench_storm_start_ns,1.98756e+06
+ple-eco1,cell_area_um2,728792
+ple-eco1,core_area_um2,3.40154e+06
+ple-eco1,die_area_um2,3.43064e+06
+ple-eco1,excepted_endpoints,496
+ple-eco1,exceptions,10
+ple-eco1,hold_slack_ns,0.060916
+ple-eco1,max_delays_ns,8.695
+ple-eco1,period_ns,8.695
+ple-eco1,power_mw,50.2995
+ple-eco1,setup_slack_ns,0.70025
+ple-eco1,synth_cells,35748
+ple-eco1,timed_endpoints,30894
+ple-eco1,wire_length_um,3.51014e+06
