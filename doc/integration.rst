@@ -18,27 +18,42 @@ instances are configured through an 8-bit register ring that runs from chip to
 chip, from the east edge of one instance through the pads of both chips and
 the board to the west edge of the next (section 8).
 
+Release 1.1 holds the enables of every SRAM macro inactive while ``scan_en``
+is high, so the macros neither read nor write in scan shift (section 9).
+It was made as an engineering change on the routed database of release
+1.0.1. Ports, pins, outline, placement and clock tree are those of release
+1.0.1, no cell was moved, resized or removed, and 32 gates were added.
+
 Function, ports and registers are given in the Cardigan-PLE specification and
 the Cardigan-PLE interface specification. This document gives what the chip
 team needs to place, supply, clock, time and test the block. Measured figures
-come from run 22, the whole sign-off run of commit 021be6a (release 1.0.1),
-or from run 20 (commit 7119ced, release 1.0), whose routed layout run 22
-rebuilt byte for byte, as the text names them.
+come from run 25, the whole sign-off run of commit dc3e7b8 (release 1.1),
+which rebuilt release 1.0.1 and then made the change on its routed database.
+Where a comparison is useful, the figures of release 1.0.1 are given beside
+them from run 22 (commit 021be6a). Figures of the parts that the change left
+as they were come from run 22 or from run 20 (commit 7119ced, release 1.0),
+whose routed layout run 22 rebuilt byte for byte, as the text names them.
 
 .. table:: Main figures
 
-   ========================  ===================================  ==========================
-   Figure                    Value                                Source
-   ========================  ===================================  ==========================
-   Die                       3,704.4 x 926.1 um (3.43 mm2)        fixed at RTL freeze
-   Layers used               Metal1 to TopMetal1                  specification, section 9
-   SRAM macros               16                                   specification, section 4
-   Standard cells            45,532, 728,502 um2 without fill     run 20, commit 7119ced
-   Core clock ``clk``        115 MHz (8.695 ns)                   specification, section 6
-   Ring clock ``ring_clk``   25 MHz (40 ns), asynchronous         specification, section 6
-   Supply                    VDD and VSS, 1.2 V typical           the kit's corners
-   Power, step storm         50.29 mW, typical (estimate)         run 22, commit 021be6a
-   ========================  ===================================  ==========================
+   ========================  ========================================  ==========================
+   Figure                    Value                                     Source
+   ========================  ========================================  ==========================
+   Die                       3,704.4 x 926.1 um (3.43 mm2)             fixed at RTL freeze
+   Layers used               Metal1 to TopMetal1                       specification, section 9
+   SRAM macros               16                                        specification, section 4
+   Standard cells            45,564, 728,792 um2 without fill          run 25, commit dc3e7b8
+   Core clock ``clk``        115 MHz (8.695 ns)                        specification, section 6
+   Ring clock ``ring_clk``   25 MHz (40 ns), asynchronous              specification, section 6
+   Supply                    VDD and VSS, 1.2 V typical                the kit's corners
+   Power, step storm         50.30 mW, typical (estimate)              run 25, commit dc3e7b8
+   Power, scan shift         32.18 mW, typical, alternating data       run 25, commit dc3e7b8
+                             (estimate)
+   ========================  ========================================  ==========================
+
+Release 1.0.1 had 45,532 standard cells (728,502 um2 without fill) and drew
+50.29 mW in the step storm, so the change moved the storm's power by 0.01 mW.
+Its scan shift power is compared with that of release 1.1 in section 3.4.
 
 2. Outline and pins
 ===================
@@ -117,7 +132,7 @@ same-net pitch of 32.48 um).
 
 The ten taps, as the floorplan places them in the fixed die and as the
 sign-off configuration feeds them, are listed below (centers, um). The LEF
-abstract and the analyses of run 22 use exactly these taps.
+abstract and the analyses of runs 22 and 25 use exactly these taps.
 
 .. table:: Supply taps
 
@@ -147,24 +162,30 @@ specification does for the block's own vias, one cut carries at most 3.5 mA,
 so a fully cut tap carries 52 mA.
 
 The current of each tap at peak power and in the alternating scan shift
-window (section 3.4) is listed below. The drop reports of run 22 sum it over
-the supply segments that leave each feed point. The taps of a rail add up to
-41.91 mA in the step storm (50.29 mW at 1.2 V) and to 58.07 mA in scan shift
-(69.69 mW). The cuts are counted for the larger of the two.
+window (section 3.4) is listed below. The drop reports sum it over the supply
+segments that leave each feed point. The storm's currents are those of run 22,
+and the shift currents are given for release 1.0.1 (run 22) and release 1.1
+(run 25). The taps of a rail add up to 41.91 mA in the step storm (50.29 mW
+at 1.2 V). In scan shift they add up to 26.82 mA (32.18 mW) in release 1.1,
+against 58.07 mA (69.69 mW) in release 1.0.1. The cuts are counted for the
+larger of the storm and the shift current of release 1.1.
 
-.. table:: Tap currents, run 22 (estimate, mA)
+.. table:: Tap currents (estimate, mA)
 
-   ====  ==========  ==========  ===========  ===========  ===========================
-   Site  VDD, storm  VSS, storm  VDD, shift   VSS, shift   TopVia2 cuts at 3.5 mA each
-   ====  ==========  ==========  ===========  ===========  ===========================
-   1     11.20       11.68       11.66        12.27        4
-   2     9.33        8.89        10.85        10.38        4
-   3     7.78        7.75        9.92         9.92         3
-   4     6.83        7.15        10.41        10.92        4
-   5     6.78        6.45        15.23        14.59        5
-   ====  ==========  ==========  ===========  ===========  ===========================
+   ====  ======  ======  =======  =======  =======  =======  ===============
+   Site  VDD,    VSS,    VDD,     VSS,     VDD,     VSS,     TopVia2 cuts at
+         storm   storm   shift,   shift,   shift,   shift,   3.5 mA each
+                         1.0.1    1.0.1    1.1      1.1
+   ====  ======  ======  =======  =======  =======  =======  ===============
+   1     11.20   11.68   11.66    12.27    4.83     5.06     4
+   2     9.33    8.89    10.85    10.38    4.46     4.27     3
+   3     7.78    7.75    9.92     9.92     4.20     4.20     3
+   4     6.83    7.15    10.41    10.92    5.01     5.29     3
+   5     6.78    6.45    15.23    14.59    8.33     7.99     3
+   ====  ======  ======  =======  =======  =======  =======  ===============
 
-Every tap therefore needs three to five cuts at the measured currents. The
+Every tap therefore needs three or four cuts at the measured currents of
+release 1.1, where the shift currents of release 1.0.1 needed up to five. The
 specification sizes the grid for every bank reading in every cycle (158 mA a
 rail, section 9.2 of the specification), which would give the busiest tap
 about 45 mA and 13 cuts. The chip grid must therefore place the full column
@@ -188,8 +209,9 @@ north-south lines centered on the VDD and VSS taps (16.24 um apart) keep
 of 11.24 um.
 
 The block draws nothing on TopMetal2, as the project's TopMetal2 check
-measured on the GDS of run 22. The rule therefore concerns the chip's own
-shapes alone, and it is checked on the chip's merged GDS.
+measured on the GDS of release 1.0.1 in run 22 and on that of release 1.1
+in run 25. The rule therefore concerns the chip's own shapes alone, and it is
+checked on the chip's merged GDS.
 
 3.4 Drop and current density
 ----------------------------
@@ -207,63 +229,85 @@ with alternating data, which toggles every scan register in every cycle, and
 one with pseudo-random data. The SRAM power is that of the kit's views with
 the read and write energy of every access added, at the scheduled rates of
 the specification (section 9.3) in the storm and at the rates counted in the
-simulation in scan shift. The figures of run 22 are listed below.
+simulation in scan shift. The figures of release 1.1 (run 25) are listed
+below beside those of release 1.0.1 (run 22).
 
-.. table:: Supply figures of the block by workload, run 22 (estimates)
+.. table:: Supply figures of the block by workload (estimates)
 
-   ====================  ==========  ==========  ============  ============  =========================
-   Workload              Power (mW)  SRAMs (mW)  Drop, VDD     Drop, VSS     Worst density of derated
-   ====================  ==========  ==========  ============  ============  =========================
-   Step storm (func)     50.29       16.54       0.363%        0.354%        33.7% (Metal1)
-                                                 (4.36 mV)     (4.25 mV)
-   Shift, alternating    69.69       39.41       0.488%        0.462%        50.4% (Metal4)
-                                                 (5.86 mV)     (5.54 mV)
-   Shift, pseudo-random  53.87       32.15       0.368%        0.348%        37.9% (Metal4)
-                                                 (4.41 mV)     (4.17 mV)
-   ====================  ==========  ==========  ============  ============  =========================
+   ====================  =======  ==========  ==========  =========  =========  ==================
+   Workload              Release  Power (mW)  SRAMs (mW)  Drop, VDD  Drop, VSS  Worst density of
+                                                                                derated
+   ====================  =======  ==========  ==========  =========  =========  ==================
+   Step storm (func)     1.0.1    50.29       16.54       0.363%     0.354%     33.7% (Metal1)
+   Step storm (func)     1.1      50.30       16.54       0.363%     0.354%     33.7% (Metal1)
+   Shift, alternating    1.0.1    69.69       39.41       0.488%     0.462%     50.4% (Metal4)
+   Shift, alternating    1.1      32.18       1.90        0.292%     0.276%     31.5% (Metal1)
+   Shift, pseudo-random  1.0.1    53.87       32.15       0.368%     0.348%     37.9% (Metal4)
+   Shift, pseudo-random  1.1      23.39       1.69        0.208%     0.196%     22.5% (Metal1)
+   ====================  =======  ==========  ==========  =========  =========  ==================
+
+In release 1.0.1 the counted accesses added 20.48 mW to the macros in the
+alternating window and 18.56 mW in the pseudo-random one. Release 1.1 holds
+the macros idle in shift, so the simulation counts no access, and the
+macros' share in scan shift is the power of their clock pins alone
+(section 12).
 
 The current density check gives the worst density of every layer as a share
 of half the technology LEF's DC limit, against a bar of 70%. Its figures for
-each layer are listed below. Metal2 and Metal3 carry no supply wiring.
+each layer are listed below, for the storm and for scan shift in both
+releases. The storm's figures are those of run 22. Metal2 and Metal3 carry
+no supply wiring.
 
-.. table:: Worst current density by layer, share of the derated limit, run 22 (estimates)
+.. table:: Worst current density by layer, share of the derated limit (estimates)
 
-   ===========  ==========  ==================  ====================
-   Layer        Step storm  Shift, alternating  Shift, pseudo-random
-   ===========  ==========  ==================  ====================
-   Metal1       33.7%       44.8%               33.3%
-   Via1 to 3    2.8%        2.3%                1.7%
-   Metal4       30.9%       50.4%               37.9%
-   Via4         13.2%       19.7%               14.8%
-   Metal5       26.6%       33.7%               25.2%
-   TopVia1      23.0%       33.7%               25.4%
-   TopMetal1    28.0%       36.4%               27.6%
-   ===========  ==========  ==================  ====================
+   ===========  ======  ============  ============  ==============  ==============
+   Layer        Step    Shift,        Shift,        Shift,          Shift,
+                storm   alternating,  alternating,  pseudo-random,  pseudo-random,
+                        1.0.1         1.1           1.0.1           1.1
+   ===========  ======  ============  ============  ==============  ==============
+   Metal1       33.7%   44.8%         31.5%         33.3%           22.5%
+   Via1 to 3    2.8%    2.3%          1.8%          1.7%            1.2%
+   Metal4       30.9%   50.4%         27.1%         37.9%           19.3%
+   Via4         13.2%   19.7%         10.6%         14.8%           7.5%
+   Metal5       26.6%   33.7%         18.5%         25.2%           13.2%
+   TopVia1      23.0%   33.7%         18.1%         25.4%           12.9%
+   TopMetal1    28.0%   36.4%         19.9%         27.6%           14.2%
+   ===========  ======  ============  ============  ==============  ==============
 
-In the storm the worst drop lies at the west end of the core. In scan shift
-it moves to the east end (on VDD, the state macro at the east end of the
-macro row), and the densest Metal4, TopVia1 and TopMetal1 sit at the east VDD
-tap, which also carries the largest tap current of section 3.2. The worst
-drop at the supply pins of the macros at both ends of the row is listed
-below (mV, VDD and VSS).
+In the storm the worst drop lies at the west end of the core. In release
+1.0.1 the worst shift drop lay at the east end (on VDD, at the state memory
+at the east end of the macro row), and the densest Metal4, TopVia1 and
+TopMetal1 in shift sat at the east VDD tap. In release 1.1 the worst shift
+drop lies at the south-east corner of the core (on VDD, at (3,700.32, 7.56)
+um), and the east VDD tap still carries the largest tap current in shift
+(section 3.2).
 
-.. table:: Drop at the end macros, run 22 (estimates, mV)
+The worst drop at the supply pins of the macros at both ends of the row is
+listed below, in the step storm (run 22) and in the alternating shift window
+of release 1.1 (run 25). The drop reports of section 11 give the drop at
+every macro for each workload.
 
-   ==============================  ===========  ==================  ====================
-   Macro                           Step storm   Shift, alternating  Shift, pseudo-random
-   ==============================  ===========  ==================  ====================
-   Step buffer, west end           3.99, 3.89   3.88, 3.87          3.43, 3.41
-   Bank 0                          2.93, 2.90   2.86, 2.85          2.34, 2.32
-   Bank 11                         1.69, 1.68   3.26, 3.28          2.49, 2.51
-   State memory, east end          2.10, 2.03   5.69, 5.41          4.28, 4.06
-   ==============================  ===========  ==================  ====================
+.. table:: Drop at the end macros (estimates, mV)
+
+   ==============================  ===========  ===========  ===========  ===========
+   Macro                           VDD, storm   VSS, storm   VDD, shift   VSS, shift
+   ==============================  ===========  ===========  ===========  ===========
+   Step buffer, west end           3.99         3.89         1.64         1.63
+   Bank 0                          2.93         2.90         1.32         1.32
+   Bank 11                         1.69         1.68         1.88         1.87
+   State memory, east end          2.10         2.03         3.46         3.26
+   ==============================  ===========  ===========  ===========  ===========
+
+The state memory at the east end sees more drop in scan shift than in the
+storm, because the shift current gathers at the east end of the core.
 
 Drop is linear in current, so the block's 0.363% at peak is 0.45% at 1.25
 times peak. The chip grid, from the chip's supply to the taps, may therefore
 drop at most 1.55% at 1.25 times peak power (1.24% at peak) for the sum to
-stay within 2%. Scan shift draws more than the step storm (section 12), and
-its 0.488% is 0.61% at 1.25 times the shift power, which leaves 1.39% to the
-chip grid in that mode.
+stay within 2%. In release 1.1 scan shift draws less than the step storm, and
+its 0.292% is 0.37% at 1.25 times the shift power, which leaves 1.63% to the
+chip grid in that mode. Release 1.0.1 drew more in scan shift than in the
+storm, and its 0.488% in shift left only 1.39% to the chip grid.
 
 4. Keep-outs and the top's layers
 =================================
@@ -285,10 +329,10 @@ The chip connects to the signal pins at the die edge only, and keeps the
 kit's spacing rules to the block's shapes there, which the abstract's pins
 and obstructions show.
 
-The GDS holds the kit's fill on Activ, GatPoly, Metal1 to Metal5 and
-TopMetal1 over the whole die, and the kit's density rules pass on the
-block's area (run 22), with one exception. Rule TM2.c asks for 25% TopMetal2
-over the die, and the block draws nothing on TopMetal2, so the chip's grid and
+The GDS holds the kit's fill on Activ, GatPoly, Metal1 to Metal5 and TopMetal1
+over the whole die, and the kit's density rules pass on the block's area (runs
+22 and 25), with one exception. Rule TM2.c asks for 25% TopMetal2 over the
+die, and the block draws nothing on TopMetal2, so the chip's grid and
 TopMetal2 fill must give at least that density over the block. The chip must
 add no fill of its own on Metal1 to TopMetal1 inside the die.
 
@@ -398,7 +442,8 @@ The resets have no budget. ``rst_n`` and ``ring_rst_n`` reach only the clear
 pins of the reset synchronizers, within one core period (8.695 ns) of the pin.
 ``test_mode`` and ``scan_en`` are held constant in each mode and are not
 timed, so the chip changes them only while the clocks are stopped or with
-time to settle before the next edge.
+time to settle before the next edge. In release 1.1 ``scan_en`` also holds
+the macro enables, and section 9.2 gives its timing into them.
 
 7. Resets and start-up
 ======================
@@ -511,6 +556,9 @@ with its own pad, package, board and clock delays.
 9. Scan
 =======
 
+9.1 Chains and shift timing
+---------------------------
+
 The block is fully scanned in eight chains, which mix both clock domains.
 Scan shift runs at 25 MHz with ``test_mode`` = 1 and ``scan_en`` = 1. In test
 mode the ring clock mux puts the ring domain on ``clk``, so every register
@@ -522,7 +570,7 @@ stitched by location after placement, so the order of the registers in each
 chain is taken from the netlist of the same rebuild. Every chain ends on a
 ``clk`` register that is no synchronizer's first stage, because function
 mode times ``scan_out`` against ``clk``. The chain lengths of run 20 are
-listed below.
+listed below. Release 1.1 keeps them.
 
 .. table:: Scan chains
 
@@ -543,8 +591,66 @@ The shift mode's timing also covers the capture cycle at 25 MHz. In test
 mode both domains run on ``clk``, so every path between them is a path on one
 clock, and the scan flops' setup and hold checks on ``D`` do not depend on
 ``scan_en`` in the cells' Liberty, so they are timed with ``scan_en`` held at
-1 as well. Capture at a higher speed than 25 MHz is not timed. The SRAM macros are not in the
-chains (section 10).
+1 as well. Capture at a higher speed than 25 MHz is not timed. The SRAM
+macros are not in the chains (section 10), and their inputs are not timed in
+capture in release 1.1 (section 9.2).
+
+9.2 Macros in scan shift
+------------------------
+
+In release 1.1 the enables of every SRAM macro are held inactive while
+``scan_en`` is high. The macros therefore neither read nor write in any shift
+cycle, and they keep their contents across shift. In capture cycles
+(``scan_en`` low) the enables follow the logic as in release 1.0.1, and
+function mode is unchanged.
+
+The enables pass hold gates (``sg13g2_nor2b_1``, whose output is the enable
+and not ``scan_en``), each placed beside the first enable pin that it feeds
+and driven from the scan enable's buffer tree. The 50 live enable pins are the
+memory, write and read enables of the twelve banks and of the gains and state
+memories, and those of both ports of the two step buffers. They are served by
+32 gates, because the write enables of each bank pair share one gate and the
+two step buffers share one gate a port. Six read enables (banks 1, 4, 10 and
+11, gains and state) come from logic that already takes the memory enable of
+their macro, and that logic now takes the held memory enable, so they need no
+gate of their own. The step buffers' enables that are tied low (``A_REN`` and
+``B_WEN``) stay tied.
+
+The scan shift simulation of the final netlist of release 1.1 also checks the
+macro enables. In run 25 it found every chain clean, no macro enable active
+in 14,892 shift cycles, and the memory enable of every macro asserted in the
+capture cycles of 16 rounds. The same simulation fails on the final netlist
+of release 1.0.1, in which all 50 live enable pins are active in shift.
+Equivalence checking proved the final netlist of release 1.1, in function
+mode with ``scan_en`` held low, equal to the changed RTL and to the RTL of
+release 1.0.1.
+
+Sign-off holds ``scan_en`` by case analysis in both modes (0 in function
+mode, 1 in scan shift), so the hold gates are constant in sign-off timing.
+The paths from ``scan_en`` to the 50 live enable pins are timed by the
+project's own check instead. It releases ``scan_en`` in shift mode, at the
+40 ns shift period, with the shift input budget on ``scan_en`` (16 ns at
+most, 0 at least), on the parasitics of the sign-off run. Its worst slacks
+in run 25 are listed below (ns).
+
+.. table:: Timing of scan_en into the macro enables, shift mode
+
+   ======  ========  =======
+   Corner  Setup     Hold
+   ======  ========  =======
+   slow    +13.272   +2.294
+   fast    +19.812   +0.760
+   ======  ========  =======
+
+A ``scan_en`` that reaches its pin within the shift input budget therefore
+meets the macros' enable checks, both where it falls for capture and where it
+rises for shift.
+
+The macros' views condition their input checks on the enables. In shift mode
+the enables are held at 0, so these checks have no path there. The hold
+class from registers to the macros, +0.087 ns in shift mode in release 1.0.1,
+has no path in release 1.1. The same paths are timed in function mode at
+the core period.
 
 10. Production test of the SRAMs
 ================================
@@ -555,6 +661,11 @@ controller. The design supports a test of the macros through the ring's
 memory spaces (interface specification, section 7.6) and the memory clear
 that follows every core reset, which writes zero to every word of all 16
 macros. Running that test in production is the chip team's task.
+
+In release 1.1 the macros are idle in every shift cycle (section 9.2). They
+neither read nor write and keep their contents across shift, so a scan test
+can change them only in its capture cycles, which enable them as in release
+1.0.1.
 
 The access that each macro group offers is listed below.
 
@@ -587,8 +698,10 @@ timing margins and the words not reached are not covered.
 
 ``make handoff`` builds the views into ``build/ple/handoff/`` from the final
 routed database of the same rebuild, and reads each of them back against
-that database. It also writes the supply and clock trunk reports there. The
-views and what they cover are listed below.
+that database. It also writes the supply and clock trunk reports there.
+``make signoff`` builds the views of release 1.1 in the same way into
+``build/eco1/handoff/``, from the routed database of the change, after those
+of release 1.0.1. The views and what they cover are listed below.
 
 .. table:: Hand-off views
 
@@ -618,32 +731,36 @@ views and what they cover are listed below.
                                              ``clk`` trunk, from the routed layout
    ================  ======================  =================================================
 
-The files that ``make signoff`` wrote in run 22 are listed below with their
-sizes.
+The views of release 1.1, which ``make signoff`` wrote in run 25, are listed
+below with their sizes, beside those of release 1.0.1 in run 22.
 
-.. table:: Hand-off files of run 22
+.. table:: Hand-off views by release, sizes in bytes
 
-   ==============================  ============
-   File                            Size (bytes)
-   ==============================  ============
-   ``ple.gds``                       72,036,674
-   ``ple.lef``                          389,877
-   ``ple.v``                          5,954,916
-   ``ple_lvs.v``                      9,957,603
-   ``ple_slow.lib``                     812,841
-   ``ple_fast.lib``                     801,378
-   ``ple_slow.spef``                 81,048,277
-   ``ple_fast.spef``                 81,048,287
-   ``ple_func.sdc``                     111,970
-   ``ple_shift.sdc``                    106,867
-   ``drop_func.rpt``                      2,723
-   ``drop_shift_alternating.rpt``         2,522
-   ``drop_shift_random.rpt``              2,514
-   ``em_func.rpt``                        2,163
-   ``em_shift_alternating.rpt``           2,169
-   ``em_shift_random.rpt``                2,166
-   ``clock_trunk.rpt``                    3,949
-   ==============================  ============
+   =================  ==============  ==============
+   File                Release 1.0.1     Release 1.1
+                            (run 22)        (run 25)
+   =================  ==============  ==============
+   ``ple.gds``            72,036,674      72,073,740
+   ``ple.lef``               389,877         389,619
+   ``ple.v``               5,954,916       5,959,838
+   ``ple_lvs.v``           9,957,603       9,962,719
+   ``ple_slow.lib``          812,841         812,758
+   ``ple_fast.lib``          801,378         801,313
+   ``ple_slow.spef``      81,048,277      81,126,295
+   ``ple_fast.spef``      81,048,287      81,126,293
+   ``ple_func.sdc``          111,970         111,970
+   ``ple_shift.sdc``         106,867         106,867
+   =================  ==============  ==============
+
+The change leaves the pins, the outline and the supply taps as they were,
+and both SDC files are the same byte for byte. The LEF abstract differs only
+in a few obstruction rectangles where rerouted wires lie (28 lines of
+difference). The netlists gain the 32 hold gates and their nets, and the GDS
+and the SPEF files hold the added gates and the rerouted nets (115 nets, as
+the sign-off command counts them). The timing models' tables move by at most
+2.9 ps at the slow corner and 0.9 ps at the fast corner, because of the
+rerouted neighbours and the added loads on ``scan_en``, and no arc is added or
+removed.
 
 The corners of the views are those of sign-off timing, listed below. The
 typical corner was used by sign-off for the clock-pin slew limit and for
@@ -662,9 +779,9 @@ power, and has no hand-off view.
 The timing models cover function mode. Scan shift is timed at the chip from
 the netlist, the SPEF and ``ple_shift.sdc``.
 
-Every view of run 22 was read back, and every read-back passed. A failed or
-unrun read-back fails ``make handoff``. The checks and their results are
-listed below.
+Every view of release 1.0.1 in run 22 and of release 1.1 in run 25 was read
+back, and every read-back passed. A failed or unrun read-back fails
+``make handoff``. The checks and their results in run 22 are listed below.
 
 .. table:: Read-back of the hand-off views, run 22
 
@@ -689,8 +806,8 @@ listed below.
                                                                                     output, slow)
    ==================  ===============================================  ==========  ==============================
 
-The worst slack with the hand-off views, equal to that of the database, is
-given below (ns).
+The worst slack with the hand-off views of run 22, equal to that of the
+database, is given below (ns).
 
 .. table:: Worst slack with the hand-off views, run 22
 
@@ -704,8 +821,10 @@ given below (ns).
    ======  =====  =======  ======
 
 Sign-off timing of the same layout gave 0.700 ns setup (function mode,
-slow) and 0.061 ns hold (fast, on an internal scan path). The hand-off SPEF
-is extracted with the kit's own rules and the cut layers' resistance, as
+slow) and 0.061 ns hold (fast, on an internal scan path). Release 1.1 gave
+the same worst slacks in run 25, with 14.664 ns setup (slow) and 0.061 ns
+hold (fast) in scan shift as in release 1.0.1. The hand-off SPEF is
+extracted with the kit's own rules and the cut layers' resistance, as
 sign-off extracts, and the views read hold within 1 ps of sign-off. The
 hand-off SDC refers the port budgets of ``clk`` to one register for both
 corners, while sign-off resolves it in each corner's session, so the views
@@ -722,9 +841,13 @@ listed below.
    ==================  =========================  ===============  =======  ========
    Abstract            Access points              East pins        Markers  Unjoined
    ==================  =========================  ===============  =======  ========
-   Run 22              5,034, at least 11 a pin   13 to 38 a pin   0        0
+   Release 1.0.1       5,034, at least 11 a pin   13 to 38 a pin   0        0
    Release 1.0         3,586, at least 6 a pin    6 to 11 a pin    0        0
    ==================  =========================  ===============  =======  ========
+
+The figures of release 1.0.1 are those of run 22. In run 25 the abstract of
+release 1.1 gave the same access points (5,034, at least 11 a pin), no marker
+and no unjoined net.
 
 The router takes an obstruction over a pin's own shape as part of the pin, so
 the abstract of release 1.0 routed clean as well, although it covered every
@@ -745,8 +868,8 @@ where it gives them.
    Power, drop, current density,   the SRAM power of the kit's views with each access's
    tap currents                    read or write energy added, at the scheduled rates in
                                    the storm (16 macros, 15.05 mW) and at the counted
-                                   rates in scan shift, and the typical corner only
-                                   (1.20 V, 25 C)
+                                   rates in scan shift (none in release 1.1), and the
+                                   typical corner only (1.20 V, 25 C)
    Slow and fast timing, SPEF,     nominal-only extraction rules, with capacitance scaled by
    timing models                   1.12 and 0.88 and resistance unscaled
    Fast timing, fast model         SRAM views characterized at -55 C, cells at -40 C
@@ -759,20 +882,35 @@ the storm). The supply figures of section 3 therefore add each macro's read
 and write energy at its access rate, as the specification derives in its
 section 9.3. In the storm the rates are those of the schedule, with a product
 taken as running without a gap, which lie above the rates that the
-testbench's storm shows (12.18 mW against 15.05 mW added). In scan shift the
-accesses are counted in the simulation dump.
+testbench's storm shows (12.18 mW against 15.05 mW added), in release 1.1 as
+in release 1.0.1. In scan shift the accesses are counted in the simulation
+dump, and release 1.1 makes none.
 
-Scan shift draws more power than the step storm, 69.69 mW in the alternating
-window of run 22 against 50.29 mW, because the SRAM enables follow the shifted
-data and the macros read or write in half of the shift cycles or more. The
-step storm remains the peak power of the specification, and section 3 gives
-the supply figures of both modes.
+In release 1.0.1 scan shift drew more power than the step storm, 69.69 mW in
+the alternating window of run 22 against 50.29 mW, because the SRAM enables
+followed the shifted data and the macros read or wrote in half of the shift
+cycles or more. Release 1.1 closes this point. Its macros are idle in shift,
+and the alternating window draws 32.18 mW against 50.30 mW in the storm
+(run 25). The step storm is the peak power of the specification, and
+section 3 gives the supply figures of both modes.
+
+Release 1.1 was to lower the power of each shift window below that of release
+1.0.1 by at least the macros' share of that window in release 1.0.1. Read
+literally, this is not met. The macros' power fell by 37.51 mW in the
+alternating window and by 30.46 mW in the pseudo-random one, against shares
+of 39.41 and 32.15 mW, while the logic outside the macros draws what it drew
+before (30.28 mW in the alternating window). The remaining 1.90 and 1.69 mW
+is the power of the macros' clock pins while they are idle. Their clocks
+still run in scan shift, because the change keeps the clock tree of release
+1.0.1. The project's check of the shift power fails on this, and the miss is
+left open.
 
 The extracted timing is taken from the routed database, which does not hold
 the fill of the GDS. With the fill added as grounded wires, the pessimistic
 bound of floating fill, one timing pass of run 22 lost 0.094 ns of setup at
 the slow corner and 0.004 ns of hold, which the sign-off margins of +0.700 ns
-and +0.061 ns cover.
+and +0.061 ns cover. The fill timing check passed on release 1.1 in run 25
+as well.
 
 The following were not checked at the block, or fail, and are left open:
 
@@ -783,3 +921,7 @@ The following were not checked at the block, or fail, and are left open:
   models and its own pad, package, board and clock delays (section 8).
 * The inside of the SRAM macros, which DRC and LVS take as black boxes.
 * The SRAMs' own power at corners other than the typical one.
+* The lowering of the shift power in release 1.1, which falls short of the
+  macros' share of release 1.0.1 by their idle clock-pin power (1.90 mW in
+  the alternating window, 1.69 mW in the pseudo-random one).
+* The macros' clocks, which still run in scan shift.
