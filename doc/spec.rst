@@ -258,6 +258,11 @@ first stage, because function mode times the scan outputs against ``clk``. Clock
 (``ple_clock_gate``) gate every lane, the PD pipeline, the receiver and the ring
 node, with the test enable on ``scan_en``.
 
+From release 1.1 each SRAM wrapper also holds its macro's memory, write and
+read enables inactive while ``scan_en`` is high, so the macros stay idle and
+keep their contents in every shift cycle. Capture cycles and function mode
+are unchanged.
+
 7. Port budgets
 ===============
 
@@ -523,10 +528,11 @@ takes the state memory's figure. Each figure is rounded up.
 The 16 macros add 15.05 mW to the power of the views. The testbench's step
 storm reads the banks at 0.103 a cycle and the state memory at 0.026 reads and
 0.037 writes a cycle, so the scheduled figures lie above what it draws, and
-``make check-sram-power`` holds them there. In scan shift the enables follow the
-shifted data, so the shift analysis counts every macro's reads and writes at
-each rising clock edge of its window in the simulation dump, and adds the same
-energies to each instance.
+``make check-sram-power`` holds them there. The shift analysis counts every
+macro's reads and writes at each rising clock edge of its window in the
+simulation dump, and adds the same energies to each instance. In release 1.0.1
+the enables follow the shifted data, and the count is high. From release 1.1
+the enables are held in shift (section 6), and the count is zero.
 
 10. Clock tree
 ==============
@@ -559,6 +565,13 @@ run, and the power window covers the storm between those two figures.
 Utilization, skew, insertion, current density, trunk width and current,
 clock-pin slew where the SDC limits it, the TopMetal2 spacing rule, scan chains
 and the four-state reset check are the project's own scripts.
+
+A change after release is made as an ECO on the released routed database.
+The RTL and test changes are patches applied to a copy, a script adds the
+gates in free sites and reroutes only the touched nets, and a configuration
+of its own (``signoff/ple_eco1.toml`` for release 1.1) includes the same
+limits and freezes ports, pins, outline, placement, clock tree and logic
+against the released final DEF, with the changed cells listed and explained.
 
 12. Risks
 =========
