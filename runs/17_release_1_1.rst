@@ -253,9 +253,9 @@ Both shift windows were analysed again with the SRAM estimate of release
    ==================  ==================  ================  ==================  ================
 
 The step storm is unchanged: 50.30 mW, 0.363% drop and 33.7% (Metal1).
-Scan shift now draws less than the storm. Each window fell by exactly the
-change in the macros' power, and the power outside the macros stayed at
-30.28 mW (alternating).
+Scan shift now draws less than the storm. Each window fell by the change in
+the macros' power, to within 0.02 mW, and the power outside the macros
+stayed at 30.28 mW in the alternating window.
 
 The target of a fall at least as large as the macros' whole share in shift
 (39.41 mW and 32.15 mW) is missed by 1.90 mW and 1.69 mW, the macros' own
