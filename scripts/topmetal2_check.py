@@ -2,10 +2,10 @@
 # ============================================================================
 # topmetal2_check.py    TopMetal2 wide-line spacing measured on the GDS
 # ============================================================================
-"""Measure the kit's rule TM2.bR on the final GDS: TopMetal2 lines wider than
-5 um keep 5 um from other TopMetal2 where they run side by side for over
-50 um. Also report what is drawn on TopMetal2 at all, since the block leaves
-that layer to the chip's grid."""
+"""Hold the final GDS to the block's layers: no TopMetal2 shape of any
+datatype, drawn or fill, since that layer belongs to the chip grid. Also
+measure the kit's rule TM2.bR: TopMetal2 lines wider than 5 um keep 5 um from
+other TopMetal2 where they run side by side for over 50 um."""
 
 import argparse
 import sys

@@ -42,8 +42,9 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 # Decks
 # ----------------------------------------------------------------------------
 
-[decks]
-density = true
+# The kit's density rules are left to the chip: their global bounds judge
+# the assembled die, whose grid and fill cover the block (TopMetal2 among
+# them). The block is still filled on Activ, GatPoly and Metal1 to TopMetal1.
 
 # ----------------------------------------------------------------------------
 # Scan
