@@ -449,7 +449,8 @@ check-shift-power: shift-activity
 	python3 scripts/drop_report.py sources --config $(POWER_CONFIG) --def $(BUILD)/6_final.def \
 	  --supply $(SUPPLY_VOLTS) --out $(SHIFT_WORK)
 	rm -rf $(addprefix $(SHIFT_WORK)/,$(SHIFT_PATTERNS))
-	rm -f $(foreach pattern,$(SHIFT_PATTERNS),$(REPORTS)/drop_shift_$(pattern).rpt $(REPORTS)/em_shift_$(pattern).rpt)
+	rm -f $(foreach pattern,$(SHIFT_PATTERNS),$(REPORTS)/drop_shift_$(pattern).rpt $(REPORTS)/em_shift_$(pattern).rpt \
+	  $(REPORTS)/macro_pins_shift_$(pattern).rpt)
 	$(call run_layout,scripts/shift_activity.tcl,$(SHIFT_WORK)/shift_activity.log)
 	python3 scripts/sram_power.py shift --netlist $(SCAN_NETLIST) --vcd $(SHIFT_VCD) --windows $(SHIFT_WINDOWS) \
 	  --liberty $(SRAM_TYPICAL_LIBS) --out $(SHIFT_WORK)
@@ -462,6 +463,7 @@ check-shift-power: shift-activity
 	status=0; \
 	for job in $$jobs; do wait $$job || status=1; done; \
 	for pattern in $(SHIFT_PATTERNS); do \
+	  cp $(SHIFT_WORK)/$$pattern/macro_pins.rpt $(REPORTS)/macro_pins_shift_$$pattern.rpt || status=1; \
 	  python3 scripts/drop_report.py report --own --ir $(SHIFT_WORK)/$$pattern --limits signoff/ple.limits.toml \
 	    --config $(POWER_CONFIG) --supply $(SUPPLY_VOLTS) --report $(REPORTS)/drop_shift_$$pattern.rpt || status=1; \
 	  python3 scripts/em_check.py --own --ir $(SHIFT_WORK)/$$pattern --config $(POWER_CONFIG) \

@@ -528,11 +528,18 @@ takes the state memory's figure. Each figure is rounded up.
 The 16 macros add 15.05 mW to the power of the views. The testbench's step
 storm reads the banks at 0.103 a cycle and the state memory at 0.026 reads and
 0.037 writes a cycle, so the scheduled figures lie above what it draws, and
-``make check-sram-power`` holds them there. The shift analysis counts every
-macro's reads and writes at each rising clock edge of its window in the
-simulation dump, and adds the same energies to each instance. In release 1.0.1
-the enables follow the shifted data, and the count is high. From release 1.1
-the enables are held in shift (section 6), and the count is zero.
+``make check-sram-power`` holds them there.
+
+The shift analysis reads the state of ``MEN``, ``WEN`` and ``REN`` at every
+rising clock edge of each macro port in the simulation dump, and prices each
+edge at the view's clock pin energy for that state. This count takes the place
+of the clock pin power that the analysis gives, so no access is counted
+twice. The other input pins keep the views' energy at the activity of the
+dump. With ``MEN`` low, a data or bit-mask pin still draws 0.232 pJ on a
+rising and 0.098 pJ on a falling edge, and an address pin 0.009 and 0.002 pJ.
+In release 1.0.1 the enables follow the shifted data, and the macros read and
+write in shift. From release 1.1 the enables are held in shift (section 6),
+so only the data, bit-mask and address pins that still toggle draw power.
 
 10. Clock tree
 ==============
@@ -565,6 +572,15 @@ run, and the power window covers the storm between those two figures.
 Utilization, skew, insertion, current density, trunk width and current,
 clock-pin slew where the SDC limits it, the TopMetal2 spacing rule, scan chains
 and the four-state reset check are the project's own scripts.
+
+DRC runs the kit's main and extra rules without its density rules. Their
+global bounds are judged over the assembled die, whose grid and fill cover
+the block, and TopMetal2, which one of them (TM2.c, at least 25%) covers, is
+left to the chip grid (section 9). The chip must run the kit's density rules,
+TM2.c included, over the block with its own grid and fill in place. The block
+is still filled on Activ, GatPoly and Metal1 to TopMetal1, and the project's
+TopMetal2 check holds it to its layers, with no TopMetal2 shape of any
+datatype in the GDS.
 
 A change after release is made as an ECO on the released routed database.
 The RTL and test changes are patches applied to a copy, a script adds the

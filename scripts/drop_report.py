@@ -79,6 +79,14 @@ def own_workload(folder):
     total, macros, added = instance_power(folder)
     if abs(total - added - float(groups["Total"]["total"])) > 1e-3 * total:
         raise ValueError("%s/instances.tsv does not add up to the power report" % folder)
+    counted = 0.0
+    with open("%s/macro_power.tsv" % folder) as stream:
+        for row in csv.DictReader(stream, delimiter="\t"):
+            counted += float(row["counted_w"])
+    accesses = 0
+    with open("%s/macro_access.tsv" % folder) as stream:
+        for row in csv.DictReader(stream, delimiter="\t"):
+            accesses += int(row["reads"]) + int(row["writes"])
     return {
         "run": fields["run"],
         "mode": fields["mode"],
@@ -88,6 +96,8 @@ def own_workload(folder):
         "power_mw": 1e3 * total,
         "macro_mw": 1e3 * macros,
         "added_mw": 1e3 * added,
+        "counted_mw": 1e3 * counted,
+        "accesses": accesses,
         "annotated": (int(fields["annotated"]), int(fields["pins"])),
         "statuses": ("pass", "pass"),
         "signoff_drops": {},
@@ -249,8 +259,10 @@ def write_report(options):
     out.append("%-12s %.2f mW" % ("power", workload["power_mw"]))
     if workload["macro_mw"] is not None:
         out.append("%-12s %.2f mW in the 16 SRAM macros (estimate)" % ("of which", workload["macro_mw"]))
-    if workload["added_mw"] is not None:
-        out.append("%-12s %.2f mW of it counted per access from the dump" % ("", workload["added_mw"]))
+    if workload.get("counted_mw") is not None:
+        out.append("%-12s %.2f mW of it at their clock pins, counted per edge from the dump" % (
+            "", workload["counted_mw"]))
+        out.append("%-12s %d reads and writes at the macros' clock edges" % ("accesses", workload["accesses"]))
     elif options.config:
         given = tomllib.load(open(options.config, "rb")).get("power", {}).get("macro_mw", {})
         if given:
@@ -312,8 +324,11 @@ def write_report(options):
         out.append("%-42s" % name + "".join(" %12.2f" % (1e3 * drops[net][0][name]) for net in options.nets))
     out.append("")
 
-    out.append("The SRAM macros' power is the internal energy of their pins in the kit's Liberty views,")
-    out.append("with the read and write energy of each access added, and is an estimate.")
+    out.append("The SRAM macros' power is the internal energy of their pins in the kit's Liberty views and")
+    if workload.get("counted_mw") is not None:
+        out.append("is an estimate. Their clock pins' energy is counted per edge for the state of the enables.")
+    else:
+        out.append("is an estimate.")
     for fault in faults:
         out.append("FAIL %s" % fault)
     out.append("drop: %s, worst %.3f%% (bar %.2f%%)" % ("FAIL" if faults else "PASS", max(shares), bar))

@@ -68,24 +68,52 @@ if {$matched != [dict size $activity]} {
 report_power > $out/power.rpt
 report_power -digits 6 -format json > $out/power.json
 
-# The macros' read and write energy is counted per access from the dump and
-# added to the power that their views give, because the views condition it
-# on enables that the analysis takes as independent. The solver adds an
-# instance power that is set this way to the timer's own, so only the added
-# part is set (the tap currents of the drop report add up to the total).
+# Macro pins as the timer sees them
+set pin_table [open $out/macro_pins.tsv w]
+puts $pin_table "instance\tpin\tdensity\tduty\tsource"
+set macro_table [open $out/macro_instances.tsv w]
+puts $macro_table "instance\tmaster\tinternal_w\tleakage_w"
+foreach inst [get_cells *] {
+    set master [get_property $inst ref_name]
+    if {![string match RM_IHPSG13_* $master]} {
+        continue
+    }
+    set name [string map {\\ {}} [get_full_name $inst]]
+    lassign [sta::instance_power $inst [sta::cmd_scene]] internal switching leakage total
+    puts $macro_table [join [list $name $master $internal $leakage] "\t"]
+    foreach pin [get_pins -of_objects $inst] {
+        if {[$pin is_pwr_gnd] || [get_property $pin direction] ne "input"} {
+            continue
+        }
+        lassign [get_property $pin activity] density duty source
+        puts $pin_table [join [list $name [get_property $pin lib_pin_name] [expr {$density * 1e-9}] $duty $source] "\t"]
+    }
+}
+close $pin_table
+close $macro_table
+
+# The timer weighs each clock pin energy of a macro by the product of its
+# enables' duties, as if they were independent, which misprices reads and
+# writes. Its clock pin part is therefore replaced by the edges counted from
+# the dump, each priced for its enables' state. The solver adds an instance
+# power that is set this way to the timer's own, so only the change is set.
+if {[catch {exec python3 scripts/macro_pin_power.py --folder $out --liberty {*}$::env(TYPICAL_LIBS) \
+        --title "SRAM power by pin and condition, [file tail $out] window" --report $out/macro_pins.rpt} message]} {
+    puts $message
+    puts "shift_power: FAIL the macro pin breakdown did not finish"
+    exit 1
+}
+puts $message
 set added {}
-set table [open $out/macro_access.tsv]
+set table [open $out/macro_power.tsv]
 gets $table
 while {[gets $table line] >= 0} {
-    lassign [split $line "\t"] name master port edges reads writes watts
-    if {![string is double -strict $watts]} {
-        puts "shift_power: FAIL unread access line: $line"
+    lassign [split $line "\t"] name master timer estimate counted change
+    if {![string is double -strict $change]} {
+        puts "shift_power: FAIL unread macro power line: $line"
         exit 1
     }
-    if {![dict exists $added $name]} {
-        dict set added $name 0.0
-    }
-    dict set added $name [expr {[dict get $added $name] + $watts}]
+    dict set added $name $change
 }
 close $table
 

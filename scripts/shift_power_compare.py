@@ -16,7 +16,8 @@ def read_drop_report(path):
     patterns = {
         "power": r"^power\s+([0-9.]+) mW",
         "sram": r"^of which\s+([0-9.]+) mW in the 16 SRAM macros",
-        "counted": r"^\s+([0-9.]+) mW of it counted per access",
+        "counted": r"^\s+([0-9.]+) mW of it at their clock pins",
+        "accesses": r"^accesses\s+([0-9]+) reads and writes",
         "vdd_pct": r"^VDD\s+[0-9.]+\s+([0-9.]+)%",
         "vss_pct": r"^VSS\s+[0-9.]+\s+([0-9.]+)%",
     }
@@ -75,7 +76,9 @@ def main():
         lines.append("%-22s %9.2f mW %9.2f mW %9.2f mW" % (
             "  SRAM macros", before["sram"], after["sram"], after["sram"] - before["sram"]))
         lines.append("%-22s %9.2f mW %9.2f mW %9.2f mW" % (
-            "  counted accesses", before["counted"], after["counted"], after["counted"] - before["counted"]))
+            "  their clock pins", before["counted"], after["counted"], after["counted"] - before["counted"]))
+        lines.append("%-22s %12d %12d %12d" % (
+            "  reads and writes", before["accesses"], after["accesses"], after["accesses"] - before["accesses"]))
         lines.append("%-22s %9.3f %%  %9.3f %%  %9.3f %%" % (
             "  drop VDD", before["vdd_pct"], after["vdd_pct"], after["vdd_pct"] - before["vdd_pct"]))
         lines.append("%-22s %9.1f %%  %9.1f %%  %9.1f %%" % (
@@ -84,8 +87,8 @@ def main():
         if after["power"] > target:
             failed.append("%s: %.2f mW, above %.2f mW (%.2f mW less the macros' %.2f mW)" % (
                 pattern, after["power"], target, before["power"], before["sram"]))
-        if after["counted"] != 0.0:
-            failed.append("%s: %.2f mW of macro accesses still counted in shift" % (pattern, after["counted"]))
+        if after["accesses"] != 0:
+            failed.append("%s: %d macro reads and writes still counted in shift" % (pattern, after["accesses"]))
 
     if failed:
         lines.append("shift_power_compare: FAIL, " + "; ".join(failed))

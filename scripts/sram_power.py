@@ -181,7 +181,7 @@ def constant(net):
 
 
 def shift(options):
-    """Reads and writes of every macro in each shift window, from the dump."""
+    """Clock edges of every macro port in each shift window by its enables, from the dump."""
     energies = read_energies(options.liberty)
     macros = macro_ports(options.netlist, list(energies))
     if len(macros) != options.macros:
@@ -231,8 +231,9 @@ def shift(options):
 
     # Value changes, with the enables taken as they stand before each clock edge
     value = {code: "x" for code in ids}
-    counts = {(pattern, instance, port): [0, 0, 0] for pattern, _, _ in windows
+    counts = {(pattern, instance, port): {} for pattern, _, _ in windows
               for instance, (_, ports) in macros.items() for port in ports}
+    unknown = []
     clocks = {}
     for instance, (_, ports) in macros.items():
         for port, nets in ports.items():
@@ -248,12 +249,11 @@ def shift(options):
                 for pattern, begin, finish in windows:
                     if begin <= time < finish:
                         for instance, port, nets in clocks[code]:
+                            state = "".join(level(nets[pin]) for pin in ("MEN", "WEN", "REN"))
+                            if not re.fullmatch(r"[01]{3}", state):
+                                unknown.append((time, instance, port, state))
                             entry = counts[(pattern, instance, port)]
-                            entry[2] += 1
-                            if level(nets["MEN"]) == "1" and level(nets["WEN"]) == "1":
-                                entry[1] += 1
-                            elif level(nets["MEN"]) == "1" and level(nets["REN"]) == "1":
-                                entry[0] += 1
+                            entry[state] = entry.get(state, 0) + 1
         for code, new in changes:
             value[code] = new
 
@@ -273,17 +273,26 @@ def shift(options):
         settle(time, changes)
 
     status = 0
+    for time, instance, port, state in unknown[:10]:
+        print("sram_power: FAIL %s port %s has enables %s (MEN, WEN, REN) at the clock edge at %.1f ns"
+              % (instance, port, state, time))
+        status = 1
+
+    # Each port's clock edges by the state of its enables (MEN, WEN, REN),
+    # priced later at the view's clock pin energy of each state
     for pattern, begin, finish in windows:
-        seconds = (finish - begin) * 1e-9
         path = "%s/%s/macro_access.tsv" % (options.out, pattern)
         with open(path, "w") as table:
-            table.write("instance\tmaster\tport\tedges\treads\twrites\tadded_w\n")
-            for (name, instance, port), (reads, writes, edges) in sorted(counts.items()):
+            table.write("instance\tmaster\tport\tedges\treads\twrites\tstates\tseconds\n")
+            for (name, instance, port), states in sorted(counts.items()):
                 if name != pattern:
                     continue
-                master = macros[instance][0]
-                added = 1e-12 * (reads * energies[master]["read"] + writes * energies[master]["write"]) / seconds
-                table.write("%s\t%s\t%s\t%d\t%d\t%d\t%.6e\n" % (instance, master, port, edges, reads, writes, added))
+                edges = sum(states.values())
+                reads = states.get("101", 0)
+                writes = states.get("110", 0) + states.get("111", 0)
+                listed = ",".join("%s:%d" % (state, count) for state, count in sorted(states.items()))
+                table.write("%s\t%s\t%s\t%d\t%d\t%d\t%s\t%.9e\n" % (
+                    instance, macros[instance][0], port, edges, reads, writes, listed, (finish - begin) * 1e-9))
                 if edges == 0:
                     print("sram_power: FAIL %s port %s sees no clock edge in the %s window" % (instance, port, pattern))
                     status = 1
@@ -309,7 +318,7 @@ def main():
     storm_options.add_argument("--config", required=True, help="sign-off configuration")
     storm_options.add_argument("--report", required=True)
 
-    shift_options = commands.add_parser("shift", help="accesses of every macro in each shift window")
+    shift_options = commands.add_parser("shift", help="clock edges of every macro port by enable state")
     shift_options.add_argument("--netlist", required=True)
     shift_options.add_argument("--vcd", required=True)
     shift_options.add_argument("--scope", default="ple_scan_tb.dut")
