@@ -46,7 +46,7 @@ include tools/flow.mk
 
 .PHONY: synth floorplan place picture ci-flow equivalence check-floorplan ci clean-layout tool-versions FORCE signoff-checks \
         scan cts route final gds signoff check-clock check-trunk check-topmetal2 picture-routed \
-        check-scan check-reset check-em check-hold check-die check-bank-reads check-sram-power check-home
+        check-scan check-reset check-em check-hold check-die check-bank-reads check-sram-power check-home storm-breakdown
 
 # ============================================================================
 # Content stamps
@@ -332,6 +332,18 @@ check-sram-power: check-bank-reads
 	  --netlist $(BUILD)/6_final.v --config $(POWER_CONFIG) --report $(SRAM_POWER_REPORT)
 
 # ----------------------------------------------------------------------------
+# Step-storm power by group, unit and instance
+# ----------------------------------------------------------------------------
+
+STORM_BREAKDOWN_REPORT ?= $(REPORTS)/storm_power_breakdown.rpt
+
+# The sign-off run's instance powers, with the configuration's macro power,
+# grouped as the run's own figures and charged to units by name or fan-out
+storm-breakdown:
+	python3 scripts/storm_power_breakdown.py --power-folder $(EM_SIGNOFF) --config $(POWER_CONFIG) \
+	  --netlist $(BUILD)/6_final.v --liberty $(TYPICAL_LIBS) --report $(STORM_BREAKDOWN_REPORT)
+
+# ----------------------------------------------------------------------------
 # Current density
 # ----------------------------------------------------------------------------
 
@@ -376,6 +388,7 @@ signoff-checks: check-home gds
 	$(MAKE) check-scan || status=1; \
 	$(MAKE) check-reset || status=1; \
 	$(MAKE) check-sram-power || status=1; \
+	$(MAKE) storm-breakdown || status=1; \
 	$(MAKE) fill-timing || status=1; \
 	exit $$status
 
