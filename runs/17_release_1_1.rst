@@ -270,6 +270,11 @@ listed in the README:
     shift_power_compare: FAIL, alternating: 32.18 mW, above 30.28 mW (69.69 mW less the macros'
     39.41 mW); random: 23.39 mW, above 21.72 mW (53.87 mW less the macros' 32.15 mW)
 
+Run 27 (release 1.1.1) found two faults in this section. Release 1.0.1's
+figures counted every macro access twice, and the remainder is drawn by the
+macros' data, bit-mask and address pins, not by their clock pins. Its record
+gives the corrected figures and the breakdown by pin and condition.
+
 4. Hand-off views
 =================
 
