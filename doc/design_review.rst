@@ -99,7 +99,7 @@ plan as it stood, and the specification now carries its fix.
                    new tick while samples of the last one were    at the first count 0 at least 2,300 cycles      test=core_reset
                    arriving                                       later; first tick 2,300 cycles after the clear
    S6    serious   With Metal5 over the banks left to signals,    Metal5 straps across the whole width, over the  specification 9.2; signoff ir;
-                   only the channel carried supply east and west  banks too, sized for the drop bar              current density script
+                   only the channel carried supply east and west  banks too, sized for the drop bar               current density script
                    and its straps needed the whole drop budget
    ====  ========  =============================================  ==============================================  ================================
 

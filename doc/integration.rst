@@ -23,6 +23,9 @@ is high, so the macros neither read nor write in scan shift (section 9).
 It was made as an engineering change on the routed database of release
 1.0.1. Ports, pins, outline, placement and clock tree are those of release
 1.0.1, no cell was moved, resized or removed, and 32 gates were added.
+Release 1.1.1 (commit a1500cc, run 27) keeps the layouts and views of
+release 1.1, leaves the kit's density rules to the chip (section 4) and
+corrects the scan shift power analysis (section 3.4).
 
 Function, ports and registers are given in the Cardigan-PLE specification and
 the Cardigan-PLE interface specification. This document gives what the chip
@@ -164,11 +167,12 @@ so a fully cut tap carries 52 mA.
 The current of each tap at peak power and in the alternating scan shift
 window (section 3.4) is listed below. The drop reports sum it over the supply
 segments that leave each feed point. The storm's currents are those of run 22,
-and the shift currents are given for release 1.0.1 (run 22) and release 1.1
-(run 25). The taps of a rail add up to 41.91 mA in the step storm (50.29 mW
-at 1.2 V). In scan shift they add up to 26.82 mA (32.18 mW) in release 1.1,
-against 58.07 mA (69.69 mW) in release 1.0.1. The cuts are counted for the
-larger of the storm and the shift current of release 1.1.
+and the shift currents are given for release 1.0.1 and release 1.1 from run
+27, which rebuilt both with the shift analysis of section 3.4. The taps of a
+rail add up to 41.91 mA in the step storm (50.29 mW at 1.2 V). In scan shift
+they add up to 26.82 mA (32.18 mW) in release 1.1, against 43.95 mA
+(52.74 mW) in release 1.0.1. The cuts are counted for the larger of the storm
+and the shift current of release 1.1.
 
 .. table:: Tap currents (estimate, mA)
 
@@ -177,15 +181,15 @@ larger of the storm and the shift current of release 1.1.
          storm   storm   shift,   shift,   shift,   shift,   3.5 mA each
                          1.0.1    1.0.1    1.1      1.1
    ====  ======  ======  =======  =======  =======  =======  ===============
-   1     11.20   11.68   11.66    12.27    4.83     5.06     4
-   2     9.33    8.89    10.85    10.38    4.46     4.27     3
-   3     7.78    7.75    9.92     9.92     4.20     4.20     3
-   4     6.83    7.15    10.41    10.92    5.01     5.29     3
-   5     6.78    6.45    15.23    14.59    8.33     7.99     3
+   1     11.20   11.68   8.71     9.14     4.83     5.06     4
+   2     9.33    8.89    7.92     7.59     4.46     4.27     3
+   3     7.78    7.75    7.29     7.29     4.20     4.20     3
+   4     6.83    7.15    7.88     8.29     5.01     5.29     3
+   5     6.78    6.45    12.15    11.64    8.33     7.99     3
    ====  ======  ======  =======  =======  =======  =======  ===============
 
 Every tap therefore needs three or four cuts at the measured currents of
-release 1.1, where the shift currents of release 1.0.1 needed up to five. The
+release 1.1, as at the shift currents of release 1.0.1. The
 specification sizes the grid for every bank reading in every cycle (158 mA a
 rail, section 9.2 of the specification), which would give the busiest tap
 about 45 mA and 13 cuts. The chip grid must therefore place the full column
@@ -226,11 +230,14 @@ ten taps, at the typical corner, for three workloads. The step storm is the
 power window of the function-mode testbench. The two scan shift windows are
 each 32 shift cycles (1,280 ns) of the scan shift simulation at 25 MHz, one
 with alternating data, which toggles every scan register in every cycle, and
-one with pseudo-random data. The SRAM power is that of the kit's views with
-the read and write energy of every access added, at the scheduled rates of
-the specification (section 9.3) in the storm and at the rates counted in the
-simulation in scan shift. The figures of release 1.1 (run 25) are listed
-below beside those of release 1.0.1 (run 22).
+one with pseudo-random data. The SRAM power is that of the kit's views. In
+the storm the read and write energy of every access is added at the
+scheduled rates of the specification (section 9.3). In scan shift every
+clock edge of a macro in the simulation is priced for the state of its
+enables, in place of the views' clock pin figure that the analysis gives.
+The figures of release 1.1 (run 25) are listed below beside those of release
+1.0.1, whose storm is that of run 22 and whose shift windows are those of
+run 27.
 
 .. table:: Supply figures of the block by workload (estimates)
 
@@ -240,23 +247,26 @@ below beside those of release 1.0.1 (run 22).
    ====================  =======  ==========  ==========  =========  =========  ==================
    Step storm (func)     1.0.1    50.29       16.54       0.363%     0.354%     33.7% (Metal1)
    Step storm (func)     1.1      50.30       16.54       0.363%     0.354%     33.7% (Metal1)
-   Shift, alternating    1.0.1    69.69       39.41       0.488%     0.462%     50.4% (Metal4)
+   Shift, alternating    1.0.1    52.74       22.46       0.395%     0.373%     40.0% (Metal4)
    Shift, alternating    1.1      32.18       1.90        0.292%     0.276%     31.5% (Metal1)
-   Shift, pseudo-random  1.0.1    53.87       32.15       0.368%     0.348%     37.9% (Metal4)
+   Shift, pseudo-random  1.0.1    42.02       20.31       0.300%     0.283%     30.7% (Metal4)
    Shift, pseudo-random  1.1      23.39       1.69        0.208%     0.196%     22.5% (Metal1)
    ====================  =======  ==========  ==========  =========  =========  ==================
 
-In release 1.0.1 the counted accesses added 20.48 mW to the macros in the
-alternating window and 18.56 mW in the pseudo-random one. Release 1.1 holds
-the macros idle in shift, so the simulation counts no access, and the
-macros' share in scan shift is the power of their clock pins alone
-(section 12).
+In release 1.0.1 the macros' clock pins drew 20.50 mW in the alternating
+window and 18.57 mW in the pseudo-random one. Release 1.1 holds the macros
+idle in shift, so their clock pins draw nothing, and the macros' share in
+scan shift is that of their data, bit-mask and address pins, which still
+toggle (section 12). Up to run 25 the shift analysis added the counted
+accesses on top of the views' clock pin figure and so counted them twice,
+which gave release 1.0.1 69.69 and 53.87 mW.
 
 The current density check gives the worst density of every layer as a share
 of half the technology LEF's DC limit, against a bar of 70%. Its figures for
 each layer are listed below, for the storm and for scan shift in both
-releases. The storm's figures are those of run 22. Metal2 and Metal3 carry
-no supply wiring.
+releases. The storm's figures are those of run 22, the shift figures of
+release 1.0.1 those of run 27 and of release 1.1 those of run 25. Metal2 and
+Metal3 carry no supply wiring.
 
 .. table:: Worst current density by layer, share of the derated limit (estimates)
 
@@ -265,13 +275,13 @@ no supply wiring.
                 storm   alternating,  alternating,  pseudo-random,  pseudo-random,
                         1.0.1         1.1           1.0.1           1.1
    ===========  ======  ============  ============  ==============  ==============
-   Metal1       33.7%   44.8%         31.5%         33.3%           22.5%
-   Via1 to 3    2.8%    2.3%          1.8%          1.7%            1.2%
-   Metal4       30.9%   50.4%         27.1%         37.9%           19.3%
-   Via4         13.2%   19.7%         10.6%         14.8%           7.5%
-   Metal5       26.6%   33.7%         18.5%         25.2%           13.2%
-   TopVia1      23.0%   33.7%         18.1%         25.4%           12.9%
-   TopMetal1    28.0%   36.4%         19.9%         27.6%           14.2%
+   Metal1       33.7%   38.6%         31.5%         28.6%           22.5%
+   Via1 to 3    2.8%    2.0%          1.8%          1.5%            1.2%
+   Metal4       30.9%   40.0%         27.1%         30.7%           19.3%
+   Via4         13.2%   15.6%         10.6%         12.0%           7.5%
+   Metal5       26.6%   26.9%         18.5%         20.5%           13.2%
+   TopVia1      23.0%   26.7%         18.1%         20.5%           12.9%
+   TopMetal1    28.0%   29.1%         19.9%         22.4%           14.2%
    ===========  ======  ============  ============  ==============  ==============
 
 In the storm the worst drop lies at the west end of the core. In release
@@ -306,8 +316,8 @@ times peak. The chip grid, from the chip's supply to the taps, may therefore
 drop at most 1.55% at 1.25 times peak power (1.24% at peak) for the sum to
 stay within 2%. In release 1.1 scan shift draws less than the step storm, and
 its 0.292% is 0.37% at 1.25 times the shift power, which leaves 1.63% to the
-chip grid in that mode. Release 1.0.1 drew more in scan shift than in the
-storm, and its 0.488% in shift left only 1.39% to the chip grid.
+chip grid in that mode. Release 1.0.1 drew slightly more in scan shift than
+in the storm, and its 0.395% in shift left 1.51% to the chip grid.
 
 4. Keep-outs and the top's layers
 =================================
@@ -330,11 +340,14 @@ kit's spacing rules to the block's shapes there, which the abstract's pins
 and obstructions show.
 
 The GDS holds the kit's fill on Activ, GatPoly, Metal1 to Metal5 and TopMetal1
-over the whole die, and the kit's density rules pass on the block's area (runs
-22 and 25), with one exception. Rule TM2.c asks for 25% TopMetal2 over the
-die, and the block draws nothing on TopMetal2, so the chip's grid and
-TopMetal2 fill must give at least that density over the block. The chip must
-add no fill of its own on Metal1 to TopMetal1 inside the die.
+over the whole die. The kit's density rules are not run at block sign-off,
+because their global bounds are judged over the assembled die, with the
+chip's grid and fill over the block. The chip must run them over the block,
+TM2.c (at least 25% TopMetal2) included: the block draws nothing on TopMetal2,
+so the chip's grid and TopMetal2 fill must give that density over it. When
+the block's own fill was last held to the kit's density rules (run 22), every
+rule passed but TM2.c. The chip must add no fill of its own on Metal1 to
+TopMetal1 inside the die.
 
 5. Clocks
 =========
@@ -865,11 +878,12 @@ where it gives them.
    ==============================  ==========================================================
    Figure                          Estimate behind it
    ==============================  ==========================================================
-   Power, drop, current density,   the SRAM power of the kit's views with each access's
-   tap currents                    read or write energy added, at the scheduled rates in
-                                   the storm (16 macros, 15.05 mW) and at the counted
-                                   rates in scan shift (none in release 1.1), and the
-                                   typical corner only (1.20 V, 25 C)
+   Power, drop, current density,   the SRAM power of the kit's views, with each access's
+   tap currents                    read or write energy added at the scheduled rates in
+                                   the storm (16 macros, 15.05 mW), with every clock edge
+                                   counted in scan shift and priced for its enables'
+                                   state (no access in release 1.1), and the typical
+                                   corner only (1.20 V, 25 C)
    Slow and fast timing, SPEF,     nominal-only extraction rules, with capacitance scaled by
    timing models                   1.12 and 0.88 and resistance unscaled
    Fast timing, fast model         SRAM views characterized at -55 C, cells at -40 C
@@ -883,11 +897,12 @@ and write energy at its access rate, as the specification derives in its
 section 9.3. In the storm the rates are those of the schedule, with a product
 taken as running without a gap, which lie above the rates that the
 testbench's storm shows (12.18 mW against 15.05 mW added), in release 1.1 as
-in release 1.0.1. In scan shift the accesses are counted in the simulation
-dump, and release 1.1 makes none.
+in release 1.0.1. In scan shift every clock edge of a macro is counted in the
+simulation dump and priced for the state of its enables, in place of the
+views' clock pin figure, and release 1.1 makes no access.
 
-In release 1.0.1 scan shift drew more power than the step storm, 69.69 mW in
-the alternating window of run 22 against 50.29 mW, because the SRAM enables
+In release 1.0.1 scan shift drew more power than the step storm, 52.74 mW in
+the alternating window (run 27) against 50.29 mW, because the SRAM enables
 followed the shifted data and the macros read or wrote in half of the shift
 cycles or more. Release 1.1 closes this point. Its macros are idle in shift,
 and the alternating window draws 32.18 mW against 50.30 mW in the storm
@@ -895,15 +910,18 @@ and the alternating window draws 32.18 mW against 50.30 mW in the storm
 section 3 gives the supply figures of both modes.
 
 Release 1.1 was to lower the power of each shift window below that of release
-1.0.1 by at least the macros' share of that window in release 1.0.1. Read
-literally, this is not met. The macros' power fell by 37.51 mW in the
-alternating window and by 30.46 mW in the pseudo-random one, against shares
-of 39.41 and 32.15 mW, while the logic outside the macros draws what it drew
+1.0.1 by at least the macros' whole share of that window in release 1.0.1.
+This is not met. In run 27 the macros' power fell by 20.56 mW in the
+alternating window and by 18.62 mW in the pseudo-random one, against shares
+of 22.46 and 20.31 mW, while the logic outside the macros draws what it drew
 before (30.28 mW in the alternating window). The remaining 1.90 and 1.69 mW
-is the power of the macros' clock pins while they are idle. Their clocks
-still run in scan shift, because the change keeps the clock tree of release
-1.0.1. The project's check of the shift power fails on this, and the miss is
-left open.
+is drawn by the macros' data, bit-mask and address pins. The hold gates stop
+the enables only, so these pins still follow the scan registers in shift,
+and the kit's views charge their transitions with ``MEN`` low (0.232 pJ on a
+rising and 0.098 pJ on a falling data or bit-mask pin). The data pins draw
+1.70 mW of the 1.90 mW, the bit-mask pins 0.19 mW and the address pins
+0.01 mW. With the enables held the clock pins draw nothing. The project's
+check of the shift power fails on this, and the miss is left open.
 
 The extracted timing is taken from the routed database, which does not hold
 the fill of the GDS. With the fill added as grounded wires, the pessimistic
@@ -914,14 +932,17 @@ as well.
 
 The following were not checked at the block, or fail, and are left open:
 
-* Rule TM2.c, the 25% TopMetal2 density over the die, which only the chip's
-  grid and fill can meet (section 4).
+* The kit's density rules, which the chip runs over the assembled die
+  (section 4). Rule TM2.c, the 25% TopMetal2 density, can be met only by the
+  chip's grid and fill.
 * Rule TM2.bR on the chip's TopMetal2 over the block.
 * Timing of the ring hops between chips, which the chip team closes with the
   models and its own pad, package, board and clock delays (section 8).
 * The inside of the SRAM macros, which DRC and LVS take as black boxes.
 * The SRAMs' own power at corners other than the typical one.
 * The lowering of the shift power in release 1.1, which falls short of the
-  macros' share of release 1.0.1 by their idle clock-pin power (1.90 mW in
-  the alternating window, 1.69 mW in the pseudo-random one).
-* The macros' clocks, which still run in scan shift.
+  macros' share of release 1.0.1 by the power of their data, bit-mask and
+  address pins (1.90 mW in the alternating window, 1.69 mW in the
+  pseudo-random one).
+* The macros' clocks, which still run in scan shift, where they draw no
+  power with the enables held.
