@@ -109,6 +109,7 @@ module ple #(
     .rst_n             (rst_n),
     .ring_rst_n        (ring_rst_n),
     .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .ring_req_toggle   (ring_req_toggle),
     .ring_req_write    (ring_req_write),
     .ring_req_space    (ring_req_space),
@@ -123,7 +124,7 @@ module ple #(
     .acc_write         (acc_write),
     .acc_space         (acc_space),
     .acc_addr          (acc_addr),
-    .acc_wdata         (acc_wdata),
+    .acc_wdata_held    (acc_wdata),
     .acc_done          (acc_done),
     .acc_refused       (acc_refused),
     .acc_rdata         (acc_rdata)
@@ -175,6 +176,7 @@ module ple #(
   ) u_sequencer (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
     .core_ready           (core_ready),
     .clear_active         (clear_active),
     .clear_address        (clear_address),

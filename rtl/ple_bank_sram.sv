@@ -4,6 +4,7 @@
 
 module ple_bank_sram (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [8:0]  address,
@@ -11,11 +12,18 @@ module ple_bank_sram (
   output logic [63:0] read_data
 );
 
+  // The memory idles while scan shifts random data through its enables
+  logic enable_held;
+  logic write_held;
+
+  assign enable_held = enable & ~scan_en;
+  assign write_held  = write & ~scan_en;
+
   RM_IHPSG13_1P_512x64_c2_bm_bist u_sram (
     .A_CLK       (clk),
-    .A_MEN       (enable),
-    .A_WEN       (write),
-    .A_REN       (enable & ~write),
+    .A_MEN       (enable_held),
+    .A_WEN       (write_held),
+    .A_REN       (enable_held & ~write),
     .A_ADDR      (address),
     .A_DIN       (write_data),
     .A_DLY       (1'b1),

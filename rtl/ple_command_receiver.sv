@@ -65,6 +65,9 @@ module ple_command_receiver
   logic        beat_valid;
   logic        beat_last;
   logic [63:0] beat_data;
+  logic [63:0] beat_data_held;
+  logic        beat_enable;
+  logic        beat_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -76,13 +79,26 @@ module ple_command_receiver
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign beat_enable = (cmd_valid & cmd_ready) | ~rst_n;
+
+  ple_clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (beat_enable),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_data <= '0;
     end else if (cmd_valid & cmd_ready) begin
       beat_data <= cmd_data;
     end
   end
+
+  // The beat data drives the step buffers' data pins, so it is held at 0 in
+  // scan shift to keep those pins still.
+  assign beat_data_held = scan_en ? 64'd0 : beat_data;
 
   // ==========================================================================
   // Clock gate
@@ -123,6 +139,46 @@ module ple_command_receiver
     .enable    (gate_enable),
     .scan_en   (scan_en),
     .gated_clk (gated_clk)
+  );
+
+  // Group gates for registers that load on few of the unit gate's cycles.
+  // Each enable is part of gate_enable, so no register changes where it did not.
+  logic fill_enable;
+  logic fill_clk;
+  logic own_address_enable;
+  logic own_address_clk;
+  logic read_data_enable;
+  logic read_data_clk;
+
+  assign fill_enable = beat_valid
+                     | product_start
+                     | apply
+                     | buffer_release
+                     | ~rst_n;
+
+  ple_clock_gate u_fill_gate (
+    .clk       (clk),
+    .enable    (fill_enable),
+    .scan_en   (scan_en),
+    .gated_clk (fill_clk)
+  );
+
+  assign own_address_enable = own_step_request | ~rst_n;
+
+  ple_clock_gate u_own_address_gate (
+    .clk       (clk),
+    .enable    (own_address_enable),
+    .scan_en   (scan_en),
+    .gated_clk (own_address_clk)
+  );
+
+  assign read_data_enable = (read_tag != READ_NONE) | ~rst_n;
+
+  ple_clock_gate u_read_data_gate (
+    .clk       (clk),
+    .enable    (read_data_enable),
+    .scan_en   (scan_en),
+    .gated_clk (read_data_clk)
   );
 
   // ==========================================================================
@@ -192,6 +248,14 @@ module ple_command_receiver
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
+      frame_error <= 1'b0;
+    end else begin
+      frame_error <= frame_bad;
+    end
+  end
+
+  always_ff @(posedge fill_clk or negedge rst_n) begin
+    if (!rst_n) begin
       state[0]    <= BUFFER_FREE;
       state[1]    <= BUFFER_FREE;
       filling     <= 1'b0;
@@ -199,13 +263,11 @@ module ple_command_receiver
       beat_count  <= '0;
       last_filled <= 1'b1;
       full_first  <= 1'b0;
-      frame_error <= 1'b0;
     end else begin
       state[0]    <= state_next[0];
       state[1]    <= state_next[1];
       filling     <= filling_next;
       beat_count  <= count_next;
-      frame_error <= frame_bad;
       if (beat_valid & ~filling) begin
         fill_buffer <= chosen_buffer;
         last_filled <= chosen_buffer;
@@ -281,8 +343,11 @@ module ple_command_receiver
   assign grant_ring  = ~engine_read & ~own_pending & ring_pending;
   assign read_enable = engine_read | grant_own | grant_ring;
 
+  // Port select, held at 0 in scan shift
   always_comb begin
-    if (engine_read) begin
+    if (scan_en) begin
+      read_address = '0;
+    end else if (engine_read) begin
       read_address = engine_address;
     end else if (own_pending) begin
       read_address = own_address;
@@ -291,18 +356,22 @@ module ple_command_receiver
     end
   end
 
+  always_ff @(posedge own_address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      own_address <= '0;
+    end else if (own_step_request) begin
+      own_address <= own_step_address;
+    end
+  end
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       own_pending  <= 1'b0;
-      own_address  <= '0;
       ring_pending <= 1'b0;
       read_tag     <= READ_NONE;
     end else begin
       own_pending  <= (own_pending & ~grant_own) | own_step_request;
       ring_pending <= (ring_pending & ~grant_ring) | ring_request;
-      if (own_step_request) begin
-        own_address <= own_step_address;
-      end
       if (engine_read) begin
         read_tag <= READ_ENGINE;
       end else if (grant_own) begin
@@ -325,12 +394,23 @@ module ple_command_receiver
   logic [31:0] read_low;
   logic [31:0] read_high;
 
-  assign write_enable  = clear_active | beat_write;
-  assign write_address = clear_active ? clear_address : {current_buffer, current_count};
-  assign write_data    = clear_active ? 64'd0 : beat_data;
+  assign write_enable = clear_active | beat_write;
+  assign write_data   = clear_active ? 64'd0 : beat_data_held;
+
+  // Port select, held at 0 in scan shift
+  always_comb begin
+    if (scan_en) begin
+      write_address = '0;
+    end else if (clear_active) begin
+      write_address = clear_address;
+    end else begin
+      write_address = {current_buffer, current_count};
+    end
+  end
 
   ple_step_sram u_step_lo (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (write_enable),
     .write_address (write_address),
     .write_data    (write_data[31:0]),
@@ -341,6 +421,7 @@ module ple_command_receiver
 
   ple_step_sram u_step_hi (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (write_enable),
     .write_address (write_address),
     .write_data    (write_data[63:32]),
@@ -353,15 +434,19 @@ module ple_command_receiver
   // Read data
   // ==========================================================================
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  always_ff @(posedge read_data_clk or negedge rst_n) begin
     if (!rst_n) begin
       step_read_data <= '0;
+    end else if (read_tag != READ_NONE) begin
+      step_read_data <= {read_high, read_low};
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
       own_step_valid <= 1'b0;
       ring_done      <= 1'b0;
     end else begin
-      if (read_tag != READ_NONE) begin
-        step_read_data <= {read_high, read_low};
-      end
       own_step_valid <= (read_tag == READ_OWN);
       ring_done      <= (read_tag == READ_RING);
     end

@@ -64,27 +64,13 @@ module ple_feedforward
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      running      <= 1'b0;
-      phase        <= '0;
-      buffer       <= 1'b0;
-      slot         <= 1'b0;
-      slot_word    <= '0;
-      slot_row     <= '0;
-      slot_bank    <= '0;
-      slot_address <= '0;
-      slot_first   <= 1'b0;
-      slot_last    <= 1'b0;
+      running <= 1'b0;
+      phase   <= '0;
+      slot    <= 1'b0;
     end else if (product_start) begin
-      running      <= 1'b1;
-      phase        <= '0;
-      buffer       <= product_buffer;
-      slot         <= 1'b1;
-      slot_word    <= '0;
-      slot_row     <= '0;
-      slot_bank    <= '0;
-      slot_address <= '0;
-      slot_first   <= 1'b1;
-      slot_last    <= 1'b0;
+      running <= 1'b1;
+      phase   <= '0;
+      slot    <= 1'b1;
     end else if (running) begin
       phase <= phase + 2'd1;
       slot  <= 1'b0;
@@ -92,22 +78,55 @@ module ple_feedforward
         if (final_word) begin
           running <= 1'b0;
         end else begin
-          slot       <= 1'b1;
-          slot_first <= (slot_word == 8'(ROW_WORDS - 1));
-          slot_last  <= (slot_word == 8'(ROW_WORDS - 2));
-          if (slot_word == 8'(ROW_WORDS - 1)) begin
-            slot_word <= '0;
-            slot_row  <= slot_row + 4'd1;
-          end else begin
-            slot_word <= slot_word + 8'd1;
-          end
-          if (slot_bank == 2'(BPL - 1)) begin
-            slot_bank    <= '0;
-            slot_address <= slot_address + 9'd1;
-          end else begin
-            slot_bank <= slot_bank + 2'd1;
-          end
+          slot <= 1'b1;
         end
+      end
+    end
+  end
+
+  logic slot_sequence_enable;
+  logic slot_sequence_clk;
+
+  assign slot_sequence_enable = product_start | (running & (phase == 2'd3)) | ~rst_n;
+
+  ple_clock_gate u_slot_sequence_gate (
+    .clk       (clk),
+    .enable    (slot_sequence_enable),
+    .scan_en   (scan_en),
+    .gated_clk (slot_sequence_clk)
+  );
+
+  always_ff @(posedge slot_sequence_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer       <= 1'b0;
+      slot_word    <= '0;
+      slot_row     <= '0;
+      slot_bank    <= '0;
+      slot_address <= '0;
+      slot_first   <= 1'b0;
+      slot_last    <= 1'b0;
+    end else if (product_start) begin
+      buffer       <= product_buffer;
+      slot_word    <= '0;
+      slot_row     <= '0;
+      slot_bank    <= '0;
+      slot_address <= '0;
+      slot_first   <= 1'b1;
+      slot_last    <= 1'b0;
+    end else if (running & (phase == 2'd3) & ~final_word) begin
+      slot_first <= (slot_word == 8'(ROW_WORDS - 1));
+      slot_last  <= (slot_word == 8'(ROW_WORDS - 2));
+      if (slot_word == 8'(ROW_WORDS - 1)) begin
+        slot_word <= '0;
+        slot_row  <= slot_row + 4'd1;
+      end else begin
+        slot_word <= slot_word + 8'd1;
+      end
+      if (slot_bank == 2'(BPL - 1)) begin
+        slot_bank    <= '0;
+        slot_address <= slot_address + 9'd1;
+      end else begin
+        slot_bank <= slot_bank + 2'd1;
       end
     end
   end
@@ -195,6 +214,7 @@ module ple_feedforward
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
       ple_bank_sram u_bank (
         .clk        (clk),
+        .scan_en    (scan_en),
         .enable     (bank_enable[b / BPL][b % BPL]),
         .write      (bank_write[b / BPL]),
         .address    (bank_address[b / BPL]),
@@ -238,24 +258,40 @@ module ple_feedforward
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      result_valid   <= 1'b0;
-      result_is_step <= 1'b0;
-      result_row     <= '0;
-      result_data    <= '0;
-      credit_return  <= 1'b0;
-      credits        <= 2'(CREDITS);
+      result_valid  <= 1'b0;
+      credit_return <= 1'b0;
+      credits       <= 2'(CREDITS);
     end else begin
       credit_return <= result_credit;
       credits       <= credits - 2'(send) + 2'(credit_return);
       result_valid  <= own_step_valid | send;
-      if (own_step_valid) begin
-        result_is_step <= 1'b1;
-        result_data    <= step_read_data;
-      end else if (send) begin
-        result_is_step <= 1'b0;
-        result_row     <= 6'(send_lane) * 6'(RPL) + 6'(send_row);
-        result_data    <= {24'd0, send_result};
-      end
+    end
+  end
+
+  logic result_bus_enable;
+  logic result_bus_clk;
+
+  assign result_bus_enable = own_step_valid | send | ~rst_n;
+
+  ple_clock_gate u_result_bus_gate (
+    .clk       (clk),
+    .enable    (result_bus_enable),
+    .scan_en   (scan_en),
+    .gated_clk (result_bus_clk)
+  );
+
+  always_ff @(posedge result_bus_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_is_step <= 1'b0;
+      result_row     <= '0;
+      result_data    <= '0;
+    end else if (own_step_valid) begin
+      result_is_step <= 1'b1;
+      result_data    <= step_read_data;
+    end else if (send) begin
+      result_is_step <= 1'b0;
+      result_row     <= 6'(send_lane) * 6'(RPL) + 6'(send_row);
+      result_data    <= {24'd0, send_result};
     end
   end
 
@@ -311,13 +347,29 @@ module ple_feedforward
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      coef_done  <= 1'b0;
-      coef_rdata <= '0;
+      coef_done <= 1'b0;
     end else begin
       coef_done <= |lane_ring_done;
-      if (|lane_ring_done) begin
-        coef_rdata <= ring_data;
-      end
+    end
+  end
+
+  logic ring_return_enable;
+  logic ring_return_clk;
+
+  assign ring_return_enable = (|lane_ring_done) | ~rst_n;
+
+  ple_clock_gate u_ring_return_gate (
+    .clk       (clk),
+    .enable    (ring_return_enable),
+    .scan_en   (scan_en),
+    .gated_clk (ring_return_clk)
+  );
+
+  always_ff @(posedge ring_return_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_rdata <= '0;
+    end else if (|lane_ring_done) begin
+      coef_rdata <= ring_data;
     end
   end
 

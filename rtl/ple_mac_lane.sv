@@ -143,8 +143,11 @@ module ple_mac_lane
   assign bank_write      = clear_active | (ring_go & ring_write);
   assign bank_write_data = clear_active ? 64'd0 : ring_write_data;
 
+  // The address is held at 0 in shift, so the banks' address pins stay still
   always_comb begin
-    if (clear_active) begin
+    if (scan_en) begin
+      bank_address = '0;
+    end else if (clear_active) begin
       bank_address = clear_address;
     end else if (slot_1) begin
       bank_address = address_1;
@@ -196,7 +199,19 @@ module ple_mac_lane
       end
 
       for (genvar b = 0; b < BPL; b++) begin : g_data
-        always_ff @(posedge gated_clk or negedge rst_n) begin
+        logic bank_data_enable;
+        logic bank_data_clk;
+
+        assign bank_data_enable = (bank_read[b] & gate_enable) | ~rst_n;
+
+        ple_clock_gate u_bank_data_gate (
+          .clk       (clk),
+          .enable    (bank_data_enable),
+          .scan_en   (scan_en),
+          .gated_clk (bank_data_clk)
+        );
+
+        always_ff @(posedge bank_data_clk or negedge rst_n) begin
           if (!rst_n) begin
             bank_data[b] <= '0;
           end else if (bank_read[b]) begin
@@ -248,24 +263,43 @@ module ple_mac_lane
   logic       word_first;
   logic       word_last;
   logic [3:0] word_row;
+  logic       word_enable;
+  logic       word_clk;
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  // Group enables take gate_enable as a term, so each register loads in
+  // exactly the cycles it did behind the lane gate alone
+  assign word_enable = (load & gate_enable) | ~rst_n;
+
+  ple_clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (word_enable),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_word  <= '0;
       step_word  <= '0;
-      word_valid <= 1'b0;
-      word_phase <= '0;
       word_first <= 1'b0;
       word_last  <= 1'b0;
       word_row   <= '0;
     end else if (load) begin
       coef_word  <= coef_next;
       step_word  <= step_data;
-      word_valid <= 1'b1;
-      word_phase <= '0;
       word_first <= load_first;
       word_last  <= load_last;
       word_row   <= load_row;
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+      word_phase <= '0;
+    end else if (load) begin
+      word_valid <= 1'b1;
+      word_phase <= '0;
     end else if (word_valid) begin
       word_phase <= word_phase + 2'd1;
       if (word_phase == 2'd3) begin
@@ -397,24 +431,42 @@ module ple_mac_lane
   // Row result
   // ==========================================================================
 
+  logic result_enable;
+  logic result_clk;
+
+  assign result_enable = (acc_last & gate_enable) | ~rst_n;
+
+  ple_clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (result_enable),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result     <= '0;
+      result_row <= '0;
+    end else if (acc_last) begin
+      result_row <= acc_row;
+      if (!acc_wrapped) begin
+        result <= acc;
+      end else if (acc_sign) begin
+        result <= {1'b1, 39'd0};
+      end else begin
+        result <= {1'b0, {39{1'b1}}};
+      end
+    end
+  end
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      result         <= '0;
       result_pending <= 1'b0;
-      result_row     <= '0;
       overflow       <= 1'b0;
     end else begin
       overflow <= acc_last & acc_wrapped;
       if (acc_last) begin
         result_pending <= 1'b1;
-        result_row     <= acc_row;
-        if (!acc_wrapped) begin
-          result <= acc;
-        end else if (acc_sign) begin
-          result <= {1'b1, 39'd0};
-        end else begin
-          result <= {1'b0, {39{1'b1}}};
-        end
       end else if (result_taken) begin
         result_pending <= 1'b0;
       end
@@ -431,7 +483,6 @@ module ple_mac_lane
       ring_read_stage <= '0;
       ring_select     <= '0;
       ring_done       <= 1'b0;
-      ring_read_data  <= '0;
     end else begin
       ring_pending    <= (ring_pending & ~ring_go) | ring_mine;
       ring_read_stage <= {ring_read_stage[0], ring_go & ~ring_write};
@@ -439,9 +490,27 @@ module ple_mac_lane
       if (ring_go) begin
         ring_select <= ring_local;
       end
-      if (ring_read_stage[BANK_REGISTERED ? 1 : 0]) begin
-        ring_read_data <= ring_next;
-      end
+    end
+  end
+
+  // The read stage is a term of gate_enable, so the lane gate is open too
+  logic ring_read_enable;
+  logic ring_read_clk;
+
+  assign ring_read_enable = ring_read_stage[BANK_REGISTERED ? 1 : 0] | ~rst_n;
+
+  ple_clock_gate u_ring_read_gate (
+    .clk       (clk),
+    .enable    (ring_read_enable),
+    .scan_en   (scan_en),
+    .gated_clk (ring_read_clk)
+  );
+
+  always_ff @(posedge ring_read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_read_data <= '0;
+    end else if (ring_read_stage[BANK_REGISTERED ? 1 : 0]) begin
+      ring_read_data <= ring_next;
     end
   end
 

@@ -74,16 +74,12 @@ module ple_pd_pipeline
       since_tick       <= SINCE_LIMIT;
       sample_valid     <= 1'b0;
       sample_in_window <= 1'b0;
-      sample_data      <= '0;
       beat_count       <= '0;
       window_miss      <= 1'b0;
     end else begin
       sense_tick       <= tick;
       sample_valid     <= sense_valid & core_ready;
       sample_in_window <= (since_tick >= 11'(WINDOW_OPEN)) & (since_tick <= 11'(WINDOW_CLOSE));
-      if (sense_valid) begin
-        sample_data <= sense_data;
-      end
 
       if (sense_tick) begin
         since_tick <= 11'd1;
@@ -99,6 +95,27 @@ module ple_pd_pipeline
 
       window_miss <= (sample_valid & ~accept)
                    | ((since_tick == WINDOW_SHUT) & (beat_count != 4'(SAMPLE_BEATS)));
+    end
+  end
+
+  // Sample data register
+  logic sample_data_enable;
+  logic sample_data_clk;
+
+  assign sample_data_enable = sense_valid | ~rst_n;
+
+  ple_clock_gate u_sample_data_gate (
+    .clk       (clk),
+    .enable    (sample_data_enable),
+    .scan_en   (scan_en),
+    .gated_clk (sample_data_clk)
+  );
+
+  always_ff @(posedge sample_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_data <= '0;
+    end else if (sense_valid) begin
+      sample_data <= sense_data;
     end
   end
 
@@ -158,8 +175,19 @@ module ple_pd_pipeline
   // ==========================================================================
 
   logic [63:0] sample_buffer [SAMPLE_BEATS];
+  logic        sample_buffer_enable;
+  logic        sample_buffer_clk;
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  assign sample_buffer_enable = accept | ~rst_n;
+
+  ple_clock_gate u_sample_buffer_gate (
+    .clk       (clk),
+    .enable    (sample_buffer_enable),
+    .scan_en   (scan_en),
+    .gated_clk (sample_buffer_clk)
+  );
+
+  always_ff @(posedge sample_buffer_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int n = 0; n < SAMPLE_BEATS; n++) begin
         sample_buffer[n] <= '0;
@@ -188,6 +216,7 @@ module ple_pd_pipeline
 
   ple_small_sram u_state (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (state_enable),
     .write      (state_write),
     .address    (state_address),
@@ -198,6 +227,7 @@ module ple_pd_pipeline
 
   ple_small_sram u_gains (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (gains_enable),
     .write      (gains_write),
     .address    (gains_address),
@@ -210,11 +240,30 @@ module ple_pd_pipeline
     if (!rst_n) begin
       state_read <= 1'b0;
       gains_read <= 1'b0;
-      state_word <= '0;
-      gains_word <= '0;
     end else begin
       state_read <= state_enable & ~state_write;
       gains_read <= gains_enable & ~gains_write;
+    end
+  end
+
+  // Read data registers
+  logic read_word_enable;
+  logic read_word_clk;
+
+  assign read_word_enable = state_read | gains_read | ~rst_n;
+
+  ple_clock_gate u_read_word_gate (
+    .clk       (clk),
+    .enable    (read_word_enable),
+    .scan_en   (scan_en),
+    .gated_clk (read_word_clk)
+  );
+
+  always_ff @(posedge read_word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_word <= '0;
+      gains_word <= '0;
+    end else begin
       if (state_read) begin
         state_word <= state_read_data;
       end
@@ -256,13 +305,31 @@ module ple_pd_pipeline
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
+      valid_1 <= 1'b0;
+    end else begin
+      valid_1 <= issue;
+    end
+  end
+
+  logic stage_1_enable;
+  logic stage_1_clk;
+
+  assign stage_1_enable = issue | sense_tick | ~rst_n;
+
+  ple_clock_gate u_stage_1_gate (
+    .clk       (clk),
+    .enable    (stage_1_enable),
+    .scan_en   (scan_en),
+    .gated_clk (stage_1_clk)
+  );
+
+  always_ff @(posedge stage_1_clk or negedge rst_n) begin
+    if (!rst_n) begin
       issue_actuator <= '0;
-      valid_1        <= 1'b0;
       actuator_1     <= '0;
       sampled_1      <= 1'b0;
       sample_1       <= '0;
     end else begin
-      valid_1 <= issue;
       if (sense_tick) begin
         issue_actuator <= '0;
       end else if (issue) begin
@@ -304,11 +371,56 @@ module ple_pd_pipeline
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_2      <= 1'b0;
-      actuator_2   <= '0;
-      sampled_2    <= 1'b0;
-      sample_2     <= '0;
-      valid_3      <= 1'b0;
+      valid_2 <= 1'b0;
+      valid_3 <= 1'b0;
+    end else begin
+      valid_2 <= valid_1;
+      valid_3 <= valid_2;
+    end
+  end
+
+  // Each stage still loads only while the unit gate is open, as in the
+  // released design, because its valid alone does not imply gate_enable
+  logic stage_2_enable;
+  logic stage_2_clk;
+
+  assign stage_2_enable = (valid_1 & gate_enable) | ~rst_n;
+
+  ple_clock_gate u_stage_2_gate (
+    .clk       (clk),
+    .enable    (stage_2_enable),
+    .scan_en   (scan_en),
+    .gated_clk (stage_2_clk)
+  );
+
+  always_ff @(posedge stage_2_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      actuator_2 <= '0;
+      sampled_2  <= 1'b0;
+      sample_2   <= '0;
+    end else begin
+      if (valid_1) begin
+        actuator_2 <= actuator_1;
+        sampled_2  <= sampled_1;
+        sample_2   <= sample_1;
+      end
+    end
+  end
+
+  logic stage_3_enable;
+  logic stage_3_clk;
+
+  assign stage_3_enable = (valid_2 & gate_enable) | ~rst_n;
+
+  ple_clock_gate u_stage_3_gate (
+    .clk       (clk),
+    .enable    (stage_3_enable),
+    .scan_en   (scan_en),
+    .gated_clk (stage_3_clk)
+  );
+
+  always_ff @(posedge stage_3_clk or negedge rst_n) begin
+    if (!rst_n) begin
       actuator_3   <= '0;
       sampled_3    <= 1'b0;
       error_3      <= '0;
@@ -319,13 +431,6 @@ module ple_pd_pipeline
       limit_3      <= '0;
       ff_3         <= '0;
     end else begin
-      valid_2 <= valid_1;
-      valid_3 <= valid_2;
-      if (valid_1) begin
-        actuator_2 <= actuator_1;
-        sampled_2  <= sampled_1;
-        sample_2   <= sample_1;
-      end
       if (valid_2) begin
         actuator_3   <= actuator_2;
         sampled_3    <= sampled_2;
@@ -385,7 +490,28 @@ module ple_pd_pipeline
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_4    <= 1'b0;
+      valid_4 <= 1'b0;
+      valid_5 <= 1'b0;
+    end else begin
+      valid_4 <= valid_3;
+      valid_5 <= valid_4;
+    end
+  end
+
+  logic stage_4_enable;
+  logic stage_4_clk;
+
+  assign stage_4_enable = (valid_3 & gate_enable) | ~rst_n;
+
+  ple_clock_gate u_stage_4_gate (
+    .clk       (clk),
+    .enable    (stage_4_enable),
+    .scan_en   (scan_en),
+    .gated_clk (stage_4_clk)
+  );
+
+  always_ff @(posedge stage_4_clk or negedge rst_n) begin
+    if (!rst_n) begin
       actuator_4 <= '0;
       sampled_4  <= 1'b0;
       kp_high_4  <= '0;
@@ -395,17 +521,7 @@ module ple_pd_pipeline
       bias_4     <= '0;
       limit_4    <= '0;
       ff_4       <= '0;
-      valid_5    <= 1'b0;
-      actuator_5 <= '0;
-      sampled_5  <= 1'b0;
-      kp_term_5  <= '0;
-      kd_term_5  <= '0;
-      bias_5     <= '0;
-      limit_5    <= '0;
-      ff_5       <= '0;
     end else begin
-      valid_4 <= valid_3;
-      valid_5 <= valid_4;
       if (valid_3) begin
         actuator_4 <= actuator_3;
         sampled_4  <= sampled_3;
@@ -417,6 +533,31 @@ module ple_pd_pipeline
         limit_4    <= limit_3;
         ff_4       <= ff_3;
       end
+    end
+  end
+
+  logic stage_5_enable;
+  logic stage_5_clk;
+
+  assign stage_5_enable = (valid_4 & gate_enable) | ~rst_n;
+
+  ple_clock_gate u_stage_5_gate (
+    .clk       (clk),
+    .enable    (stage_5_enable),
+    .scan_en   (scan_en),
+    .gated_clk (stage_5_clk)
+  );
+
+  always_ff @(posedge stage_5_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      actuator_5 <= '0;
+      sampled_5  <= 1'b0;
+      kp_term_5  <= '0;
+      kd_term_5  <= '0;
+      bias_5     <= '0;
+      limit_5    <= '0;
+      ff_5       <= '0;
+    end else begin
       if (valid_4) begin
         actuator_5 <= actuator_4;
         sampled_5  <= sampled_4;
@@ -458,25 +599,37 @@ module ple_pd_pipeline
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_6    <= 1'b0;
+      valid_6 <= 1'b0;
+      valid_7 <= 1'b0;
+      valid_8 <= 1'b0;
+    end else begin
+      valid_6 <= valid_5;
+      valid_7 <= valid_6;
+      valid_8 <= valid_7;
+    end
+  end
+
+  logic stage_6_enable;
+  logic stage_6_clk;
+
+  assign stage_6_enable = (valid_5 & gate_enable) | ~rst_n;
+
+  ple_clock_gate u_stage_6_gate (
+    .clk       (clk),
+    .enable    (stage_6_enable),
+    .scan_en   (scan_en),
+    .gated_clk (stage_6_clk)
+  );
+
+  always_ff @(posedge stage_6_clk or negedge rst_n) begin
+    if (!rst_n) begin
       actuator_6 <= '0;
       sampled_6  <= 1'b0;
       pd_term_6  <= '0;
       ff_term_6  <= '0;
       bias_6     <= '0;
       limit_6    <= '0;
-      valid_7    <= 1'b0;
-      actuator_7 <= '0;
-      sampled_7  <= 1'b0;
-      drive_7    <= '0;
-      limit_7    <= '0;
-      valid_8    <= 1'b0;
-      actuator_8 <= '0;
-      force_8    <= '0;
     end else begin
-      valid_6 <= valid_5;
-      valid_7 <= valid_6;
-      valid_8 <= valid_7;
       if (valid_5) begin
         actuator_6 <= actuator_5;
         sampled_6  <= sampled_5;
@@ -485,12 +638,54 @@ module ple_pd_pipeline
         bias_6     <= bias_5;
         limit_6    <= limit_5;
       end
+    end
+  end
+
+  logic stage_7_enable;
+  logic stage_7_clk;
+
+  assign stage_7_enable = (valid_6 & gate_enable) | ~rst_n;
+
+  ple_clock_gate u_stage_7_gate (
+    .clk       (clk),
+    .enable    (stage_7_enable),
+    .scan_en   (scan_en),
+    .gated_clk (stage_7_clk)
+  );
+
+  always_ff @(posedge stage_7_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      actuator_7 <= '0;
+      sampled_7  <= 1'b0;
+      drive_7    <= '0;
+      limit_7    <= '0;
+    end else begin
       if (valid_6) begin
         actuator_7 <= actuator_6;
         sampled_7  <= sampled_6;
         drive_7    <= 37'(pd_term_6) + 37'(ff_term_6) + 37'(bias_6);
         limit_7    <= limit_6;
       end
+    end
+  end
+
+  logic stage_8_enable;
+  logic stage_8_clk;
+
+  assign stage_8_enable = (valid_7 & gate_enable) | ~rst_n;
+
+  ple_clock_gate u_stage_8_gate (
+    .clk       (clk),
+    .enable    (stage_8_enable),
+    .scan_en   (scan_en),
+    .gated_clk (stage_8_clk)
+  );
+
+  always_ff @(posedge stage_8_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      actuator_8 <= '0;
+      force_8    <= '0;
+    end else begin
       if (valid_7) begin
         actuator_8 <= actuator_7;
         if (!sampled_7 | !loop_enable) begin
@@ -514,25 +709,42 @@ module ple_pd_pipeline
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      pass_active   <= 1'b0;
-      force_collect <= '0;
-      force_valid   <= 1'b0;
-      force_first   <= 1'b0;
-      force_data    <= '0;
-    end else begin
+      pass_active <= 1'b0;
       force_valid <= 1'b0;
+    end else begin
+      force_valid <= valid_8 & (actuator_8[1:0] == 2'd3);
       if (sense_tick) begin
         pass_active <= 1'b1;
       end else if (valid_8 & (actuator_8 == LAST_ACTUATOR)) begin
         pass_active <= 1'b0;
       end
+    end
+  end
+
+  logic force_enable;
+  logic force_clk;
+
+  assign force_enable = (valid_8 & gate_enable) | ~rst_n;
+
+  ple_clock_gate u_force_gate (
+    .clk       (clk),
+    .enable    (force_enable),
+    .scan_en   (scan_en),
+    .gated_clk (force_clk)
+  );
+
+  always_ff @(posedge force_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      force_collect <= '0;
+      force_first   <= 1'b0;
+      force_data    <= '0;
+    end else begin
       if (valid_8) begin
         case (actuator_8[1:0])
           2'd0:    force_collect[15:0]  <= force_8;
           2'd1:    force_collect[31:16] <= force_8;
           2'd2:    force_collect[47:32] <= force_8;
           default: begin
-            force_valid <= 1'b1;
             force_first <= (actuator_8[5:2] == 4'd0);
             force_data  <= {force_8, force_collect};
           end
@@ -552,11 +764,29 @@ module ple_pd_pipeline
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_in_valid <= 1'b0;
-      result_in_step  <= 1'b0;
-      result_in_row   <= '0;
-      result_in_data  <= '0;
     end else begin
       result_in_valid <= result_valid;
+    end
+  end
+
+  logic result_input_enable;
+  logic result_input_clk;
+
+  assign result_input_enable = result_valid | ~rst_n;
+
+  ple_clock_gate u_result_input_gate (
+    .clk       (clk),
+    .enable    (result_input_enable),
+    .scan_en   (scan_en),
+    .gated_clk (result_input_clk)
+  );
+
+  always_ff @(posedge result_input_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_in_step <= 1'b0;
+      result_in_row  <= '0;
+      result_in_data <= '0;
+    end else begin
       if (result_valid) begin
         result_in_step <= result_is_step;
         result_in_row  <= result_row;
@@ -650,23 +880,43 @@ module ple_pd_pipeline
     end
   end
 
+  // Commit pulses
   always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit_done      <= 1'b0;
+      own_step_request <= 1'b0;
+    end else begin
+      commit_done      <= (commit_state == COMMIT_PAIR)
+                        & (commit_slot == 3'd6)
+                        & (commit_pair == 5'(ACTUATORS / 2 - 1));
+      own_step_request <= (commit_state == COMMIT_FETCH) & (own_beat < 9'(FRAME_BEATS));
+    end
+  end
+
+  logic commit_enable;
+  logic commit_clk;
+
+  assign commit_enable = apply | (commit_state != COMMIT_IDLE) | ~rst_n;
+
+  ple_clock_gate u_commit_gate (
+    .clk       (clk),
+    .enable    (commit_enable),
+    .scan_en   (scan_en),
+    .gated_clk (commit_clk)
+  );
+
+  always_ff @(posedge commit_clk or negedge rst_n) begin
     if (!rst_n) begin
       commit_state     <= COMMIT_IDLE;
       commit_pair      <= '0;
       commit_slot      <= '0;
       commit_buffer    <= 1'b0;
-      commit_done      <= 1'b0;
       own_step         <= '0;
-      own_step_request <= 1'b0;
       own_step_address <= '0;
       stage_high       <= '0;
       stage_low        <= '0;
       commit_word      <= '0;
     end else begin
-      commit_done      <= 1'b0;
-      own_step_request <= 1'b0;
-
       case (commit_state)
         COMMIT_IDLE: begin
           if (apply) begin
@@ -680,7 +930,6 @@ module ple_pd_pipeline
           commit_slot <= '0;
           if (own_beat < 9'(FRAME_BEATS)) begin
             commit_state     <= COMMIT_WAIT;
-            own_step_request <= 1'b1;
             own_step_address <= {commit_buffer, own_beat[7:0]};
           end else begin
             commit_state <= COMMIT_PAIR;
@@ -711,7 +960,6 @@ module ple_pd_pipeline
             commit_pair <= commit_pair + 5'd1;
             if (commit_pair == 5'(ACTUATORS / 2 - 1)) begin
               commit_state <= COMMIT_IDLE;
-              commit_done  <= 1'b1;
             end else if (commit_pair[0]) begin
               commit_state <= COMMIT_FETCH;
             end
@@ -743,28 +991,46 @@ module ple_pd_pipeline
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      fifo_row[0]   <= '0;
-      fifo_row[1]   <= '0;
-      fifo_data[0]  <= '0;
-      fifo_data[1]  <= '0;
       fifo_head     <= 1'b0;
-      fifo_tail     <= 1'b0;
       fifo_count    <= '0;
       stage_phase   <= 1'b0;
       result_credit <= 1'b0;
     end else begin
       result_credit <= pop;
       fifo_count    <= fifo_count + 2'(push) - 2'(pop);
-      if (push) begin
-        fifo_row[fifo_tail]  <= result_in_row;
-        fifo_data[fifo_tail] <= result_in_data[39:0];
-        fifo_tail            <= ~fifo_tail;
-      end
       if (pop) begin
         fifo_head <= ~fifo_head;
       end
       if (stage_write) begin
         stage_phase <= ~stage_phase;
+      end
+    end
+  end
+
+  logic fifo_enable;
+  logic fifo_clk;
+
+  assign fifo_enable = push | ~rst_n;
+
+  ple_clock_gate u_fifo_gate (
+    .clk       (clk),
+    .enable    (fifo_enable),
+    .scan_en   (scan_en),
+    .gated_clk (fifo_clk)
+  );
+
+  always_ff @(posedge fifo_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_row[0]  <= '0;
+      fifo_row[1]  <= '0;
+      fifo_data[0] <= '0;
+      fifo_data[1] <= '0;
+      fifo_tail    <= 1'b0;
+    end else begin
+      if (push) begin
+        fifo_row[fifo_tail]  <= result_in_row;
+        fifo_data[fifo_tail] <= result_in_data[39:0];
+        fifo_tail            <= ~fifo_tail;
       end
     end
   end
@@ -783,7 +1049,6 @@ module ple_pd_pipeline
       ring_stage      <= '0;
       ring_from_state <= 1'b0;
       memory_done     <= 1'b0;
-      memory_rdata    <= '0;
     end else begin
       ring_pending <= (ring_pending & ~ring_gains & ~ring_state) | memory_request;
       ring_stage   <= {ring_stage[0], (ring_gains & ~memory_write) | ring_state};
@@ -791,9 +1056,26 @@ module ple_pd_pipeline
       if (ring_gains | ring_state) begin
         ring_from_state <= ring_state;
       end
-      if (ring_stage[1]) begin
-        memory_rdata <= ring_from_state ? state_word : gains_word;
-      end
+    end
+  end
+
+  logic ring_read_enable;
+  logic ring_read_clk;
+
+  assign ring_read_enable = ring_stage[1] | ~rst_n;
+
+  ple_clock_gate u_ring_read_gate (
+    .clk       (clk),
+    .enable    (ring_read_enable),
+    .scan_en   (scan_en),
+    .gated_clk (ring_read_clk)
+  );
+
+  always_ff @(posedge ring_read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      memory_rdata <= '0;
+    end else if (ring_stage[1]) begin
+      memory_rdata <= ring_from_state ? state_word : gains_word;
     end
   end
 
@@ -814,7 +1096,9 @@ module ple_pd_pipeline
     state_address    = '0;
     state_write_data = '0;
     state_write_mask = '0;
-    if (clear_active) begin
+    if (scan_en) begin
+      state_enable = 1'b0;
+    end else if (clear_active) begin
       state_write      = 1'b1;
       state_address    = clear_address;
       state_write_mask = {64{1'b1}};
@@ -851,7 +1135,9 @@ module ple_pd_pipeline
     gains_enable  = 1'b1;
     gains_write   = 1'b0;
     gains_address = '0;
-    if (clear_active) begin
+    if (scan_en) begin
+      gains_enable = 1'b0;
+    end else if (clear_active) begin
       gains_write   = 1'b1;
       gains_address = clear_address;
     end else if (issue) begin

@@ -8,6 +8,7 @@ module ple_ring_bridge (
   input  logic        rst_n,
   input  logic        ring_rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        ring_req_toggle,
   input  logic        ring_req_write,
@@ -24,7 +25,7 @@ module ple_ring_bridge (
   output logic        acc_write,
   output logic [2:0]  acc_space,
   output logic [15:0] acc_addr,
-  output logic [63:0] acc_wdata,
+  output logic [63:0] acc_wdata_held,
   input  logic        acc_done,
   input  logic        acc_refused,
   input  logic [63:0] acc_rdata
@@ -79,6 +80,7 @@ module ple_ring_bridge (
   logic        ack_level;
   logic        refused_hold;
   logic [63:0] rdata_hold;
+  logic [63:0] acc_wdata;
 
   ple_sync #(
     .WIDTH (1)
@@ -125,42 +127,76 @@ module ple_ring_bridge (
   end
 
   // Access register
+  logic request_enable;
+  logic request_clk;
+
+  assign request_enable = start || !access_rst_n;
+
+  ple_clock_gate u_request_gate (
+    .clk       (clk),
+    .enable    (request_enable),
+    .scan_en   (scan_en),
+    .gated_clk (request_clk)
+  );
+
   always_ff @(posedge clk or negedge access_rst_n) begin
     if (!access_rst_n) begin
       acc_valid <= 1'b0;
       busy      <= 1'b0;
+    end else begin
+      acc_valid <= start;
+      busy      <= (busy | acc_valid) & !acc_done;
+    end
+  end
+
+  always_ff @(posedge request_clk or negedge access_rst_n) begin
+    if (!access_rst_n) begin
       acc_write <= 1'b0;
       acc_space <= 3'd0;
       acc_addr  <= 16'd0;
       acc_wdata <= 64'd0;
-    end else begin
-      acc_valid <= start;
-      busy      <= (busy | acc_valid) & !acc_done;
-      if (start) begin
-        acc_write <= ring_req_write;
-        acc_space <= ring_req_space;
-        acc_addr  <= ring_req_addr;
-        acc_wdata <= ring_req_wdata;
-      end
+    end else if (start) begin
+      acc_write <= ring_req_write;
+      acc_space <= ring_req_space;
+      acc_addr  <= ring_req_addr;
+      acc_wdata <= ring_req_wdata;
     end
   end
 
+  // The write data reaches the data pins of the banks and the gains memory,
+  // so it is held at 0 in scan shift to keep those pins still.
+  assign acc_wdata_held = scan_en ? 64'd0 : acc_wdata;
+
   // Answer and held acknowledge
+  logic response_enable;
+  logic response_clk;
+
+  assign response_enable = (acc_done && answer) || !core_half_rst_n;
+
+  ple_clock_gate u_response_gate (
+    .clk       (clk),
+    .enable    (response_enable),
+    .scan_en   (scan_en),
+    .gated_clk (response_clk)
+  );
+
   always_ff @(posedge clk or negedge core_half_rst_n) begin
     if (!core_half_rst_n) begin
-      answer       <= 1'b0;
+      answer <= 1'b0;
+    end else if (start) begin
+      answer <= 1'b1;
+    end else if (acc_done) begin
+      answer <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge response_clk or negedge core_half_rst_n) begin
+    if (!core_half_rst_n) begin
       refused_hold <= 1'b1;
       rdata_hold   <= 64'd0;
-    end else begin
-      if (start) begin
-        answer <= 1'b1;
-      end else if (acc_done) begin
-        answer <= 1'b0;
-      end
-      if (acc_done && answer) begin
-        refused_hold <= acc_refused;
-        rdata_hold   <= acc_rdata;
-      end
+    end else if (acc_done && answer) begin
+      refused_hold <= acc_refused;
+      rdata_hold   <= acc_rdata;
     end
   end
 

@@ -9,6 +9,7 @@ module ple_sequencer
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   output logic        core_ready,
   output logic        clear_active,
@@ -69,11 +70,14 @@ module ple_sequencer
   localparam int BANK_ROW_WORDS = ROW_WORDS / BPL;
   localparam int PT             = (MACS / LANES + FILL_DRAIN + TICK_CYCLES - 1) / TICK_CYCLES;
 
+  logic schedule_clk;
+  logic access_clk;
+
   // ==========================================================================
   // Memory clear
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge schedule_clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_active  <= 1'b1;
       clear_address <= '0;
@@ -161,6 +165,20 @@ module ple_sequencer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      product_overrun <= 1'b0;
+      product_start   <= 1'b0;
+      apply           <= 1'b0;
+      buffer_release  <= 1'b0;
+    end else begin
+      product_start   <= start_now;
+      apply           <= apply_now;
+      buffer_release  <= commit_done;
+      product_overrun <= tick_now & product_running & (ticks_running == 2'(PT - 1));
+    end
+  end
+
+  always_ff @(posedge schedule_clk or negedge rst_n) begin
+    if (!rst_n) begin
       index_restart    <= 1'b1;
       tick_phase       <= '0;
       product_running  <= 1'b0;
@@ -168,18 +186,9 @@ module ple_sequencer
       running_buffer   <= 1'b0;
       finished_buffer  <= 1'b0;
       ticks_running    <= '0;
-      product_overrun  <= 1'b0;
-      product_start    <= 1'b0;
       product_buffer   <= 1'b0;
-      apply            <= 1'b0;
       apply_buffer     <= 1'b0;
-      buffer_release   <= 1'b0;
     end else begin
-      product_start   <= start_now;
-      apply           <= apply_now;
-      buffer_release  <= commit_done;
-      product_overrun <= tick_now & product_running & (ticks_running == 2'(PT - 1));
-
       if (align_load) begin
         index_restart <= 1'b1;
       end else if (tick_now) begin
@@ -299,7 +308,54 @@ module ple_sequencer
 
   assign register_write = (access_state == ACCESS_ISSUE) & (target == TARGET_REGISTER) & acc_write;
 
+  // Access pulses
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_done       <= 1'b0;
+      coef_request   <= 1'b0;
+      memory_request <= 1'b0;
+      step_request   <= 1'b0;
+    end else begin
+      acc_done       <= 1'b0;
+      coef_request   <= 1'b0;
+      memory_request <= 1'b0;
+      step_request   <= 1'b0;
+
+      case (access_state)
+        ACCESS_IDLE: begin
+        end
+
+        ACCESS_ISSUE: begin
+          case (target)
+            TARGET_REFUSE: begin
+              acc_done <= 1'b1;
+            end
+            TARGET_REGISTER: begin
+              acc_done <= 1'b1;
+            end
+            TARGET_COEF: begin
+              coef_request <= 1'b1;
+            end
+            TARGET_MEMORY: begin
+              memory_request <= 1'b1;
+            end
+            default: begin
+              step_request <= 1'b1;
+            end
+          endcase
+        end
+
+        default: begin
+          if (coef_done | memory_done | step_done) begin
+            acc_done <= 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Access state, address and answer
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       access_state   <= ACCESS_IDLE;
       target         <= TARGET_REFUSE;
@@ -307,25 +363,16 @@ module ple_sequencer
       row_in_lane    <= '0;
       word_in_bank   <= '0;
       word_bank      <= '0;
-      acc_done       <= 1'b0;
       acc_refused    <= 1'b0;
       acc_rdata      <= '0;
-      coef_request   <= 1'b0;
       coef_write     <= 1'b0;
       coef_bank      <= '0;
       coef_address   <= '0;
-      memory_request <= 1'b0;
       memory_state   <= 1'b0;
       memory_write   <= 1'b0;
       memory_address <= '0;
-      step_request   <= 1'b0;
       step_address   <= '0;
     end else begin
-      acc_done       <= 1'b0;
-      coef_request   <= 1'b0;
-      memory_request <= 1'b0;
-      step_request   <= 1'b0;
-
       case (access_state)
         ACCESS_IDLE: begin
           if (acc_valid) begin
@@ -343,30 +390,25 @@ module ple_sequencer
           case (target)
             TARGET_REFUSE: begin
               access_state <= ACCESS_IDLE;
-              acc_done     <= 1'b1;
               acc_refused  <= 1'b1;
               acc_rdata    <= '0;
             end
             TARGET_REGISTER: begin
               access_state <= ACCESS_IDLE;
-              acc_done     <= 1'b1;
               acc_refused  <= 1'b0;
               acc_rdata    <= register_read_data;
             end
             TARGET_COEF: begin
-              coef_request <= 1'b1;
               coef_write   <= acc_write;
               coef_bank    <= 4'(row_lane * 4'(BPL)) + 4'(word_bank);
               coef_address <= 9'(row_in_lane * 9'(BANK_ROW_WORDS)) + 9'(word_in_bank);
             end
             TARGET_MEMORY: begin
-              memory_request <= 1'b1;
               memory_state   <= (acc_space == SPACE_STATE);
               memory_write   <= acc_write;
               memory_address <= acc_addr[5:0];
             end
             default: begin
-              step_request <= 1'b1;
               step_address <= acc_addr[8:0];
             end
           endcase
@@ -375,7 +417,6 @@ module ple_sequencer
         default: begin
           if (coef_done | memory_done | step_done) begin
             access_state <= ACCESS_IDLE;
-            acc_done     <= 1'b1;
             acc_refused  <= 1'b0;
             if (coef_done) begin
               acc_rdata <= coef_rdata;
@@ -398,7 +439,32 @@ module ple_sequencer
   assign align_sum     = 13'(align_reduced) + 13'(hop_reduced);
   assign align_value   = (align_sum >= 13'(TICK_CYCLES)) ? 12'(align_sum - 13'(TICK_CYCLES)) : align_sum[11:0];
 
+  // Alignment pulses and status
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      align_pending <= 1'b0;
+      align_load    <= 1'b0;
+      status        <= '0;
+    end else begin
+      align_load    <= align_pending;
+      align_pending <= register_write & (register_number == REG_ALIGN);
+      if (register_write & (register_number == REG_STATUS)) begin
+        status <= (status & ~register_wdata[3:0]) | status_events;
+      end else begin
+        status <= status | status_events;
+      end
+    end
+  end
+
+  always_ff @(posedge schedule_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_count <= '0;
+    end else if (commit_done) begin
+      frame_count <= frame_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       loop_enable   <= 1'b0;
       frame_enable  <= 1'b0;
@@ -409,48 +475,30 @@ module ple_sequencer
       hop_reduced   <= '0;
       align_written <= '0;
       align_reduced <= '0;
-      align_pending <= 1'b0;
-      align_load    <= 1'b0;
-      status        <= '0;
-      frame_count   <= '0;
-    end else begin
-      align_load    <= align_pending;
-      align_pending <= 1'b0;
-      status        <= status | status_events;
-
-      if (commit_done) begin
-        frame_count <= frame_count + 16'd1;
-      end
-
-      if (register_write) begin
-        case (register_number)
-          REG_CONTROL: begin
-            loop_enable  <= register_wdata[0];
-            frame_enable <= register_wdata[1];
-          end
-          REG_BASE: begin
-            base_beat <= register_wdata[9:2];
-          end
-          REG_SHIFTS: begin
-            gain_shift <= register_wdata[4:0];
-            ff_shift   <= register_wdata[12:8];
-          end
-          REG_HOP: begin
-            hop_offset  <= register_wdata[11:0];
-            hop_reduced <= (register_wdata[11:0] >= 12'(TICK_CYCLES)) ? register_wdata[11:0] - 12'(TICK_CYCLES) : register_wdata[11:0];
-          end
-          REG_ALIGN: begin
-            align_written <= register_wdata[11:0];
-            align_reduced <= (register_wdata[11:0] >= 12'(TICK_CYCLES)) ? register_wdata[11:0] - 12'(TICK_CYCLES) : register_wdata[11:0];
-            align_pending <= 1'b1;
-          end
-          REG_STATUS: begin
-            status <= (status & ~register_wdata[3:0]) | status_events;
-          end
-          default: begin
-          end
-        endcase
-      end
+    end else if (register_write) begin
+      case (register_number)
+        REG_CONTROL: begin
+          loop_enable  <= register_wdata[0];
+          frame_enable <= register_wdata[1];
+        end
+        REG_BASE: begin
+          base_beat <= register_wdata[9:2];
+        end
+        REG_SHIFTS: begin
+          gain_shift <= register_wdata[4:0];
+          ff_shift   <= register_wdata[12:8];
+        end
+        REG_HOP: begin
+          hop_offset  <= register_wdata[11:0];
+          hop_reduced <= (register_wdata[11:0] >= 12'(TICK_CYCLES)) ? register_wdata[11:0] - 12'(TICK_CYCLES) : register_wdata[11:0];
+        end
+        REG_ALIGN: begin
+          align_written <= register_wdata[11:0];
+          align_reduced <= (register_wdata[11:0] >= 12'(TICK_CYCLES)) ? register_wdata[11:0] - 12'(TICK_CYCLES) : register_wdata[11:0];
+        end
+        default: begin
+        end
+      endcase
     end
   end
 
@@ -467,5 +515,39 @@ module ple_sequencer
       default:         register_read_data        = '0;
     endcase
   end
+
+  // ==========================================================================
+  // Clock gates
+  // ==========================================================================
+
+  logic schedule_enable;
+  logic access_enable;
+
+  // Clear, product schedule and frame count
+  assign schedule_enable = clear_active
+                         | tick_now
+                         | align_load
+                         | product_done
+                         | commit_done
+                         | ~rst_n;
+
+  ple_clock_gate u_schedule_gate (
+    .clk       (clk),
+    .enable    (schedule_enable),
+    .scan_en   (scan_en),
+    .gated_clk (schedule_clk)
+  );
+
+  // Ring access and core register writes
+  assign access_enable = acc_valid
+                       | (access_state != ACCESS_IDLE)
+                       | ~rst_n;
+
+  ple_clock_gate u_access_gate (
+    .clk       (clk),
+    .enable    (access_enable),
+    .scan_en   (scan_en),
+    .gated_clk (access_clk)
+  );
 
 endmodule

@@ -4,6 +4,7 @@
 
 module ple_step_sram (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        write_enable,
   input  logic [8:0]  write_address,
   input  logic [31:0] write_data,
@@ -15,10 +16,17 @@ module ple_step_sram (
   // Port A only writes, so its read data is left unused
   logic [31:0] unused_a_read;
 
+  // The memory idles while scan shifts random data through its enables
+  logic write_held;
+  logic read_held;
+
+  assign write_held = write_enable & ~scan_en;
+  assign read_held  = read_enable & ~scan_en;
+
   RM_IHPSG13_2P_512x32_c2_bm_bist u_sram (
     .A_CLK       (clk),
-    .A_MEN       (write_enable),
-    .A_WEN       (write_enable),
+    .A_MEN       (write_held),
+    .A_WEN       (write_held),
     .A_REN       (1'b0),
     .A_ADDR      (write_address),
     .A_DIN       (write_data),
@@ -34,9 +42,9 @@ module ple_step_sram (
     .A_BIST_DIN  (32'd0),
     .A_BIST_BM   (32'd0),
     .B_CLK       (clk),
-    .B_MEN       (read_enable),
+    .B_MEN       (read_held),
     .B_WEN       (1'b0),
-    .B_REN       (read_enable),
+    .B_REN       (read_held),
     .B_ADDR      (read_address),
     .B_DIN       (32'd0),
     .B_DLY       (1'b1),
