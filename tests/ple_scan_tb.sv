@@ -2,19 +2,166 @@
 // ple_scan_tb.sv    Scan shift bench of the routed netlist
 // ============================================================================
 
+// ============================================================================
+// Probes bound into the macros and clock gate cells
+// ============================================================================
+
+package ple_scan_probe_pkg;
+
+  // The bench's scan enable, read by every probe at its clock edge
+  logic scan_level = 1'bx;
+
+  // One record for each macro port: shift cycles compared and the cycles in
+  // which its data, bit-mask and address pins moved
+  class port_record;
+    string path;
+    string port;
+    int    compared;
+    int    moves [3];
+    int    first [3];
+
+    function new(string path, string port);
+      this.path = path;
+      this.port = port;
+      foreach (first[group]) begin
+        first[group] = -1;
+      end
+    endfunction
+  endclass
+
+  // One record for each clock gate cell: gated clock pulses in shift
+  class gate_record;
+    string path;
+    int    pulses;
+
+    function new(string path);
+      this.path = path;
+    endfunction
+  endclass
+
+  port_record ports [$];
+  gate_record gates [$];
+
+  // Scope of a hierarchical name: all but its last component
+  function automatic string parent(string path);
+    for (int index = path.len() - 1; index >= 0; index--) begin
+      if (path[index] == ".") begin
+        return path.substr(0, index - 1);
+      end
+    end
+    return "";
+  endfunction
+
+endpackage
+
+// A shift cycle runs between two rising edges that both see scan_en high,
+// and a pin group moved in it when its values at those two edges differ.
+module ple_scan_port_probe #(
+  parameter string PORT        = "A",
+  parameter int    ADDR_WIDTH  = 9,
+  parameter int    DATA_WIDTH  = 64
+) (
+  input logic                  clk,
+  input logic [DATA_WIDTH-1:0] data,
+  input logic [DATA_WIDTH-1:0] mask,
+  input logic [ADDR_WIDTH-1:0] address
+);
+
+  import ple_scan_probe_pkg::*;
+
+  port_record      record;
+  logic            last_shift;
+  logic [DATA_WIDTH-1:0] last_data;
+  logic [DATA_WIDTH-1:0] last_mask;
+  logic [ADDR_WIDTH-1:0] last_address;
+
+  initial begin
+    record     = new(parent($sformatf("%m")), PORT);
+    last_shift = 1'b0;
+    ports.push_back(record);
+  end
+
+  always @(posedge clk) begin
+    if (scan_level === 1'b1 && last_shift) begin
+      record.compared++;
+      if (data !== last_data) begin
+        record.moves[0]++;
+        if (record.first[0] < 0) record.first[0] = record.compared;
+      end
+      if (mask !== last_mask) begin
+        record.moves[1]++;
+        if (record.first[1] < 0) record.first[1] = record.compared;
+      end
+      if (address !== last_address) begin
+        record.moves[2]++;
+        if (record.first[2] < 0) record.first[2] = record.compared;
+      end
+    end
+    last_shift   = (scan_level === 1'b1);
+    last_data    = data;
+    last_mask    = mask;
+    last_address = address;
+  end
+
+endmodule
+
+// Counts the gated clock's rising edges while scan_en is high
+module ple_scan_gate_probe (
+  input logic gated_clk
+);
+
+  import ple_scan_probe_pkg::*;
+
+  gate_record record;
+
+  initial begin
+    record = new(parent($sformatf("%m")));
+    gates.push_back(record);
+  end
+
+  always @(posedge gated_clk) begin
+    if (scan_level === 1'b1) begin
+      record.pulses++;
+    end
+  end
+
+endmodule
+
+bind RM_IHPSG13_1P_512x64_c2_bm_bist ple_scan_port_probe #(.PORT("A"), .ADDR_WIDTH(9), .DATA_WIDTH(64))
+  u_scan_probe_a (.clk(A_CLK), .data(A_DIN), .mask(A_BM), .address(A_ADDR));
+
+bind RM_IHPSG13_1P_64x64_c2_bm_bist ple_scan_port_probe #(.PORT("A"), .ADDR_WIDTH(6), .DATA_WIDTH(64))
+  u_scan_probe_a (.clk(A_CLK), .data(A_DIN), .mask(A_BM), .address(A_ADDR));
+
+bind RM_IHPSG13_2P_512x32_c2_bm_bist ple_scan_port_probe #(.PORT("A"), .ADDR_WIDTH(9), .DATA_WIDTH(32))
+  u_scan_probe_a (.clk(A_CLK), .data(A_DIN), .mask(A_BM), .address(A_ADDR));
+
+bind RM_IHPSG13_2P_512x32_c2_bm_bist ple_scan_port_probe #(.PORT("B"), .ADDR_WIDTH(9), .DATA_WIDTH(32))
+  u_scan_probe_b (.clk(B_CLK), .data(B_DIN), .mask(B_BM), .address(B_ADDR));
+
+bind sg13g2_slgcp_1 ple_scan_gate_probe u_scan_probe (.gated_clk(GCLK));
+
+// ============================================================================
+// Scan shift bench
+// ============================================================================
+
 module ple_scan_tb;
 
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int  CHAINS = 8;
-  localparam real PERIOD = 40.0;
+  localparam int  CHAINS   = 8;
+  localparam real PERIOD   = 40.0;
+  localparam int  MACROS   = 16;
+  localparam int  PINS     = 6;
+  localparam int  CAPTURES = 16;
 
   // ==========================================================================
   // Device under test
   // ==========================================================================
 
   logic        clk;
+  logic        scan_en;
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
   logic        cmd_ready;
@@ -47,7 +194,7 @@ module ple_scan_tb;
     .force_first    (force_first),
     .force_data     (force_data),
     .test_mode      (1'b1),
-    .scan_en        (1'b1),
+    .scan_en        (scan_en),
     .scan_in        (scan_in),
     .scan_out       (scan_out)
   );
@@ -109,6 +256,19 @@ module ple_scan_tb;
     endcase
   endfunction
 
+  // Capture loads come from a 32-bit xorshift generator per chain, seeded
+  // from the round and the chain.
+  function automatic logic [31:0] load_seed(int round, int chain);
+    return 32'h9e37_79b9 * 32'(round * CHAINS + chain + 1);
+  endfunction
+
+  function automatic logic [31:0] load_step(logic [31:0] state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
   // ==========================================================================
   // Activity dump
   // ==========================================================================
@@ -142,6 +302,209 @@ module ple_scan_tb;
   end
 
   // ==========================================================================
+  // Macro enables
+  // ==========================================================================
+
+  // Bits 0 to 5 of a macro's entry are A_MEN, A_WEN, A_REN, B_MEN, B_WEN and
+  // B_REN. The two step memories come last, and the single-port macros read
+  // 0 on the B bits.
+  string macro_name [MACROS] = '{
+    "u_feedforward.g_bank[0].u_bank.u_sram",
+    "u_feedforward.g_bank[1].u_bank.u_sram",
+    "u_feedforward.g_bank[2].u_bank.u_sram",
+    "u_feedforward.g_bank[3].u_bank.u_sram",
+    "u_feedforward.g_bank[4].u_bank.u_sram",
+    "u_feedforward.g_bank[5].u_bank.u_sram",
+    "u_feedforward.g_bank[6].u_bank.u_sram",
+    "u_feedforward.g_bank[7].u_bank.u_sram",
+    "u_feedforward.g_bank[8].u_bank.u_sram",
+    "u_feedforward.g_bank[9].u_bank.u_sram",
+    "u_feedforward.g_bank[10].u_bank.u_sram",
+    "u_feedforward.g_bank[11].u_bank.u_sram",
+    "u_pd.u_gains.u_sram",
+    "u_pd.u_state.u_sram",
+    "u_receiver.u_step_lo.u_sram",
+    "u_receiver.u_step_hi.u_sram"
+  };
+
+  string pin_name [PINS] = '{"A_MEN", "A_WEN", "A_REN", "B_MEN", "B_WEN", "B_REN"};
+
+  function automatic int pin_count(int macro);
+    return macro >= MACROS - 2 ? 6 : 3;
+  endfunction
+
+  function automatic string padded(string text, int width);
+    while (text.len() < width) begin
+      text = {text, " "};
+    end
+    return text;
+  endfunction
+
+  logic [PINS-1:0] enables [MACROS];
+
+  assign enables[0]   = {3'b000,
+                         dut.\u_feedforward.g_bank[0].u_bank.u_sram .A_REN,
+                         dut.\u_feedforward.g_bank[0].u_bank.u_sram .A_WEN,
+                         dut.\u_feedforward.g_bank[0].u_bank.u_sram .A_MEN};
+
+  assign enables[1]   = {3'b000,
+                         dut.\u_feedforward.g_bank[1].u_bank.u_sram .A_REN,
+                         dut.\u_feedforward.g_bank[1].u_bank.u_sram .A_WEN,
+                         dut.\u_feedforward.g_bank[1].u_bank.u_sram .A_MEN};
+
+  assign enables[2]   = {3'b000,
+                         dut.\u_feedforward.g_bank[2].u_bank.u_sram .A_REN,
+                         dut.\u_feedforward.g_bank[2].u_bank.u_sram .A_WEN,
+                         dut.\u_feedforward.g_bank[2].u_bank.u_sram .A_MEN};
+
+  assign enables[3]   = {3'b000,
+                         dut.\u_feedforward.g_bank[3].u_bank.u_sram .A_REN,
+                         dut.\u_feedforward.g_bank[3].u_bank.u_sram .A_WEN,
+                         dut.\u_feedforward.g_bank[3].u_bank.u_sram .A_MEN};
+
+  assign enables[4]   = {3'b000,
+                         dut.\u_feedforward.g_bank[4].u_bank.u_sram .A_REN,
+                         dut.\u_feedforward.g_bank[4].u_bank.u_sram .A_WEN,
+                         dut.\u_feedforward.g_bank[4].u_bank.u_sram .A_MEN};
+
+  assign enables[5]   = {3'b000,
+                         dut.\u_feedforward.g_bank[5].u_bank.u_sram .A_REN,
+                         dut.\u_feedforward.g_bank[5].u_bank.u_sram .A_WEN,
+                         dut.\u_feedforward.g_bank[5].u_bank.u_sram .A_MEN};
+
+  assign enables[6]   = {3'b000,
+                         dut.\u_feedforward.g_bank[6].u_bank.u_sram .A_REN,
+                         dut.\u_feedforward.g_bank[6].u_bank.u_sram .A_WEN,
+                         dut.\u_feedforward.g_bank[6].u_bank.u_sram .A_MEN};
+
+  assign enables[7]   = {3'b000,
+                         dut.\u_feedforward.g_bank[7].u_bank.u_sram .A_REN,
+                         dut.\u_feedforward.g_bank[7].u_bank.u_sram .A_WEN,
+                         dut.\u_feedforward.g_bank[7].u_bank.u_sram .A_MEN};
+
+  assign enables[8]   = {3'b000,
+                         dut.\u_feedforward.g_bank[8].u_bank.u_sram .A_REN,
+                         dut.\u_feedforward.g_bank[8].u_bank.u_sram .A_WEN,
+                         dut.\u_feedforward.g_bank[8].u_bank.u_sram .A_MEN};
+
+  assign enables[9]   = {3'b000,
+                         dut.\u_feedforward.g_bank[9].u_bank.u_sram .A_REN,
+                         dut.\u_feedforward.g_bank[9].u_bank.u_sram .A_WEN,
+                         dut.\u_feedforward.g_bank[9].u_bank.u_sram .A_MEN};
+
+  assign enables[10]  = {3'b000,
+                         dut.\u_feedforward.g_bank[10].u_bank.u_sram .A_REN,
+                         dut.\u_feedforward.g_bank[10].u_bank.u_sram .A_WEN,
+                         dut.\u_feedforward.g_bank[10].u_bank.u_sram .A_MEN};
+
+  assign enables[11]  = {3'b000,
+                         dut.\u_feedforward.g_bank[11].u_bank.u_sram .A_REN,
+                         dut.\u_feedforward.g_bank[11].u_bank.u_sram .A_WEN,
+                         dut.\u_feedforward.g_bank[11].u_bank.u_sram .A_MEN};
+
+  assign enables[12]  = {3'b000,
+                         dut.\u_pd.u_gains.u_sram .A_REN,
+                         dut.\u_pd.u_gains.u_sram .A_WEN,
+                         dut.\u_pd.u_gains.u_sram .A_MEN};
+
+  assign enables[13]  = {3'b000,
+                         dut.\u_pd.u_state.u_sram .A_REN,
+                         dut.\u_pd.u_state.u_sram .A_WEN,
+                         dut.\u_pd.u_state.u_sram .A_MEN};
+
+  assign enables[14]  = {dut.\u_receiver.u_step_lo.u_sram .B_REN,
+                         dut.\u_receiver.u_step_lo.u_sram .B_WEN,
+                         dut.\u_receiver.u_step_lo.u_sram .B_MEN,
+                         dut.\u_receiver.u_step_lo.u_sram .A_REN,
+                         dut.\u_receiver.u_step_lo.u_sram .A_WEN,
+                         dut.\u_receiver.u_step_lo.u_sram .A_MEN};
+
+  assign enables[15]  = {dut.\u_receiver.u_step_hi.u_sram .B_REN,
+                         dut.\u_receiver.u_step_hi.u_sram .B_WEN,
+                         dut.\u_receiver.u_step_hi.u_sram .B_MEN,
+                         dut.\u_receiver.u_step_hi.u_sram .A_REN,
+                         dut.\u_receiver.u_step_hi.u_sram .A_WEN,
+                         dut.\u_receiver.u_step_hi.u_sram .A_MEN};
+
+  // ==========================================================================
+  // Enable monitor
+  // ==========================================================================
+
+  // The macros take their enables at the rising edge, and the flops of the
+  // cell models switch 1 ns after it, so the values seen here are the ones
+  // the macros take. In shift a 1 or an X counts as active. In capture only a
+  // 1 counts as enabled, and an X is counted apart.
+  int shift_cycles;
+  int capture_cycles;
+  int shift_active    [MACROS][PINS];
+  int first_active    [MACROS][PINS];
+  int capture_active  [MACROS][PINS];
+  int capture_unknown [MACROS][PINS];
+
+  initial begin
+    for (int macro = 0; macro < MACROS; macro++) begin
+      for (int pin = 0; pin < PINS; pin++) begin
+        first_active[macro][pin] = -1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (scan_en !== 1'b0) begin
+      for (int macro = 0; macro < MACROS; macro++) begin
+        for (int pin = 0; pin < pin_count(macro); pin++) begin
+          if (enables[macro][pin] !== 1'b0) begin
+            shift_active[macro][pin]++;
+            if (first_active[macro][pin] < 0) begin
+              first_active[macro][pin] = shift_cycles;
+            end
+          end
+        end
+      end
+      shift_cycles++;
+    end else begin
+      for (int macro = 0; macro < MACROS; macro++) begin
+        for (int pin = 0; pin < pin_count(macro); pin++) begin
+          if (enables[macro][pin] === 1'b1) begin
+            capture_active[macro][pin]++;
+          end else if (enables[macro][pin] !== 1'b0) begin
+            capture_unknown[macro][pin]++;
+          end
+        end
+      end
+      capture_cycles++;
+    end
+  end
+
+  // ==========================================================================
+  // Macro pins and gated clocks
+  // ==========================================================================
+
+  // The probes bound into every macro port and clock gate cell read scan_en
+  // through their package, and the gates' pulses are counted against the
+  // rising edges of clk with scan_en high.
+  int shift_edges;
+
+  always @(scan_en) begin
+    ple_scan_probe_pkg::scan_level = scan_en;
+  end
+
+  always @(posedge clk) begin
+    if (scan_en === 1'b1) begin
+      shift_edges++;
+    end
+  end
+
+  function automatic string inside_dut(string path);
+    for (int index = 0; index + 4 < path.len(); index++) begin
+      if (path.substr(index, index + 4) == ".dut.") begin
+        return path.substr(index + 5, path.len() - 1);
+      end
+    end
+    return path;
+  endfunction
+
+  // ==========================================================================
   // Shift and compare
   // ==========================================================================
 
@@ -157,7 +520,14 @@ module ple_scan_tb;
     int source;
     logic expected;
     int failed;
+    logic [31:0] load [CHAINS];
+    int faults;
+    int missing;
+    int pin_faults;
+    int gate_faults;
+    string macros [string];
 
+    scan_en = 1'b1;
     scan_in = '0;
     #1;
     cycles = 4 * segment;
@@ -188,7 +558,7 @@ module ple_scan_tb;
       end
     end
 
-    // Report
+    // Chain report
     failed = 0;
     $display("chain  length  walking one latency  mismatches  first mismatch");
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -201,10 +571,168 @@ module ple_scan_tb;
       end
     end
     $display("scan: %0d cycles, four patterns of %0d bits a chain, longest chain %0d", cycles, segment, longest);
-    if (failed != 0) begin
-      $error("scan: FAIL, %0d of %0d chains", failed, CHAINS);
+
+    // ========================================================================
+    // Capture rounds
+    // ========================================================================
+
+    // Each round fills the longest chain with a pseudo-random load and drops
+    // scan_en for one rising edge. The activity dump has ended by now. About
+    // half of all random loads assert every memory enable at once, so 16
+    // rounds still cover all macros if a new layout reorders the chains.
+    for (int round = 0; round < CAPTURES; round++) begin
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        load[chain] = load_seed(round, chain);
+      end
+      for (int cycle = 0; cycle < longest; cycle++) begin
+        for (int chain = 0; chain < CHAINS; chain++) begin
+          load[chain]    = load_step(load[chain]);
+          scan_in[chain] = load[chain][0];
+        end
+        @(negedge clk);
+      end
+      scan_en = 1'b0;
+      @(negedge clk);
+      scan_en = 1'b1;
+    end
+
+    // Shift edges after the last capture
+    scan_in = '0;
+    repeat (4) @(negedge clk);
+
+    // ========================================================================
+    // Macro enable report
+    // ========================================================================
+
+    $display("");
+    $display("macro enables: %0d shift cycles, %0d capture cycles in %0d rounds", shift_cycles, capture_cycles,
+             CAPTURES);
+    $display("%s  port  shift MEN  shift WEN  shift REN  capture MEN  capture WEN  capture REN  capture X",
+             padded("macro", 38));
+    for (int macro = 0; macro < MACROS; macro++) begin
+      for (int port = 0; port < pin_count(macro); port += 3) begin
+        $display("%s  %s     %9d  %9d  %9d  %11d  %11d  %11d  %9d", padded(macro_name[macro], 38),
+                 port == 0 ? "A" : "B",
+                 shift_active[macro][port], shift_active[macro][port + 1], shift_active[macro][port + 2],
+                 capture_active[macro][port], capture_active[macro][port + 1], capture_active[macro][port + 2],
+                 capture_unknown[macro][port] + capture_unknown[macro][port + 1] + capture_unknown[macro][port + 2]);
+      end
+    end
+
+    // Shift faults
+    faults = 0;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      for (int pin = 0; pin < pin_count(macro); pin++) begin
+        if (shift_active[macro][pin] != 0) begin
+          faults++;
+          $display("fault: %s %s active in %0d of %0d shift cycles, first in shift cycle %0d", macro_name[macro],
+                   pin_name[pin], shift_active[macro][pin], shift_cycles, first_active[macro][pin]);
+        end
+      end
+    end
+
+    // Capture coverage
+    // A single-port macro must see A_MEN asserted. A two-port macro writes
+    // through port A and reads through port B, each with its own held enable,
+    // so it must see both A_MEN and B_MEN asserted.
+    missing = 0;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      for (int pin = 0; pin < pin_count(macro); pin += 3) begin
+        if (capture_active[macro][pin] == 0) begin
+          missing++;
+          $display("fault: %s %s never asserted in %0d capture cycles", macro_name[macro], pin_name[pin],
+                   capture_cycles);
+        end
+      end
+    end
+
+    if (capture_cycles != CAPTURES) begin
+      missing++;
+      $display("fault: %0d capture cycles seen, %0d expected", capture_cycles, CAPTURES);
+    end
+
+    if (faults != 0 || missing != 0) begin
+      $display("macro_enables: FAIL, %0d shift fault%s, %0d capture fault%s", faults, faults == 1 ? "" : "s",
+               missing, missing == 1 ? "" : "s");
     end else begin
-      $display("scan: PASS, %0d chains", CHAINS);
+      $display("macro_enables: PASS, %0d macros held in %0d shift cycles and enabled in capture", MACROS,
+               shift_cycles);
+    end
+
+    // ========================================================================
+    // Macro data, bit-mask and address pins
+    // ========================================================================
+
+    // Every port of the 16 macros is counted, the two-port step buffers with
+    // both of theirs, and a pin group that moves in any shift cycle fails.
+    pin_faults = 0;
+    $display("");
+    $display("macro pins: shift cycles in which the pins moved, of the shift cycles compared");
+    $display("%s  port  compared       data       mask    address", padded("macro", 38));
+    foreach (ple_scan_probe_pkg::ports[index]) begin
+      ple_scan_probe_pkg::port_record port;
+      port = ple_scan_probe_pkg::ports[index];
+      macros[port.path] = port.path;
+      $display("%s  %s     %8d  %9d  %9d  %9d", padded(inside_dut(port.path), 38), port.port, port.compared,
+               port.moves[0], port.moves[1], port.moves[2]);
+      if (port.compared == 0) begin
+        pin_faults++;
+        $display("fault: %s port %s compared in no shift cycle", inside_dut(port.path), port.port);
+      end
+      for (int group = 0; group < 3; group++) begin
+        if (port.moves[group] != 0) begin
+          pin_faults++;
+          $display("fault: %s %s_%s moved in %0d of %0d shift cycles, first in compared cycle %0d",
+                   inside_dut(port.path), port.port, group == 0 ? "DIN" : group == 1 ? "BM" : "ADDR",
+                   port.moves[group], port.compared, port.first[group]);
+        end
+      end
+    end
+    if (macros.size() != MACROS || ple_scan_probe_pkg::ports.size() != MACROS + 2) begin
+      pin_faults++;
+      $display("fault: %0d macros with %0d ports probed, %0d macros with %0d ports expected", macros.size(),
+               ple_scan_probe_pkg::ports.size(), MACROS, MACROS + 2);
+    end
+    if (pin_faults != 0) begin
+      $display("macro_pins: FAIL, %0d faults", pin_faults);
+    end else begin
+      $display("macro_pins: PASS, data, bit-mask and address pins of %0d macros held in every shift cycle", MACROS);
+    end
+
+    // ========================================================================
+    // Gated clocks
+    // ========================================================================
+
+    gate_faults = 0;
+    $display("");
+    $display("gated clocks: %0d clock gate cells, %0d shift edges of clk", ple_scan_probe_pkg::gates.size(),
+             shift_edges);
+    foreach (ple_scan_probe_pkg::gates[index]) begin
+      ple_scan_probe_pkg::gate_record gate;
+      gate = ple_scan_probe_pkg::gates[index];
+      if (gate.pulses != shift_edges) begin
+        gate_faults++;
+        $display("fault: %s pulsed %0d times in %0d shift edges", inside_dut(gate.path), gate.pulses, shift_edges);
+      end
+    end
+    if (ple_scan_probe_pkg::gates.size() == 0 || shift_edges == 0) begin
+      gate_faults++;
+      $display("fault: no clock gate cell or no shift edge was seen");
+    end
+    if (gate_faults != 0) begin
+      $display("gate_pulses: FAIL, %0d of %0d gates", gate_faults, ple_scan_probe_pkg::gates.size());
+    end else begin
+      $display("gate_pulses: PASS, %0d gates pulsed at each of %0d shift edges", ple_scan_probe_pkg::gates.size(),
+               shift_edges);
+    end
+
+    // Verdict
+    if (failed != 0 || faults != 0 || missing != 0 || pin_faults != 0 || gate_faults != 0) begin
+      $error("scan: FAIL, %0d of %0d chains, macro enables %s, macro pins %s, gated clocks %s", failed, CHAINS,
+             faults + missing == 0 ? "PASS" : "FAIL", pin_faults == 0 ? "PASS" : "FAIL",
+             gate_faults == 0 ? "PASS" : "FAIL");
+    end else begin
+      $display("scan: PASS, %0d chains, %0d macros, %0d gates", CHAINS, MACROS, ple_scan_probe_pkg::gates.size());
     end
     $finish;
   end
