@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/libraries.tcl
-read_db $::env(RESULTS_DIR)/5_route.odb
+read_db $::env(RESULTS_DIR)/5_eco.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/scenes.tcl
 source $::env(FLOW_DIR)/reports.tcl

@@ -53,16 +53,6 @@ report_stage 5_2
 
 detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
 
-# ============================================================================
-# Repair on extracted wires
-# ============================================================================
-
-# Sign-off's extraction reads hold at the fast corner some 35 ps tighter than
-# the estimates of global routing, so hold is repaired once more on extracted
-# wires, and the changed nets are routed again.
-hook_repair_routed $::env(PLATFORM_DIR)/rcx_patterns.rules $hold_margin $reports/5_route_drc.rpt
-report_stage 5_3
-
 set antennas [check_antennas -report_file $reports/5_antennas.rpt]
 
 set violations 0

@@ -1,0 +1,194 @@
+# ============================================================================
+# eco.tcl    Last timing and limit repairs on the routed layout
+# ============================================================================
+
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/libraries.tcl
+read_db $::env(RESULTS_DIR)/5_route.odb
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/scenes.tcl
+source $::env(FLOW_DIR)/reports.tcl
+
+set reports $::env(REPORTS_DIR)
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+set rules   $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Layout state
+# ----------------------------------------------------------------------------
+
+# Master, place and orientation of every cell, and the encoded wire of every
+# net, so that the change report is read from the database on both sides.
+proc layout_state {block} {
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        lassign [$inst getLocation] x y
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+    }
+    set wires [dict create]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        set code {}
+        if {$wire ne "NULL"} {
+            set count [$wire count]
+            for {set i 0} {$i < $count} {incr i} {
+                lappend code [$wire getOpcode $i] [$wire getData $i]
+            }
+        }
+        dict set wires [$net getName] $code
+    }
+    return [list $cells $wires]
+}
+
+# Worst setup and hold slack of each scene, then the slew and capacitance
+# violation counts
+proc timing_figures {} {
+    set figures {}
+    foreach scene [sta::scenes] {
+        set name [$scene name]
+        lappend figures ${name}_setup_ns [sta::worst_slack -max -scene $name]
+        lappend figures ${name}_hold_ns  [sta::worst_slack -min -scene $name]
+    }
+    lappend figures slew_violations [sta::max_slew_violation_count]
+    lappend figures capacitance_violations [sta::max_capacitance_violation_count]
+    return $figures
+}
+
+# ============================================================================
+# Routed timing
+# ============================================================================
+
+define_process_corner -ext_model_index 0 nominal
+hook_extract_for_timing $rules
+report_stage 5_eco_before
+set figures_before [timing_figures]
+
+lassign [layout_state $block] cells_before wires_before
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+file delete -force $reports/5_eco_drc.rpt
+
+# Sign-off's extraction reads hold at the fast corner some 35 ps tighter than
+# the estimates of global routing, so setup, hold, slew and capacitance are
+# repaired once more on the extracted wires. The router then takes the layout
+# with only the changed nets' wires removed, and routes those nets alone.
+hook_repair_routed $rules $hold_margin $reports/5_eco_drc.rpt
+
+hook_extract_for_timing $rules
+report_stage 5_eco
+set figures_after [timing_figures]
+
+lassign [layout_state $block] cells_after wires_after
+
+# ============================================================================
+# Changes
+# ============================================================================
+
+set added   {}
+set removed {}
+set resized {}
+set moved   {}
+dict for {name before} $cells_before {
+    if {![dict exists $cells_after $name]} {
+        lappend removed [list $name [lindex $before 0]]
+        continue
+    }
+    lassign $before master x y orient
+    lassign [dict get $cells_after $name] new_master new_x new_y new_orient
+    if {$new_master ne $master} {
+        lappend resized [list $name "$master -> $new_master"]
+    }
+    if {$new_x != $x || $new_y != $y || $new_orient ne $orient} {
+        lappend moved [list $name [format "%.2f %.2f %s -> %.2f %.2f %s" \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $orient \
+            [expr {double($new_x) / $dbu}] [expr {double($new_y) / $dbu}] $new_orient]]
+    }
+}
+dict for {name after} $cells_after {
+    if {![dict exists $cells_before $name]} {
+        lassign $after master x y orient
+        lappend added [list $name [format "%s at %.2f %.2f" $master [expr {double($x) / $dbu}] \
+            [expr {double($y) / $dbu}]]]
+    }
+}
+
+# A net counts as rerouted when its wire differs or it is new and routed.
+set rerouted    {}
+set nets_gone   {}
+dict for {name code} $wires_after {
+    if {![dict exists $wires_before $name]} {
+        if {[llength $code]} {
+            lappend rerouted [list $name "new net"]
+        }
+    } elseif {$code ne [dict get $wires_before $name]} {
+        lappend rerouted [list $name [expr {[llength $code] ? "new wire" : "wire removed"}]]
+    }
+}
+dict for {name code} $wires_before {
+    if {![dict exists $wires_after $name]} {
+        lappend nets_gone [list $name ""]
+    }
+}
+
+set violations 0
+if {[file exists $reports/5_eco_drc.rpt]} {
+    set violations [regexp -all -line {^violation type} [exec cat $reports/5_eco_drc.rpt]]
+}
+set antennas [check_antennas -report_file $reports/5_eco_antennas.rpt]
+
+# ----------------------------------------------------------------------------
+# Change report
+# ----------------------------------------------------------------------------
+
+set record [open $reports/5_eco_changes.rpt w]
+puts $record [format "%-22s %12s %12s" figure before after]
+foreach {name before} $figures_before {
+    set after [dict get $figures_after $name]
+    if {[string match *_ns $name]} {
+        puts $record [format "%-22s %12.3f %12.3f" $name $before $after]
+    } else {
+        puts $record [format "%-22s %12d %12d" $name $before $after]
+    }
+}
+puts $record [format "%-22s %12s %12d" router_violations "" $violations]
+puts $record [format "%-22s %12s %12d" antenna_violations "" $antennas]
+puts $record ""
+
+set sections [list cells_added $added cells_removed $removed cells_resized $resized cells_moved $moved \
+                  nets_rerouted $rerouted nets_removed $nets_gone]
+set total 0
+foreach {title entries} $sections {
+    puts $record [format "%-22s %12d" $title [llength $entries]]
+    incr total [llength $entries]
+}
+puts $record ""
+
+foreach {title entries} $sections {
+    puts $record $title
+    if {[llength $entries] == 0} {
+        puts $record "  none"
+    }
+    foreach entry [lsort -dictionary -index 0 $entries] {
+        puts $record [string trimright [format "  %-60s %s" {*}$entry]]
+    }
+    puts $record ""
+}
+
+if {$total == 0} {
+    puts $record "eco: no change, the routed layout is written unchanged"
+} else {
+    puts $record [format "eco: %d cells added, %d removed, %d resized, %d moved, %d nets rerouted" \
+                      [llength $added] [llength $removed] [llength $resized] [llength $moved] [llength $rerouted]]
+}
+close $record
+
+# ============================================================================
+# Results
+# ============================================================================
+
+write_db  $::env(RESULTS_DIR)/5_eco.odb
+write_def $::env(RESULTS_DIR)/5_eco.def
