@@ -14,6 +14,17 @@ def   = "$build/6_final.def"
 gds   = "$build/6_final.gds"
 
 # ----------------------------------------------------------------------------
+# Frozen outline
+# ----------------------------------------------------------------------------
+
+# Release 1.2 is placed and routed anew from its RTL inside release 1.1's
+# die, core rows and pins, which chip integration already holds.
+[frozen]
+start  = "signoff/ple_outline_1_1.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the outline and every pin were fixed at RTL freeze and released with release 1.1, so release 1.2 keeps its ports, pin shapes and places, pin order and die and core"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
@@ -76,6 +87,16 @@ sources.VSS = [["TopMetal1",  625.72, 463.05], ["TopMetal1", 1242.84, 463.05], [
 macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 0.991
 macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 1.222
 macro_mw.RM_IHPSG13_1P_64x64_c2_bm_bist  = 0.356
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+
+# Step-storm power of release 1.2: 10% below release 1.1's 50.30 mW in
+# sign-off run 27, in the same analysis and window with the same macro_mw
+[[goal]]
+figure = "power_mw"
+max    = 45.27
 
 # ----------------------------------------------------------------------------
 # Crossings
