@@ -12,6 +12,7 @@ import sys
 AGREEMENT = 1e-3
 FLOOR_W = 1e-9
 ENABLES = ("MEN", "WEN", "REN")
+HELD = ("DIN", "BM", "ADDR")
 
 
 # ============================================================================
@@ -364,6 +365,23 @@ def write_report(results, title, path):
         out.append("%-16s %-34s %5d %12.5f %9.4f %10.4f  %s" % (
             pin, when, entry["bits"], entry["density"] / entry["bits"], entry["chance"] / entry["bits"],
             1e3 * entry["watts"], ",".join(sorted(entry["sources"]))))
+    out.append("")
+
+    # Pins held in scan shift
+    out.append("Data, bit-mask and address pins of each macro (both ports), which scan shift must hold, with their")
+    out.append("toggles summed over the pins:")
+    out.append("")
+    header = "%-40s %12s %10s %12s %10s %12s %10s" % ("Macro", "DIN tog/ns", "DIN mW", "BM tog/ns", "BM mW",
+                                                      "ADDR tog/ns", "ADDR mW")
+    out.append(header)
+    out.append("-" * len(header))
+    for name, result in results.items():
+        figures = []
+        for kind in HELD:
+            rows = [row for row in result["rows"] if re.fullmatch(r"[AB]_%s\[\d+\]" % kind, row["pin"])]
+            figures += [sum(row["density"] for row in {row["pin"]: row for row in rows}.values()),
+                        1e3 * sum(row["watts"] for row in rows)]
+        out.append("%-40s %12.5f %10.4f %12.5f %10.4f %12.5f %10.4f" % tuple([name] + figures))
     out.append("")
 
     # Each macro's pins

@@ -388,6 +388,31 @@ def added_macro_power(path):
     return {master: float(value) for master, value in added.items()}
 
 
+def read_reference(path):
+    """Total power in mW of each group and unit of an earlier release's breakdown."""
+    figures = {"group": {}, "unit": {}}
+    for number, line in enumerate(open(path), start=1):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 3 or fields[0] not in figures:
+            raise ValueError("%s line %d: section, name and mW expected" % (path, number))
+        try:
+            figures[fields[0]][fields[1]] = float(fields[2])
+        except ValueError:
+            raise ValueError("%s line %d holds a power that is not a number" % (path, number))
+    if not figures["group"] or not figures["unit"]:
+        raise ValueError("%s gives no group or no unit figures" % path)
+    return figures
+
+
+def beside(value, reference, name):
+    """Columns of an earlier release's figure and the change to it."""
+    if name not in reference:
+        return ["-", "-"]
+    return ["%.3f" % reference[name], "%+.3f" % (value - reference[name])]
+
+
 # ============================================================================
 # Groups
 # ============================================================================
@@ -616,6 +641,9 @@ def breakdown(options, out):
         "fillers", len(outside), ", ".join(sorted({rows[name][0] for name in outside})) or "none"))
     out.append("")
 
+    reference = read_reference(options.reference) if options.reference else None
+    written = {"group": {}, "unit": {}}
+
     network, roots = clock_network(design)
     unit, method, looped = attribute_units(design, network)
     power = {}
@@ -639,13 +667,16 @@ def breakdown(options, out):
     notes = []
     gates = [name for name, cell in design.cells.items() if cell.clock_gate and name in network]
     clock_gates = sum(power[name][3] for name in gates)
+    earlier = reference
     for key in GROUPS:
         count, internal, switching, leakage, views, extra = summed[key]
         mine = views + extra
         reference = signoff["figures"][SIGNOFF_FIGURES[key]]
         difference = 100.0 * (mine - reference) / reference if reference else 0.0
         table.append([GROUP_TITLES[key], count, "%.3f" % internal, "%.3f" % switching, "%.4f" % leakage,
-                      "%.3f" % extra, "%.3f" % mine, "%.3f" % reference, "%+.2f %%" % difference])
+                      "%.3f" % extra, "%.3f" % mine, "%.3f" % reference, "%+.2f %%" % difference]
+                     + (beside(mine, earlier["group"], GROUP_TITLES[key]) if earlier else []))
+        written["group"][GROUP_TITLES[key]] = mine
         if abs(mine - reference) > GROUP_TOLERANCE * abs(reference):
             notes.append("%s differs from the sign-off's %s by %+.3f mW (%+.1f %%): %s"
                          % (GROUP_TITLES[key], SIGNOFF_FIGURES[key], mine - reference, difference,
@@ -654,8 +685,11 @@ def breakdown(options, out):
     table.append(["total", len(power), "%.3f" % sum(entry[1] for entry in summed.values()),
                   "%.3f" % sum(entry[2] for entry in summed.values()), "%.4f" % sum(entry[3] for entry in summed.values()),
                   "%.3f" % sum(entry[5] for entry in summed.values()), "%.3f" % total, "%.3f" % reference,
-                  "%+.2f %%" % (100.0 * (total - reference) / reference)])
-    out += aligned(["Group", "Cells", "Internal", "Switching", "Leakage", "Added", "Total", "Sign-off", "Difference"], table)
+                  "%+.2f %%" % (100.0 * (total - reference) / reference)]
+                 + (beside(total, earlier["group"], "total") if earlier else []))
+    written["group"]["total"] = total
+    out += aligned(["Group", "Cells", "Internal", "Switching", "Leakage", "Added", "Total", "Sign-off", "Difference"]
+                   + ([options.reference_name, "Change"] if earlier else []), table)
     out.append("")
     out.append("Clock gates (%d cells, %.3f mW) drive only gated clocks, so they are counted with the clock network."
                % (len(gates), clock_gates))
@@ -679,10 +713,27 @@ def breakdown(options, out):
         entry = units[name]
         summed_unit = sum(entry[key] for key in GROUPS)
         table.append([name, entry["cells"]] + ["%.3f" % entry[key] for key in GROUPS]
-                     + ["%.3f" % summed_unit, "%.1f %%" % (100.0 * summed_unit / total), "%.3f" % entry["inferred"]])
+                     + ["%.3f" % summed_unit, "%.1f %%" % (100.0 * summed_unit / total), "%.3f" % entry["inferred"]]
+                     + (beside(summed_unit, earlier["unit"], name) if earlier else []))
+        written["unit"][name] = summed_unit
     table.append(["total", len(power)] + ["%.3f" % sum(entry[key] for entry in units.values()) for key in GROUPS]
-                 + ["%.3f" % total, "100.0 %", "%.3f" % sum(entry["inferred"] for entry in units.values())])
-    out += aligned(["Unit", "Cells", "Clock", "Registers", "Combinational", "Macros", "Total", "Share", "Inferred"], table)
+                 + ["%.3f" % total, "100.0 %", "%.3f" % sum(entry["inferred"] for entry in units.values())]
+                 + (beside(total, earlier["unit"], "total") if earlier else []))
+    written["unit"]["total"] = total
+    out += aligned(["Unit", "Cells", "Clock", "Registers", "Combinational", "Macros", "Total", "Share", "Inferred"]
+                   + ([options.reference_name, "Change"] if earlier else []), table)
+    if earlier:
+        for section in ("group", "unit"):
+            for name in sorted(set(earlier[section]) - set(written[section])):
+                out.append("Note: %s %s of %s (%.3f mW) has no counterpart here." % (
+                    section, name, options.reference_name, earlier[section][name]))
+    if options.write_reference:
+        with open(options.write_reference, "w") as stream:
+            stream.write("# Step-storm power by group and unit (mW), %s\n" % options.title)
+            stream.write("# Generated by scripts/storm_power_breakdown.py --write-reference on that run's folder\n")
+            for section in ("group", "unit"):
+                for name, value in written[section].items():
+                    stream.write("%s\t%s\t%.3f\n" % (section, name, value))
     out.append("")
 
     # Attribution methods
@@ -732,6 +783,10 @@ def main():
     parser.add_argument("--config", required=True, help="sign-off configuration that adds the macro access power")
     parser.add_argument("--netlist", required=True, help="final netlist of the same build")
     parser.add_argument("--liberty", nargs="+", required=True, help="typical views of the cells and macros")
+    parser.add_argument("--reference", help="an earlier release's figures by group and unit, printed beside")
+    parser.add_argument("--reference-name", default="reference", help="column title of those figures")
+    parser.add_argument("--write-reference", help="write this run's figures by group and unit to a file")
+    parser.add_argument("--title", default="", help="release and run named in the written file")
     parser.add_argument("--report", required=True)
     options = parser.parse_args()
 
