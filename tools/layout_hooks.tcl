@@ -11,8 +11,9 @@
 # ----------------------------------------------------------------------------
 
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it.
-proc hook_build_clock_trees {cluster_size max_skew} {
-    clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew -apply_ndr none
+# Left to itself, it builds a tree that has gates on it from buffers alone.
+proc hook_build_clock_trees {cluster_size max_skew cells} {
+    clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew -apply_ndr none -buf_list $cells
 }
 
 # Keeps nets to one routing layer (set_net_routing), pins aside.
@@ -24,8 +25,15 @@ proc hook_keep_to_layer {nets layer} {
 # Routing
 # ----------------------------------------------------------------------------
 
-# Repairs setup and hold on extracted wires and routes the changes again
-# (repair_routed_timing), keeping the router's markers in the report.
+# Extracts the routed wires and hands them to the timer at once
+# (extract_parasitics -for_timing), without a parasitics file.
+proc hook_extract_for_timing {rules} {
+    extract_parasitics -for_timing -ext_model_file $rules
+}
+
+# Repairs setup, hold, slew and capacitance on extracted wires and routes the
+# changed nets again (repair_routed_timing), keeping the router's markers in
+# the report.
 proc hook_repair_routed {rules hold_margin drc_report} {
     set_extraction_rules_file $rules
     repair_routed_timing -hold_margin $hold_margin -route_args [list -output_drc $drc_report]
