@@ -128,6 +128,11 @@ set trunk_layer            Metal5
 set clock_network_cells    {sg13g2_slgcp_1 sg13g2_mux2_2}
 set cts_cluster_size       8
 set cts_max_skew           0.3
+
+# Inverters as well as buffers, because the 54 gated branches of release 1.2
+# drew 1.15 mW more in scan shift from a tree of buffers alone than release
+# 1.1's mostly inverting tree did
+set cts_cells              {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set small_clock_buffer     sg13g2_buf_4
 set hold_margin            0.1
 
