@@ -45,7 +45,7 @@ include tools/flow.mk
 .DEFAULT_GOAL := place
 
 .PHONY: synth floorplan place picture ci-flow equivalence check-floorplan ci clean-layout tool-versions FORCE signoff-checks \
-        scan cts route final gds signoff check-clock check-trunk check-topmetal2 picture-routed \
+        scan cts route eco final gds signoff check-clock check-trunk check-topmetal2 picture-routed \
         check-scan check-reset check-em check-hold check-die check-bank-reads check-sram-power check-home storm-breakdown
 
 # ============================================================================
@@ -85,7 +85,10 @@ $(STAMPS)/cts: $(BUILD)/3_scan.odb FORCE
 $(STAMPS)/route: $(BUILD)/4_cts.odb FORCE
 	$(call stamp,$@,$< $(SDC_FILE) $(LAYOUT_VIEWS) $(ROUTE_COMMON) flow/route.tcl,$(THREADS))
 
-$(STAMPS)/final: $(BUILD)/5_route.odb FORCE
+$(STAMPS)/eco: $(BUILD)/5_route.odb FORCE
+	$(call stamp,$@,$< $(SDC_FILE) $(LAYOUT_VIEWS) $(ROUTE_COMMON) flow/eco.tcl,$(THREADS))
+
+$(STAMPS)/final: $(BUILD)/5_eco.odb FORCE
 	$(call stamp,$@,$< $(SDC_FILE) $(LAYOUT_VIEWS) $(ROUTE_COMMON) flow/final.tcl,$(THREADS))
 
 $(STAMPS)/gds: $(BUILD)/6_final.def FORCE
@@ -139,27 +142,22 @@ $(BUILD)/5_route.odb: $(STAMPS)/route
 	$(call run_layout,flow/route.tcl,$(LOGS)/5_route.log)
 	cat $(REPORTS)/5_route.rpt
 
+# Setup, hold, slew and capacitance repairs on the extracted wires of the
+# routed layout, with only the changed nets routed again
+eco: $(BUILD)/5_eco.odb
+
+$(BUILD)/5_eco.odb: $(STAMPS)/eco
+	$(call run_layout,flow/eco.tcl,$(LOGS)/5_eco.log)
+	sed -n '1,/^nets_removed/p' $(REPORTS)/5_eco_changes.rpt
+	tail -1 $(REPORTS)/5_eco_changes.rpt
+
+$(BUILD)/5_eco.def: | $(BUILD)/5_eco.odb
+
 final: $(BUILD)/6_final.odb
 
-# An ECO build (ECO set) takes its final database from a change script run
-# on the routed database of ECO_START instead of from its own route stage.
-ifeq ($(ECO),)
 $(BUILD)/6_final.odb: $(STAMPS)/final
 	$(call run_layout,flow/final.tcl,$(LOGS)/6_final.log)
 	cat $(REPORTS)/6_timing.rpt
-else
-$(STAMPS)/$(ECO): FORCE
-	$(call stamp,$@,$(ECO_START)/6_final.def $(LAYOUT_VIEWS) $(ROUTE_COMMON) flow/$(ECO).tcl,$(THREADS))
-
-$(BUILD)/6_final.odb: export ECO_START_DIR = $(abspath $(ECO_START))
-$(BUILD)/6_final.odb: $(STAMPS)/$(ECO)
-	@mkdir -p $(REPORTS)
-	cp $(ECO_START)/2_floorplan.def $(BUILD)/2_floorplan.def
-	cp $(ECO_START)/reports/3_scan_chains.rpt $(REPORTS)/3_scan_chains.rpt
-	$(call run_layout,flow/$(ECO).tcl,$(LOGS)/6_$(ECO).log)
-	tail -4 $(REPORTS)/$(ECO)_changes.rpt
-	cat $(REPORTS)/6_timing.rpt
-endif
 
 $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: | $(BUILD)/6_final.odb
 
@@ -205,6 +203,37 @@ check-die: gds
 
 equivalence: place
 	$(call run_equivalence,$(RTL_FILES),$(BUILD)/3_place.v,$(BUILD)/equivalence)
+
+# ----------------------------------------------------------------------------
+# Equivalence with release 1.1
+# ----------------------------------------------------------------------------
+
+# The final netlist, or the placed one before layout, against release 1.1's
+# RTL with scan_en held low. That RTL is rebuilt from the history, at the
+# release's commit with its own ECO 1 patch. Release 1.1 loads its registers
+# by enables behind one gate a unit, and the proof relates each register
+# behind a group gate to its enabled twin with no relaxed setting.
+RELEASE11_COMMIT  ?= a1500cce93042d280889600901f19bb45f01223a
+RELEASE11_WORK    ?= $(BUILD)/release11
+RELEASE11_SOURCE  := $(RELEASE11_WORK)/source
+RELEASE11_NETLIST ?= $(firstword $(wildcard $(BUILD)/6_final.v) $(BUILD)/3_place.v)
+
+.PHONY: release11-source equivalence-release11
+
+release11-source:
+	@git cat-file -e $(RELEASE11_COMMIT)^{commit} 2>/dev/null || { \
+	  echo "release11-source: FAIL, release 1.1 (commit $(RELEASE11_COMMIT)) is not in this checkout's history; a full clone is needed"; \
+	  exit 1; }
+	rm -rf $(RELEASE11_SOURCE) && mkdir -p $(RELEASE11_SOURCE)
+	git archive -o $(RELEASE11_WORK)/release11.tar $(RELEASE11_COMMIT) design.json rtl eco/eco1_rtl.patch
+	tar -xf $(RELEASE11_WORK)/release11.tar -C $(RELEASE11_SOURCE)
+	patch -p1 --no-backup-if-mismatch -s -d $(RELEASE11_SOURCE) < $(RELEASE11_SOURCE)/eco/eco1_rtl.patch
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1] + "/design.json")); \
+	  print("\n".join(sys.argv[1] + "/" + f for f in d["files"]))' $(RELEASE11_SOURCE) > $(RELEASE11_SOURCE)/files.txt
+
+equivalence-release11: release11-source
+	test -s $(RELEASE11_NETLIST)
+	$(call run_equivalence,$$(cat $(RELEASE11_SOURCE)/files.txt),$(RELEASE11_NETLIST),$(RELEASE11_WORK)/check)
 
 # ----------------------------------------------------------------------------
 # Layout checks of the project's own
@@ -268,7 +297,9 @@ SCAN_CHAINS  ?= $(REPORTS)/3_scan_chains.rpt
 SCAN_WORK    ?= $(BUILD)/scan_shift
 SCAN_REPORT  ?= $(REPORTS)/scan_shift.rpt
 
-# Scan shift through every chain of the final netlist. The flops of a copy of
+# Scan shift through every chain of the final netlist, with capture rounds.
+# In every shift cycle the macros' enables, data, bit-mask and address pins
+# must hold and every clock gate cell must pulse. The flops of a copy of
 # the cell models get a clock-to-output delay of 1 ns, because with a
 # zero-delay clock tree a flop on a deeper branch could take its neighbour's
 # new value and the chain would lose bits.
@@ -296,6 +327,50 @@ check-reset:
 	sed -n '/^copy  checks/,$$p' $(RESET_WORK)/reset.log > $(RESET_REPORT)
 	cat $(RESET_REPORT)
 	grep -q '^reset: PASS' $(RESET_REPORT)
+
+# ----------------------------------------------------------------------------
+# Registers held behind closed clock gates
+# ----------------------------------------------------------------------------
+
+GATE_WORK    ?= $(BUILD)/gate_check
+GATE_REPORT  ?= $(REPORTS)/gate_check.rpt
+GATE_JOBS    ?= 3
+GATE_TESTS   := $(shell python3 -c 'import json; print(" ".join(p.replace("+test=", "") for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+GATE_RUNS    := $(addprefix gate-run-,$(GATE_TESTS))
+GATE_RTL      = $(foreach file,$(RTL_FILES),$(if $(filter %/ple_clock_gate.sv,$(file)),tests/ple_gate_hold.sv tests/ple_clock_gate_open.sv,$(file)))
+GATE_MODELS   = $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v $(SRAM_MODELS)
+GATE_CHECKS  ?= tests/ple_gate_checks.sv
+
+.PHONY: check-gates gate-run-reset gate-structure $(GATE_RUNS)
+
+# Every run of the sign-off bench and the reset bench, with an always-open
+# model of the clock gate and a hold check bound at every gate. Each gate's
+# registers are also compared with the flops that its output clocks in the
+# elaborated RTL. A run that fails leaves no .ok file, and the report fails it.
+check-gates:
+	rm -rf $(GATE_WORK) $(GATE_REPORT) && mkdir -p $(GATE_WORK) $(dir $(GATE_REPORT))
+	-$(MAKE) --no-print-directory -k -j $(GATE_JOBS) $(GATE_RUNS) gate-run-reset gate-structure
+	python3 tests/ple_gate_report.py --work $(GATE_WORK) --runs $(GATE_TESTS) reset --storm step_storm \
+	  --structure $(GATE_WORK)/structure.json --report $(GATE_REPORT) || true
+	cat $(GATE_REPORT)
+	grep -q '^gate_check: PASS' $(GATE_REPORT)
+
+$(GATE_RUNS): gate-run-%:
+	$(call run_rtl_simulation,ple_gate_check_tb,$(GATE_RTL) $(BENCH_FILES) $(GATE_CHECKS) tests/ple_gate_check_tb.sv \
+	  $(GATE_MODELS) +test=$*,$(GATE_WORK)/$*.log)
+	touch $(GATE_WORK)/$*.ok
+
+gate-run-reset:
+	$(call run_rtl_simulation,ple_gate_reset_tb,$(GATE_RTL) tests/ple_reset_tb.sv $(GATE_CHECKS) tests/ple_gate_reset_tb.sv \
+	  $(GATE_MODELS),$(GATE_WORK)/reset.log)
+	touch $(GATE_WORK)/reset.ok
+
+# The kit's gate cell stays a box, so that its output net names the flops
+# behind it.
+gate-structure:
+	yosys -q -l $(GATE_WORK)/structure.log -p "read_liberty -lib $(SLOW_LIBS); read_slang $(RTL_FILES); \
+	  hierarchy -top ple; proc; flatten; opt_clean; \
+	  write_json $(GATE_WORK)/structure.json" > /dev/null 2>&1 || { tail -20 $(GATE_WORK)/structure.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Coefficient bank reads in the step storm
@@ -336,12 +411,37 @@ check-sram-power: check-bank-reads
 # ----------------------------------------------------------------------------
 
 STORM_BREAKDOWN_REPORT ?= $(REPORTS)/storm_power_breakdown.rpt
+STORM_REFERENCE        ?= runs/storm_power_release_1_1.tsv
 
 # The sign-off run's instance powers, with the configuration's macro power,
-# grouped as the run's own figures and charged to units by name or fan-out
+# grouped as the run's own figures and charged to units by name or fan-out,
+# beside release 1.1's figures of run 27
 storm-breakdown:
 	python3 scripts/storm_power_breakdown.py --power-folder $(EM_SIGNOFF) --config $(POWER_CONFIG) \
-	  --netlist $(BUILD)/6_final.v --liberty $(TYPICAL_LIBS) --report $(STORM_BREAKDOWN_REPORT)
+	  --netlist $(BUILD)/6_final.v --liberty $(TYPICAL_LIBS) --report $(STORM_BREAKDOWN_REPORT) \
+	  --reference $(STORM_REFERENCE) --reference-name "1.1, run 27"
+
+# ----------------------------------------------------------------------------
+# Storm saving of each clock gate
+# ----------------------------------------------------------------------------
+
+.PHONY: gate-table
+
+GATE_GROUPS       ?= scripts/gate_groups.tsv
+GATE_TABLE_RUN    ?= $(EM_SIGNOFF)
+GATE_TABLE_SPEF   ?= $(BUILD)/6_final.spef
+GATE_TABLE_DUTIES ?=
+GATE_TABLE_REPORT ?= $(REPORTS)/gate_table.rpt
+
+# Each register group's storm duty and the clock pin power that its own gate
+# saves, net of the gate, on a sign-off run of a layout without those gates
+# (release 1.1: GATE_TABLE_RUN and GATE_TABLE_SPEF of its build). The gate
+# check's report gives the enable duty column (GATE_TABLE_DUTIES).
+gate-table:
+	@mkdir -p $(dir $(GATE_TABLE_REPORT))
+	python3 scripts/gate_table.py --groups $(GATE_GROUPS) --power-folder $(GATE_TABLE_RUN) \
+	  --liberty $(firstword $(TYPICAL_LIBS)) --spef $(GATE_TABLE_SPEF) --report $(GATE_TABLE_REPORT) \
+	  $(if $(GATE_TABLE_DUTIES),--duties $(GATE_TABLE_DUTIES))
 
 # ----------------------------------------------------------------------------
 # Current density
@@ -365,15 +465,10 @@ check-em:
 
 SIGNOFF_CONFIG ?= signoff/ple.toml
 
-# Release 1.0.1 and then ECO 1 on its routed database. Every stage is rebuilt
-# where its inputs changed (all of them from a clean checkout), then the
-# sign-off command and the project's own checks run on each. The checks all
-# run, and the target fails after them if any failed.
-signoff: check-home
-	status=0; \
-	$(MAKE) signoff-checks || status=1; \
-	$(MAKE) eco1-source && $(MAKE) $(ECO1_VARS) signoff-eco1 || status=1; \
-	exit $$status
+# Every stage is rebuilt where its inputs changed (all of them from a clean
+# checkout), then the sign-off command and the project's own checks run. The
+# checks all run, and the target fails after them if any failed.
+signoff: signoff-checks
 
 signoff-checks: check-home gds
 	status=0; \
@@ -384,9 +479,12 @@ signoff-checks: check-home gds
 	$(MAKE) check-die || status=1; \
 	$(MAKE) check-em || status=1; \
 	$(MAKE) check-hold || status=1; \
+	$(MAKE) check-enable-timing || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) check-scan || status=1; \
 	$(MAKE) check-reset || status=1; \
+	$(MAKE) check-gates || status=1; \
+	$(MAKE) equivalence-release11 || status=1; \
 	$(MAKE) check-sram-power || status=1; \
 	$(MAKE) storm-breakdown || status=1; \
 	$(MAKE) fill-timing || status=1; \
@@ -407,7 +505,7 @@ FORCE:
 # Power, drop and current density in scan shift, and hand-off reports
 # ============================================================================
 
-.PHONY: shift-activity check-shift-power power-reports
+.PHONY: shift-activity check-shift-power power-reports shift-budget
 
 SHIFT_WORK     ?= $(BUILD)/shift_power
 SHIFT_VCD      := $(SHIFT_WORK)/shift.vcd
@@ -415,6 +513,12 @@ SHIFT_WINDOWS  := $(SHIFT_WORK)/windows.txt
 SHIFT_PATTERNS := alternating random
 SUPPLY_VOLTS   := 1.2
 POWER_CONFIG   ?= signoff/ple.toml
+
+# Release 1.0.1's shift power less the macros' whole share, in run 27's
+# analysis, and release 1.1's figures of that run for comparison
+SHIFT_POWER_TARGETS   := alternating=30.28 random=21.71
+SHIFT_POWER_RELEASED  := alternating=32.18 random=23.39
+SHIFT_POWER_REPORT    ?= $(REPORTS)/shift_power_check.rpt
 
 # ----------------------------------------------------------------------------
 # Activity of scan shift
@@ -483,7 +587,32 @@ check-shift-power: shift-activity
 	    --def $(BUILD)/6_final.def --tech-lef $(TECH_LEF) --macro-lefs $(MACRO_LEFS) \
 	    --report $(REPORTS)/em_shift_$$pattern.rpt || status=1; \
 	done; \
+	python3 scripts/shift_power_check.py --reports $(REPORTS) --targets $(SHIFT_POWER_TARGETS) \
+	  --reference $(SHIFT_POWER_RELEASED) --reference-name "1.1, run 27" --report $(SHIFT_POWER_REPORT) || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Shift budget of the added clock gates
+# ----------------------------------------------------------------------------
+
+SHIFT_BUDGET_NETLIST  ?= $(BUILD)/1_synth.v
+SHIFT_BUDGET_BASELINE ?=
+SHIFT_BUDGET_BUILD    ?=
+SHIFT_BUDGET_REPORT   ?= $(REPORTS)/shift_budget.rpt
+
+# The gates that a synthesized netlist adds to release 1.1's (SHIFT_BUDGET_BASELINE,
+# its synthesized netlist), with the buffers below them, held open in shift,
+# against what holding the macros' data, mask and address nets saves in
+# release 1.1's shift analysis (SHIFT_BUDGET_BUILD, its build folder)
+shift-budget:
+	@test -n "$(SHIFT_BUDGET_BUILD)" || { echo "shift-budget: give SHIFT_BUDGET_BUILD, release 1.1's build"; exit 1; }
+	@mkdir -p $(dir $(SHIFT_BUDGET_REPORT))
+	python3 scripts/shift_budget.py --netlist $(SHIFT_BUDGET_NETLIST) \
+	  $(if $(SHIFT_BUDGET_BASELINE),--baseline-netlist $(SHIFT_BUDGET_BASELINE)) \
+	  --shift-netlist $(SHIFT_BUDGET_BUILD)/6_final.v --spef $(SHIFT_BUDGET_BUILD)/6_final.spef \
+	  --shift-folders $(addprefix $(SHIFT_BUDGET_BUILD)/shift_power/,$(SHIFT_PATTERNS)) \
+	  --macro-reports $(foreach pattern,$(SHIFT_PATTERNS),$(SHIFT_BUDGET_BUILD)/reports/macro_pins_shift_$(pattern).rpt) \
+	  --patterns $(SHIFT_PATTERNS) --liberty $(TYPICAL_LIBS) --report $(SHIFT_BUDGET_REPORT)
 
 # ----------------------------------------------------------------------------
 # Hand-off reports
@@ -676,7 +805,7 @@ ci:
 	python3 model/ple_model.py --self-test
 	python3 model/ple_model.py --check tests/cases/*/
 	$(SIGNOFF) run signoff/ple.toml --only $(CI_CHECKS) --out build/signoff/ci
-	$(MAKE) check-bank-reads
+	$(MAKE) check-bank-reads check-gates
 	$(MAKE) ci-flow check-floorplan equivalence
 	$(SIGNOFF) run signoff/ple.toml --early $(BUILD)/3_place.def --out build/signoff/ci-early
 
@@ -724,125 +853,18 @@ $(FILL_TIMING_WORK)/fill_shapes.txt: $(BUILD)/6_final.gds scripts/fill_shapes.py
 	python3 scripts/fill_shapes.py --gds $< --layer-map $(LAYER_MAP) --out $@
 
 # ============================================================================
-# ECO 1: macro enables held off in scan shift (release 1.1)
+# Scan enable to macro enable timing
 # ============================================================================
 
-.PHONY: eco1 eco1-run eco1-source signoff-eco1 eco1-checks eco1-scan-baseline eco1-equivalence eco1-equivalence-changed \
-        eco1-equivalence-release eco1-enable-timing eco1-shift-power picture-eco1
-
-ECO1_BUILD   ?= build/eco1
-ECO1_SOURCE  := $(ECO1_BUILD)/source
-ECO1_PATCHES := eco/eco1_rtl.patch eco/eco1_tests.patch
-ECO1_COPIED  := $(DESIGN_RTL_FILES) tests/ple_scan_tb.sv
-ECO1_RTL     := $(addprefix $(ECO1_SOURCE)/,$(DESIGN_RTL_FILES))
-BASE_BUILD   := build/ple
-
-# The ECO build follows the release's targets with these settings. Its final
-# database comes from flow/eco1.tcl on the release's routed database, and its
-# own synthesis of the changed RTL serves the equivalence checks only.
-ECO1_VARS = ECO=eco1 ECO_START=$(BASE_BUILD) BUILD=$(ECO1_BUILD) RTL_FILES="$(ECO1_RTL)" \
-	SCAN_BENCH=$(ECO1_SOURCE)/tests/ple_scan_tb.sv SIGNOFF_CONFIG=signoff/ple_eco1.toml \
-	POWER_CONFIG=signoff/ple_eco1.toml HANDOFF_CONFIG=signoff/ple_eco1.toml \
-	HOLD_SIGNOFF=build/signoff/ple-eco1 EM_SIGNOFF=build/signoff/ple-eco1
-
-# ----------------------------------------------------------------------------
-# Changed sources
-# ----------------------------------------------------------------------------
-
-# The RTL and the scan bench are copied and patched, and the design
-# description is rewritten to name the copies, so that the release's own
-# files stay as they are.
-eco1-source: $(ECO1_SOURCE)/design.json
-
-$(ECO1_BUILD)/stamps/source: FORCE
-	@mkdir -p $(dir $@)
-	$(call stamp,$@,design.json $(ECO1_COPIED) $(ECO1_PATCHES),)
-
-$(ECO1_SOURCE)/design.json: $(ECO1_BUILD)/stamps/source
-	rm -rf $(ECO1_SOURCE) && mkdir -p $(ECO1_SOURCE)
-	cp --parents $(ECO1_COPIED) $(ECO1_SOURCE)/
-	for patch in $(ECO1_PATCHES); do \
-	  patch -p1 --no-backup-if-mismatch -s -d $(ECO1_SOURCE) < $$patch || exit 1; done
-	python3 -c 'import json, sys; d = json.load(open("design.json")); \
-	  d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; \
-	  json.dump(d, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(ECO1_SOURCE)
-
-# ----------------------------------------------------------------------------
-# ECO build
-# ----------------------------------------------------------------------------
-
-# The release's layout, then the changed sources, their synthesis and the ECO
-# layout with its GDS
-eco1: gds eco1-source
-	$(MAKE) $(ECO1_VARS) synth gds
-
-# Any target of the ECO build, as in make eco1-run ECO1_TARGETS=check-scan
-eco1-run:
-	$(MAKE) $(ECO1_VARS) $(ECO1_TARGETS)
-
-# ----------------------------------------------------------------------------
-# Sign-off of the ECO build
-# ----------------------------------------------------------------------------
-
-# Run with ECO1_VARS, after the release's sign-off has built its layout
-signoff-eco1: check-home synth gds
-	status=0; \
-	$(MAKE) signoff-checks || status=1; \
-	$(MAKE) eco1-checks || status=1; \
-	exit $$status
-
-eco1-checks:
-	status=0; \
-	$(MAKE) eco1-scan-baseline || status=1; \
-	$(MAKE) eco1-equivalence || status=1; \
-	$(MAKE) eco1-enable-timing || status=1; \
-	$(MAKE) eco1-shift-power || status=1; \
-	exit $$status
-
-# ----------------------------------------------------------------------------
-# Macro enables in scan shift, on the release 1.0.1 netlist
-# ----------------------------------------------------------------------------
-
-BASELINE_WORK ?= $(ECO1_BUILD)/scan_baseline
-
-# The ECO's scan bench must fail on the release's netlist, whose macro
-# enables follow the shifted data, while its chains still pass.
-eco1-scan-baseline:
-	@mkdir -p $(BASELINE_WORK)
-	if $(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(BASE_BUILD)/6_final.v \
-	    SCAN_CHAINS=$(BASE_BUILD)/reports/3_scan_chains.rpt SCAN_WORK=$(BASELINE_WORK) \
-	    SCAN_REPORT=$(BASELINE_WORK)/scan_shift.rpt > $(BASELINE_WORK)/make.log 2>&1; then \
-	  echo "eco1-scan-baseline: FAIL, the macro enable check passes on the release 1.0.1 netlist"; exit 1; fi
-	grep -E '^(macro_enables|fault):' $(BASELINE_WORK)/scan.log | tail -4
-	grep -q '^macro_enables: FAIL, [1-9][0-9]* shift faults, 0 capture faults' $(BASELINE_WORK)/scan.log
-	grep -q 'scan: FAIL, 0 of 8 chains' $(BASELINE_WORK)/scan.log
-	@echo "eco1-scan-baseline: pass, macro enables are active in shift on the release 1.0.1 netlist"
-
-# ----------------------------------------------------------------------------
-# Equivalence of the ECO netlist in function mode
-# ----------------------------------------------------------------------------
-
-# Against the changed RTL and against the release's own RTL, both with
-# scan_en held low, each with the hints of its own synthesis
-eco1-equivalence: eco1-equivalence-changed eco1-equivalence-release
-
-eco1-equivalence-changed:
-	$(call run_equivalence,$(ECO1_RTL),$(BUILD)/6_final.v,$(BUILD)/equivalence_changed)
-
-eco1-equivalence-release: STAGES = $(BASE_BUILD)/synth_stages
-eco1-equivalence-release:
-	$(call run_equivalence,$(DESIGN_RTL_FILES),$(BUILD)/6_final.v,$(BUILD)/equivalence_release)
-
-# ----------------------------------------------------------------------------
-# Scan enable to macro enable timing
-# ----------------------------------------------------------------------------
+.PHONY: check-enable-timing
 
 # Sign-off holds scan_en by case analysis in both modes. These paths are
 # timed here in shift with scan_en released, on the sign-off run's
 # parasitics, one corner a session.
 ENABLE_TIMING_SIGNOFF ?= $(HOLD_SIGNOFF)
 
-eco1-enable-timing:
+check-enable-timing: final
+	@mkdir -p $(LOGS) $(REPORTS)
 	test -s $(ENABLE_TIMING_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 	test -s $(ENABLE_TIMING_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 	rm -f $(REPORTS)/enable_hold_timing_slow.rpt $(REPORTS)/enable_hold_timing_fast.rpt
@@ -857,26 +879,3 @@ eco1-enable-timing:
 	cat $(REPORTS)/enable_hold_timing_slow.rpt $(REPORTS)/enable_hold_timing_fast.rpt
 	grep -q '^enable_hold_timing: PASS' $(REPORTS)/enable_hold_timing_slow.rpt
 	grep -q '^enable_hold_timing: PASS' $(REPORTS)/enable_hold_timing_fast.rpt
-
-# ----------------------------------------------------------------------------
-# Scan shift power before and after
-# ----------------------------------------------------------------------------
-
-# Each shift window of the ECO build must fall below the release's by at
-# least the release's SRAM share in that window, with the step storm beside.
-eco1-shift-power:
-	python3 scripts/shift_power_compare.py --before $(BASE_BUILD)/reports --after $(REPORTS) \
-	  --storm-before build/signoff/ple/report.json --storm-after $(EM_SIGNOFF)/report.json \
-	  --report $(REPORTS)/eco1_shift_power.rpt
-
-# ----------------------------------------------------------------------------
-# Picture of the hold gates
-# ----------------------------------------------------------------------------
-
-# The channel between banks 0 and 1, with the gates in red and the banks'
-# enable pins in green on their facing edges
-ECO1_IMAGE ?= doc/images/eco1_bank0_gates.png
-
-picture-eco1:
-	python3 scripts/eco_picture.py --def $(ECO1_BUILD)/6_final.def --lef $(SC_LEF) $(MACRO_LEFS) \
-	  --area 665 505 765 545 --out $(ECO1_IMAGE)
