@@ -69,7 +69,7 @@ $(STAMPS)/synth: FORCE
 	$(call stamp,$@,$(RTL_FILES) $(SDC_FILE) $(SLOW_LIBS) $(TECH_LEF) tools/synth.tcl tools/synth_messages.sh tools/flow.mk,$(RTL_FILES) $(THREADS))
 
 $(STAMPS)/floorplan: $(BUILD)/1_synth.v FORCE
-	$(call stamp,$@,$< $(SDC_FILE) $(LAYOUT_VIEWS) $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/power_grid.tcl,$(THREADS))
+	$(call stamp,$@,$< $(SDC_FILE) $(LAYOUT_VIEWS) $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/power_grid.tcl signoff/ple_outline_1_1.def,$(THREADS))
 
 $(STAMPS)/place: $(BUILD)/2_floorplan.odb FORCE
 	$(call stamp,$@,$< $(SDC_FILE) $(LAYOUT_VIEWS) $(FLOW_COMMON) flow/place.tcl,$(THREADS))
@@ -808,6 +808,31 @@ ci:
 	$(MAKE) check-bank-reads check-gates
 	$(MAKE) ci-flow check-floorplan equivalence
 	$(SIGNOFF) run signoff/ple.toml --early $(BUILD)/3_place.def --out build/signoff/ci-early
+
+# ----------------------------------------------------------------------------
+# Equivalence proofs of surviving mutants
+# ----------------------------------------------------------------------------
+
+MUTANT_PROOFS      ?= ple_pd_gains_word
+MUTANT_PROOF_WORK  ?= $(BUILD)/mutant_proofs
+MUTANT_PROOF_LIMIT ?= 3600
+
+.PHONY: check-mutant-proofs
+
+# Each proof runs from tests/proofs and passes only on a PASS within the time
+# limit. A counterexample, an undecided run and a time-out all fail.
+check-mutant-proofs:
+	@mkdir -p $(MUTANT_PROOF_WORK)
+	@for proof in $(MUTANT_PROOFS); do \
+	  work=$(abspath $(MUTANT_PROOF_WORK))/$$proof; \
+	  (cd tests/proofs && timeout $(MUTANT_PROOF_LIMIT) sby -f -d $$work $$proof.sby) > $$work.log 2>&1; \
+	  status=$$?; \
+	  tail -n 4 $$work.log; \
+	  if [ $$status -ne 0 ] || ! grep -q 'DONE (PASS, rc=0)' $$work.log; then \
+	    echo "mutant proof $$proof: FAIL (exit $$status)"; exit 1; \
+	  fi; \
+	  echo "mutant proof $$proof: PASS"; \
+	done
 
 # ----------------------------------------------------------------------------
 # Picture of the routed block

@@ -361,6 +361,32 @@ set_io_pin_constraint -pin_names [port_names $north_ports] -region top:$pd_start
 set_io_pin_constraint -pin_names [port_names $south_ports] -region bottom:$pd_start-$pd_end
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
+# Chip integration holds the pins of release 1.1, so every signal pin then
+# goes back to its released place, and a port that the released outline
+# lacks, or a released pin without a port, stops the run.
+set outline [open $released_pins]
+set released [read $outline]
+close $outline
+set pin_section [string range $released [string first "\nPINS " $released] [string first "END PINS" $released]]
+set moved 0
+set named {}
+foreach {entry name layer x0 y0 x1 y1 x y} [regexp -all -inline {\n\s*- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;} $pin_section] {
+    if {[$block findBTerm $name] eq "NULL"} {
+        error "pins: the released pin $name has no port"
+    }
+    set center [list [expr {($x + ($x0 + $x1) / 2.0) / $dbu}] [expr {($y + ($y0 + $y1) / 2.0) / $dbu}]]
+    set size   [list [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}]]
+    place_pin -pin_name $name -layer $layer -location $center -pin_size $size -placed_status
+    dict set named $name 1
+    incr moved
+}
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] eq "SIGNAL" && ![dict exists $named [$bterm getName]]} {
+        error "pins: port [$bterm getName] has no released pin"
+    }
+}
+puts "pins: $moved signal pins at their released places"
+
 # ============================================================================
 # Scan swap
 # ============================================================================

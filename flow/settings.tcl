@@ -57,6 +57,9 @@ set north_ports            {sense_valid sense_data* sense_tick}
 set south_ports            {force_valid force_first force_data*}
 set east_ports             {ring_out_data* ring_out_frame}
 
+# Pins of the released outline, fixed from release 1.2 on
+set released_pins          [file normalize $::env(FLOW_DIR)/../signoff/ple_outline_1_1.def]
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
