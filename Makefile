@@ -420,6 +420,8 @@ storm-breakdown:
 	python3 scripts/storm_power_breakdown.py --power-folder $(EM_SIGNOFF) --config $(POWER_CONFIG) \
 	  --netlist $(BUILD)/6_final.v --liberty $(TYPICAL_LIBS) --report $(STORM_BREAKDOWN_REPORT) \
 	  --reference $(STORM_REFERENCE) --reference-name "1.1, run 27"
+	python3 scripts/clock_tree_power.py --instances $(EM_SIGNOFF)/power/instances.tsv --netlist $(BUILD)/6_final.v \
+	  --title "Step storm, sign-off run's window, typical corner" --report $(REPORTS)/clock_tree_power_storm.rpt
 
 # ----------------------------------------------------------------------------
 # Storm saving of each clock gate
@@ -567,7 +569,7 @@ check-shift-power: shift-activity
 	  --supply $(SUPPLY_VOLTS) --out $(SHIFT_WORK)
 	rm -rf $(addprefix $(SHIFT_WORK)/,$(SHIFT_PATTERNS))
 	rm -f $(foreach pattern,$(SHIFT_PATTERNS),$(REPORTS)/drop_shift_$(pattern).rpt $(REPORTS)/em_shift_$(pattern).rpt \
-	  $(REPORTS)/macro_pins_shift_$(pattern).rpt)
+	  $(REPORTS)/macro_pins_shift_$(pattern).rpt $(REPORTS)/clock_tree_power_shift_$(pattern).rpt)
 	$(call run_layout,scripts/shift_activity.tcl,$(SHIFT_WORK)/shift_activity.log)
 	python3 scripts/sram_power.py shift --netlist $(SCAN_NETLIST) --vcd $(SHIFT_VCD) --windows $(SHIFT_WINDOWS) \
 	  --liberty $(SRAM_TYPICAL_LIBS) --out $(SHIFT_WORK)
@@ -586,6 +588,9 @@ check-shift-power: shift-activity
 	  python3 scripts/em_check.py --own --ir $(SHIFT_WORK)/$$pattern --config $(POWER_CONFIG) \
 	    --def $(BUILD)/6_final.def --tech-lef $(TECH_LEF) --macro-lefs $(MACRO_LEFS) \
 	    --report $(REPORTS)/em_shift_$$pattern.rpt || status=1; \
+	  python3 scripts/clock_tree_power.py --instances $(SHIFT_WORK)/$$pattern/instances.tsv \
+	    --netlist $(BUILD)/6_final.v --title "Scan shift, $$pattern window, typical corner" \
+	    --report $(REPORTS)/clock_tree_power_shift_$$pattern.rpt || status=1; \
 	done; \
 	python3 scripts/shift_power_check.py --reports $(REPORTS) --targets $(SHIFT_POWER_TARGETS) \
 	  --reference $(SHIFT_POWER_RELEASED) --reference-name "1.1, run 27" --report $(SHIFT_POWER_REPORT) || status=1; \
