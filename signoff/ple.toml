@@ -99,6 +99,17 @@ figure = "power_mw"
 max    = 45.27
 
 # ----------------------------------------------------------------------------
+# Extra benches
+# ----------------------------------------------------------------------------
+
+# A register write sent right after a ring reset reaches the core while a
+# state memory read from before the reset is still held behind the commit
+[[extra_bench]]
+top      = "ple_bridge_reset_tb"
+files    = ["tb/ple_tb_pkg.sv", "tests/ple_bridge_reset_tb.sv"]
+plusargs = ["+test=bridge_reset"]
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 
