@@ -291,16 +291,24 @@ for name, width, most, space, keep in SHAPE_FILL:
     fill.merge()
     fill = fill.snapped(units(GRID), units(GRID))
     fill.merge()
+    # Each fault is widened by one unit before it is matched to shapes,
+    # because a fault between two corners is an edge pair of two points,
+    # whose polygon has no area and would match nothing.
+    dropped = 0
     for attempt in range(5):
         faults = pya.Region()
-        faults.insert(fill.space_check(units(space)).polygons())
-        faults.insert(fill.width_check(units(width)).polygons())
+        faults.insert(fill.space_check(units(space)).polygons(1))
+        faults.insert(fill.width_check(units(width)).polygons(1))
         if faults.is_empty():
             break
-        fill -= fill.interacting(faults)
+        bad = fill.interacting(faults)
+        dropped += bad.count()
+        fill -= bad
     else:
         fail("%s fill keeps breaking its width or space rule" % name)
+
     top.shapes(layout.layer(*filling[name])).insert(fill)
+    print("fill: %s, %d shapes dropped for width or space" % (name, dropped))
     summary.append((name, fill.count(), fill.area() * dbu * dbu, drawn_area, time.time() - mark))
 
 # ----------------------------------------------------------------------------
