@@ -487,6 +487,7 @@ signoff-checks: check-home gds
 	$(MAKE) check-reset || status=1; \
 	$(MAKE) check-gates || status=1; \
 	$(MAKE) equivalence-release11 || status=1; \
+	$(MAKE) check-mutant-proofs || status=1; \
 	$(MAKE) check-sram-power || status=1; \
 	$(MAKE) storm-breakdown || status=1; \
 	$(MAKE) fill-timing || status=1; \
@@ -815,12 +816,19 @@ ci:
 	$(SIGNOFF) run signoff/ple.toml --early $(BUILD)/3_place.def --out build/signoff/ci-early
 
 # ----------------------------------------------------------------------------
-# Equivalence proofs of surviving mutants
+# Proofs that surviving mutants cannot change the ports
 # ----------------------------------------------------------------------------
 
-MUTANT_PROOFS      ?= ple_pd_gains_word
+MUTANT_PROOFS      ?= ple_sequencer_rules \
+                      ple_pd_answers \
+                      ple_feedforward_answers \
+                      ple_receiver_answers \
+                      ple_feedforward_slots \
+                      ple_pd_gains_use \
+                      ple_lane_bank_write \
+                      ple_bridge_alive
 MUTANT_PROOF_WORK  ?= $(BUILD)/mutant_proofs
-MUTANT_PROOF_LIMIT ?= 3600
+MUTANT_PROOF_LIMIT ?= 600
 
 .PHONY: check-mutant-proofs
 
