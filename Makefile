@@ -488,6 +488,7 @@ signoff-checks: check-home gds
 	$(MAKE) check-gates || status=1; \
 	$(MAKE) equivalence-release11 || status=1; \
 	$(MAKE) check-mutant-proofs || status=1; \
+	$(MAKE) -o shift-power check-shift-power || status=1; \
 	$(MAKE) check-sram-power || status=1; \
 	$(MAKE) storm-breakdown || status=1; \
 	$(MAKE) fill-timing || status=1; \
@@ -508,7 +509,7 @@ FORCE:
 # Power, drop and current density in scan shift, and hand-off reports
 # ============================================================================
 
-.PHONY: shift-activity check-shift-power power-reports shift-budget
+.PHONY: shift-activity shift-power check-shift-power power-reports shift-budget
 
 SHIFT_WORK     ?= $(BUILD)/shift_power
 SHIFT_VCD      := $(SHIFT_WORK)/shift.vcd
@@ -553,19 +554,19 @@ shift-activity:
 # final layout with its parasitics. Its power is reported and both rails are
 # solved from the ten taps of the sign-off configuration, the two windows side
 # by side. Every report is written before the target fails.
-check-shift-power: export DEF_FILE      = $(abspath $(BUILD)/6_final.def)
-check-shift-power: export SPEF_FILE     = $(abspath $(BUILD)/6_final.spef)
-check-shift-power: export TYPICAL_LIBS  := $(TYPICAL_LIBS)
-check-shift-power: export TECH_LEF      := $(TECH_LEF)
-check-shift-power: export SC_LEF        := $(SC_LEF)
-check-shift-power: export MACRO_LEFS    := $(MACRO_LEFS)
-check-shift-power: export MODE_SDC_FILE = $(abspath $(SHIFT_SDC_FILE))
-check-shift-power: export SHIFT_FOLDER  = $(abspath $(SHIFT_WORK))
-check-shift-power: export SHIFT_VCD     = $(abspath $(SHIFT_WORK)/shift.vcd)
-check-shift-power: export SHIFT_WINDOWS = $(abspath $(SHIFT_WORK)/windows.txt)
-check-shift-power: export SUPPLY_VOLTS  := $(SUPPLY_VOLTS)
+shift-power: export DEF_FILE      = $(abspath $(BUILD)/6_final.def)
+shift-power: export SPEF_FILE     = $(abspath $(BUILD)/6_final.spef)
+shift-power: export TYPICAL_LIBS  := $(TYPICAL_LIBS)
+shift-power: export TECH_LEF      := $(TECH_LEF)
+shift-power: export SC_LEF        := $(SC_LEF)
+shift-power: export MACRO_LEFS    := $(MACRO_LEFS)
+shift-power: export MODE_SDC_FILE = $(abspath $(SHIFT_SDC_FILE))
+shift-power: export SHIFT_FOLDER  = $(abspath $(SHIFT_WORK))
+shift-power: export SHIFT_VCD     = $(abspath $(SHIFT_WORK)/shift.vcd)
+shift-power: export SHIFT_WINDOWS = $(abspath $(SHIFT_WORK)/windows.txt)
+shift-power: export SUPPLY_VOLTS  := $(SUPPLY_VOLTS)
 
-check-shift-power: shift-activity
+shift-power: shift-activity
 	python3 scripts/drop_report.py sources --config $(POWER_CONFIG) --def $(BUILD)/6_final.def \
 	  --supply $(SUPPLY_VOLTS) --out $(SHIFT_WORK)
 	rm -rf $(addprefix $(SHIFT_WORK)/,$(SHIFT_PATTERNS))
@@ -593,9 +594,13 @@ check-shift-power: shift-activity
 	    --netlist $(BUILD)/6_final.v --title "Scan shift, $$pattern window, typical corner" \
 	    --report $(REPORTS)/clock_tree_power_shift_$$pattern.rpt || status=1; \
 	done; \
-	python3 scripts/shift_power_check.py --reports $(REPORTS) --targets $(SHIFT_POWER_TARGETS) \
-	  --reference $(SHIFT_POWER_RELEASED) --reference-name "1.1, run 27" --report $(SHIFT_POWER_REPORT) || status=1; \
 	exit $$status
+
+# The shift power's targets, judged apart from the analysis so that a miss
+# leaves the hand-off reports to be written
+check-shift-power: shift-power
+	python3 scripts/shift_power_check.py --reports $(REPORTS) --targets $(SHIFT_POWER_TARGETS) \
+	  --reference $(SHIFT_POWER_RELEASED) --reference-name "1.1, run 27" --report $(SHIFT_POWER_REPORT)
 
 # ----------------------------------------------------------------------------
 # Shift budget of the added clock gates
@@ -625,9 +630,9 @@ shift-budget:
 # ----------------------------------------------------------------------------
 
 # Drop and current density of the step storm come from the whole sign-off
-# run's static analysis, those of scan shift from check-shift-power, and the
+# run's static analysis, those of scan shift from shift-power, and the
 # trunk's from the routed layout.
-power-reports: check-shift-power
+power-reports: shift-power
 	@mkdir -p $(HANDOFF)
 	status=0; \
 	python3 scripts/drop_report.py report --ir $(EM_SIGNOFF)/ir --signoff-report $(EM_SIGNOFF)/report.json \
