@@ -115,3 +115,50 @@ scan case analysis in both modes were recomputed and found sound. The 4:1
 outline at 53% keeps a channel near 100 um only if synthesis gives about
 490,000 um2 of cells, so the floorplan is redesigned if the channel becomes too
 thin.
+
+3. Release 1.2
+==============
+
+The clock gating by register group of release 1.2 (specification, sections
+6.1 to 6.6) was reviewed in its plan against the requirements and the
+released design by one reader, working cases of ordinary operation, resets
+and mode changes, and the power budgets. The three findings are listed below,
+with the fix now in the specification.
+
+.. table:: Release 1.2 findings
+
+   ====  ========  =============================================  ==============================================  ================================
+   Id    Severity  Failing case                                   Fix                                             Covered by
+   ====  ========  =============================================  ==============================================  ================================
+   R20   serious   Enables named after each group's data event    A group's enable is the OR of every change of   ``make check-gates``: each of
+                   left out clears and pulse ends. A lane's       its registers, clears and pulse ends included.  the 54 gates modelled open,
+                   ``result_pending`` never cleared, so the       Valid, pending and pulse flags stay out of      with a check that no register
+                   result bus resent lane 0, no product ended     gated groups unless their clear is in the       behind it would change while
+                   and ``cmd_ready`` stayed low. The              enable (specification 6.1)                      it is closed, over every run of
+                   ``overflow``, ``tick``, ``apply`` and                                                          the locked testbench and every
+                   ``beat_valid`` pulses stuck high                                                               reset case
+   R21   serious   The state memory's bit mask is a decode of     A macro input that decodes several scan         ``make check-scan``: every
+                   several scan registers, so holding its         registers is held at the macro's port select,   macro's data, mask and address
+                   sources left the mask (0.188 mW) and the       whose first case is ``scan_en`` giving 0. No    pins constant in every shift
+                   write data toggling in shift                   select register is held (specification 6.5)     cycle, every gate pulsing in
+                                                                                                                  shift. The shift power check's
+                                                                                                                  macro pin report at 0
+   R22   serious   Release 1.1's shift power outside the macros   Addresses are held too, and groups under eight  the shift budget from the
+                   already equals the shift target. Free          bits or without a storm saving above their      synthesized netlist
+                   addresses, the unheld mask, the added gates    shift cost are not gated. A shift budget from   (specification 6.6), and
+                   held open and their buffers each put it over   the synthesized netlist must come out at a      ``make check-shift-power``
+                                                                  saving (specification 6.6)                      against 30.28 and 21.71 mW
+   ====  ========  =============================================  ==============================================  ================================
+
+R22's shift targets are missed in run 34, at 31.09 and 22.23 mW against
+30.28 and 21.71 mW. Each group is spread over its unit's area and each gate's
+subtree spans that area again, so the clock network below the added gates
+draws 3.67 mW against release 1.1's 2.59 mW. The miss stands as the pending
+row ``ple-shift-power``.
+
+The reader also recomputed and found sound the enable setup (every enable
+leaves a register, and port-driven enables keep over 2 ns after the early
+gate clock), the bank read path (no enable comes from read data), insertion
+and skew with one gate level, scan chain balance (no flops added), the
+resets, the test clock mux and the shift-capture switch, and the storm target
+of 45.27 mW.

@@ -18,24 +18,26 @@ instances are configured through an 8-bit register ring that runs from chip to
 chip, from the east edge of one instance through the pads of both chips and
 the board to the west edge of the next (section 8).
 
-Release 1.1 holds the enables of every SRAM macro inactive while ``scan_en``
-is high, so the macros neither read nor write in scan shift (section 9).
-It was made as an engineering change on the routed database of release
-1.0.1. Ports, pins, outline, placement and clock tree are those of release
-1.0.1, no cell was moved, resized or removed, and 32 gates were added.
-Release 1.1.1 (commit a1500cc, run 27) keeps the layouts and views of
-release 1.1, leaves the kit's density rules to the chip (section 4) and
-corrects the scan shift power analysis (section 3.4).
+Release 1.2 gates the core clock by register group and holds every input of
+every SRAM macro constant while ``scan_en`` is high, so the macros neither
+read nor write in scan shift and none of their pins but the clocks moves
+(section 9). It is rebuilt from its RTL, and its placement, clock tree and
+routing are new. The function, the ports, the pins and their order, the
+outline, the core, the macro places and the supply taps are those of release
+1.1, and the pins and outline are held by the sign-off command's frozen check
+against a start file of release 1.1's die, core and pins. Every hand-off view
+is rebuilt (section 11), and the power figures have changed (section 3.4).
 
 Function, ports and registers are given in the Cardigan-PLE specification and
 the Cardigan-PLE interface specification. This document gives what the chip
 team needs to place, supply, clock, time and test the block. Measured figures
-come from run 25, the whole sign-off run of commit dc3e7b8 (release 1.1),
-which rebuilt release 1.0.1 and then made the change on its routed database.
-Where a comparison is useful, the figures of release 1.0.1 are given beside
-them from run 22 (commit 021be6a). Figures of the parts that the change left
-as they were come from run 22 or from run 20 (commit 7119ced, release 1.0),
-whose routed layout run 22 rebuilt byte for byte, as the text names them.
+of release 1.2 come from run 34, the whole sign-off run of commit 3e522f7 on a
+clean checkout. Release 1.1 (runs 25 and 27) was release 1.0.1 with its
+macro enables held in shift, made as an engineering change on release
+1.0.1's routed database (run 22, commit 021be6a), which in turn kept the
+routed layout of release 1.0 (run 20, commit 7119ced). Figures of those runs
+are given only for comparison and are marked with their run. They describe
+the layout that release 1.2 replaces.
 
 .. table:: Main figures
 
@@ -45,18 +47,21 @@ whose routed layout run 22 rebuilt byte for byte, as the text names them.
    Die                       3,704.4 x 926.1 um (3.43 mm2)             fixed at RTL freeze
    Layers used               Metal1 to TopMetal1                       specification, section 9
    SRAM macros               16                                        specification, section 4
-   Standard cells            45,564, 728,792 um2 without fill          run 25, commit dc3e7b8
+   Standard cells            46,048, 738,060 um2 without fill          run 34
    Core clock ``clk``        115 MHz (8.695 ns)                        specification, section 6
    Ring clock ``ring_clk``   25 MHz (40 ns), asynchronous              specification, section 6
    Supply                    VDD and VSS, 1.2 V typical                the kit's corners
-   Power, step storm         50.30 mW, typical (estimate)              run 25, commit dc3e7b8
-   Power, scan shift         32.18 mW, typical, alternating data       run 25, commit dc3e7b8
-                             (estimate)
+   Power, step storm         39.75 mW, typical (estimate)              run 34
+   Power, scan shift         31.09 mW alternating, 22.23 mW            run 34
+                             pseudo-random, typical (estimate)
    ========================  ========================================  ==========================
 
-Release 1.0.1 had 45,532 standard cells (728,502 um2 without fill) and drew
-50.29 mW in the step storm, so the change moved the storm's power by 0.01 mW.
-Its scan shift power is compared with that of release 1.1 in section 3.4.
+Release 1.1 had 45,564 standard cells (728,792 um2 without fill) and drew
+50.30 mW in the step storm, and 32.18 and 23.39 mW in the alternating and
+pseudo-random scan shift windows (run 27). Release 1.2 adds 45 clock gates
+and draws 21% less in the step storm. In scan shift it draws 1.09 and
+1.16 mW less than release 1.1, but misses its targets of 30.28 and 21.71 mW
+(section 12).
 
 2. Outline and pins
 ===================
@@ -71,6 +76,9 @@ orientation N (R0). The core is inset in the die by one row at the north and
 south edges and by one site at the west and east edges, and runs from
 (0.48, 3.78) to (3,703.68, 922.32) um. The exact pin positions follow from the
 floorplan and are taken from the LEF abstract of the same rebuild (section 11).
+Release 1.2 keeps the die, the core and every pin shape, place and order of
+release 1.1, which sign-off's frozen check holds against release 1.1's start
+file.
 
 2.2 Signal pins
 ---------------
@@ -95,18 +103,20 @@ north and south edges are vertical shapes on Metal2 and Metal4.
    =====  ==========================================================  ====  ==============
 
 The pin placer chooses the order of the pins within each edge and the split
-between Metal2 and Metal4. In run 20 the north edge held 56 pins on Metal2
-and 10 on Metal4, and the south edge 54 on Metal2 and 12 on Metal4. Each pin
-was 0.20 x 0.72 um, and the LEF abstract of the same run gave the same counts.
+between Metal2 and Metal4. In run 34, as in run 20, the north edge holds 56
+pins on Metal2 and 10 on Metal4, and the south edge 54 on Metal2 and 12 on
+Metal4. Each pin is 0.20 x 0.72 um, and the LEF abstract of the same run gives
+the same counts.
 
 The pins are grouped where their logic lies. The sensor and force pins sit
 above and below the PD column at the east end of the macro row, within the
 x range of that column. West and east pins sit in the lower part of their
 edge, below the macro row, because the macros fill the upper part.
 
-The span of the pin centers along each edge in run 20 is given below (um).
+The span of the pin centers along each edge in run 34 is given below (um).
+It is the same as in run 20.
 
-.. table:: Pin spans along the edges, run 20
+.. table:: Pin spans along the edges, run 34
 
    =====  ====  ===================================
    Edge   Pins  Span of pin centers
@@ -135,7 +145,8 @@ same-net pitch of 32.48 um).
 
 The ten taps, as the floorplan places them in the fixed die and as the
 sign-off configuration feeds them, are listed below (centers, um). The LEF
-abstract and the analyses of runs 22 and 25 use exactly these taps.
+abstract and the analyses of run 34 use exactly these taps, as those of runs
+22 and 25 did.
 
 .. table:: Supply taps
 
@@ -165,36 +176,33 @@ specification does for the block's own vias, one cut carries at most 3.5 mA,
 so a fully cut tap carries 52 mA.
 
 The current of each tap at peak power and in the alternating scan shift
-window (section 3.4) is listed below. The drop reports sum it over the supply
-segments that leave each feed point. The storm's currents are those of run 22,
-and the shift currents are given for release 1.0.1 and release 1.1 from run
-27, which rebuilt both with the shift analysis of section 3.4. The taps of a
-rail add up to 41.91 mA in the step storm (50.29 mW at 1.2 V). In scan shift
-they add up to 26.82 mA (32.18 mW) in release 1.1, against 43.95 mA
-(52.74 mW) in release 1.0.1. The cuts are counted for the larger of the storm
-and the shift current of release 1.1.
+window (section 3.4) is listed below for run 34. The drop analysis sums it
+over the supply segments that leave each feed point. The taps of a rail add
+up to 33.12 mA in the step storm (39.75 mW at 1.2 V) and to 25.91 mA
+(31.09 mW) in scan shift. The cuts are counted for the larger of the two.
 
-.. table:: Tap currents (estimate, mA)
+.. table:: Tap currents, run 34 (estimate, mA)
 
-   ====  ======  ======  =======  =======  =======  =======  ===============
-   Site  VDD,    VSS,    VDD,     VSS,     VDD,     VSS,     TopVia2 cuts at
-         storm   storm   shift,   shift,   shift,   shift,   3.5 mA each
-                         1.0.1    1.0.1    1.1      1.1
-   ====  ======  ======  =======  =======  =======  =======  ===============
-   1     11.20   11.68   8.71     9.14     4.83     5.06     4
-   2     9.33    8.89    7.92     7.59     4.46     4.27     3
-   3     7.78    7.75    7.29     7.29     4.20     4.20     3
-   4     6.83    7.15    7.88     8.29     5.01     5.29     3
-   5     6.78    6.45    12.15    11.64    8.33     7.99     3
-   ====  ======  ======  =======  =======  =======  =======  ===============
+   ====  ======  ======  ======  ======  ===============
+   Site  VDD,    VSS,    VDD,    VSS,    TopVia2 cuts at
+         storm   storm   shift   shift   3.5 mA each
+   ====  ======  ======  ======  ======  ===============
+   1     9.93    10.33   4.80    5.03    3
+   2     7.75    7.40    4.29    4.11    3
+   3     6.32    6.27    3.95    3.96    2
+   4     4.80    5.01    4.77    5.04    2
+   5     4.33    4.12    8.10    7.77    3
+   ====  ======  ======  ======  ======  ===============
 
-Every tap therefore needs three or four cuts at the measured currents of
-release 1.1, as at the shift currents of release 1.0.1. The
-specification sizes the grid for every bank reading in every cycle (158 mA a
-rail, section 9.2 of the specification), which would give the busiest tap
-about 45 mA and 13 cuts. The chip grid must therefore place the full column
-of 15 cuts on every tap, with a TopMetal2 line at least 1.9 um wide over the
-whole 30 um of the tap.
+The storm's currents are highest at the west end and the shift currents at
+the east end. The layout of releases 1.0.1 and 1.1 showed the same, and its
+busiest tap carried 11.68 mA in the storm (site 1, VSS, run 22) and 8.33 mA
+in scan shift (site 5, VDD, release 1.1 in run 27). Every tap of release 1.2
+needs two or three cuts at its measured currents. The specification sizes the grid for every bank reading in every
+cycle (158 mA a rail, section 9.2 of the specification), which would give
+the busiest tap about 45 mA and 13 cuts. The chip grid must therefore place
+the full column of 15 cuts on every tap, with a TopMetal2 line at least
+1.9 um wide over the whole 30 um of the tap.
 
 Because the VDD and VSS taps of every site lie on one east-west line, a
 TopMetal2 line along the centerline would join them. The chip grid therefore
@@ -213,9 +221,9 @@ north-south lines centered on the VDD and VSS taps (16.24 um apart) keep
 of 11.24 um.
 
 The block draws nothing on TopMetal2, as the project's TopMetal2 check
-measured on the GDS of release 1.0.1 in run 22 and on that of release 1.1
-in run 25. The rule therefore concerns the chip's own shapes alone, and it is
-checked on the chip's merged GDS.
+measured on the GDS of release 1.2 in run 34, as on those of releases 1.0.1
+and 1.1 in runs 22 and 25. The rule therefore concerns the chip's own shapes
+alone, and it is checked on the chip's merged GDS.
 
 3.4 Drop and current density
 ----------------------------
@@ -235,9 +243,9 @@ the storm the read and write energy of every access is added at the
 scheduled rates of the specification (section 9.3). In scan shift every
 clock edge of a macro in the simulation is priced for the state of its
 enables, in place of the views' clock pin figure that the analysis gives.
-The figures of release 1.1 (run 25) are listed below beside those of release
-1.0.1, whose storm is that of run 22 and whose shift windows are those of
-run 27.
+The figures of release 1.2 (run 34) are listed below beside those of release
+1.1 (run 25). They rest on the kit's typical-only SRAM views and are
+estimates.
 
 .. table:: Supply figures of the block by workload (estimates)
 
@@ -245,86 +253,79 @@ run 27.
    Workload              Release  Power (mW)  SRAMs (mW)  Drop, VDD  Drop, VSS  Worst density of
                                                                                 derated
    ====================  =======  ==========  ==========  =========  =========  ==================
-   Step storm (func)     1.0.1    50.29       16.54       0.363%     0.354%     33.7% (Metal1)
+   Step storm (func)     1.2      39.75       16.54       0.320%     0.319%     33.0% (Metal1)
    Step storm (func)     1.1      50.30       16.54       0.363%     0.354%     33.7% (Metal1)
-   Shift, alternating    1.0.1    52.74       22.46       0.395%     0.373%     40.0% (Metal4)
+   Shift, alternating    1.2      31.09       0.01        0.290%     0.276%     30.7% (Metal1)
    Shift, alternating    1.1      32.18       1.90        0.292%     0.276%     31.5% (Metal1)
-   Shift, pseudo-random  1.0.1    42.02       20.31       0.300%     0.283%     30.7% (Metal4)
+   Shift, pseudo-random  1.2      22.23       0.01        0.204%     0.194%     22.6% (Metal1)
    Shift, pseudo-random  1.1      23.39       1.69        0.208%     0.196%     22.5% (Metal1)
    ====================  =======  ==========  ==========  =========  =========  ==================
 
-In release 1.0.1 the macros' clock pins drew 20.50 mW in the alternating
-window and 18.57 mW in the pseudo-random one. Release 1.1 holds the macros
-idle in shift, so their clock pins draw nothing, and the macros' share in
-scan shift is that of their data, bit-mask and address pins, which still
-toggle (section 12). Up to run 25 the shift analysis added the counted
-accesses on top of the views' clock pin figure and so counted them twice,
-which gave release 1.0.1 69.69 and 53.87 mW.
+Release 1.1 held the macros idle in shift, but their data, bit-mask and
+address pins still followed the scan registers and drew 1.90 and 1.69 mW.
+Release 1.2 holds those pins as well (section 9.2), and the macros draw
+0.01 mW in both windows. The clock network below the added gates, which are
+all open in shift, draws more than release 1.1's (section 12), so the shift
+power fell by only 1.09 and 1.16 mW.
 
 The current density check gives the worst density of every layer as a share
 of half the technology LEF's DC limit, against a bar of 70%. Its figures for
-each layer are listed below, for the storm and for scan shift in both
-releases. The storm's figures are those of run 22, the shift figures of
-release 1.0.1 those of run 27 and of release 1.1 those of run 25. Metal2 and
-Metal3 carry no supply wiring.
+each layer in run 34 are listed below. Metal2 and Metal3 carry no supply
+wiring.
 
-.. table:: Worst current density by layer, share of the derated limit (estimates)
+.. table:: Worst current density by layer, run 34, share of the derated limit (estimates)
 
-   ===========  ======  ============  ============  ==============  ==============
-   Layer        Step    Shift,        Shift,        Shift,          Shift,
-                storm   alternating,  alternating,  pseudo-random,  pseudo-random,
-                        1.0.1         1.1           1.0.1           1.1
-   ===========  ======  ============  ============  ==============  ==============
-   Metal1       33.7%   38.6%         31.5%         28.6%           22.5%
-   Via1 to 3    2.8%    2.0%          1.8%          1.5%            1.2%
-   Metal4       30.9%   40.0%         27.1%         30.7%           19.3%
-   Via4         13.2%   15.6%         10.6%         12.0%           7.5%
-   Metal5       26.6%   26.9%         18.5%         20.5%           13.2%
-   TopVia1      23.0%   26.7%         18.1%         20.5%           12.9%
-   TopMetal1    28.0%   29.1%         19.9%         22.4%           14.2%
-   ===========  ======  ============  ============  ==============  ==============
+   ===========  ===========  ============  ==============
+   Layer        Step storm   Shift,        Shift,
+                             alternating   pseudo-random
+   ===========  ===========  ============  ==============
+   Metal1       33.0%        30.7%         22.6%
+   Via1 to 3    2.7%         1.8%          1.3%
+   Metal4       25.7%        26.3%         18.6%
+   Via4         11.7%        10.3%         7.3%
+   Metal5       23.7%        18.1%         12.8%
+   TopVia1      20.4%        17.6%         12.4%
+   TopMetal1    24.7%        19.4%         13.7%
+   ===========  ===========  ============  ==============
 
-In the storm the worst drop lies at the west end of the core. In release
-1.0.1 the worst shift drop lay at the east end (on VDD, at the state memory
-at the east end of the macro row), and the densest Metal4, TopVia1 and
-TopMetal1 in shift sat at the east VDD tap. In release 1.1 the worst shift
-drop lies at the south-east corner of the core (on VDD, at (3,700.32, 7.56)
-um), and the east VDD tap still carries the largest tap current in shift
-(section 3.2).
+In the storm the worst drop lies at the west end of the core, and the densest
+Via4, Metal5, TopVia1 and TopMetal1 sit at the VSS tap of site 1. In scan
+shift the worst drop lies at the south-east corner of the core (on VDD, at
+(3,636.00, 15.54) um), and the densest Metal4, Via4, TopVia1 and TopMetal1
+sit at the VDD tap of site 5, which carries the largest tap current in shift
+(section 3.2). In release 1.1 the worst shift drop also lay at the
+south-east corner, and the same tap carried the largest shift current.
 
-The worst drop at the supply pins of the macros at both ends of the row is
-listed below, in the step storm (run 22) and in the alternating shift window
-of release 1.1 (run 25). The drop reports of section 11 give the drop at
-every macro for each workload.
+The worst drop at the supply pins of the macros at both ends of the row in
+run 34 is listed below. The step buffers' row gives the worse of the two.
 
-.. table:: Drop at the end macros (estimates, mV)
+.. table:: Drop at the end macros, run 34 (estimates, mV)
 
    ==============================  ===========  ===========  ===========  ===========
    Macro                           VDD, storm   VSS, storm   VDD, shift   VSS, shift
    ==============================  ===========  ===========  ===========  ===========
-   Step buffer, west end           3.99         3.89         1.64         1.63
-   Bank 0                          2.93         2.90         1.32         1.32
-   Bank 11                         1.69         1.68         1.88         1.87
-   State memory, east end          2.10         2.03         3.46         3.26
+   Step buffers, west end          3.63         3.71         1.75         1.77
+   Bank 0                          3.01         2.52         1.46         1.33
+   Bank 11                         1.02         1.02         1.80         1.80
+   State memory, east end          1.20         1.16         3.46         3.24
    ==============================  ===========  ===========  ===========  ===========
 
 The state memory at the east end sees more drop in scan shift than in the
 storm, because the shift current gathers at the east end of the core.
 
-Drop is linear in current, so the block's 0.363% at peak is 0.45% at 1.25
+Drop is linear in current, so the block's 0.320% at peak is 0.40% at 1.25
 times peak. The chip grid, from the chip's supply to the taps, may therefore
-drop at most 1.55% at 1.25 times peak power (1.24% at peak) for the sum to
-stay within 2%. In release 1.1 scan shift draws less than the step storm, and
-its 0.292% is 0.37% at 1.25 times the shift power, which leaves 1.63% to the
-chip grid in that mode. Release 1.0.1 drew slightly more in scan shift than
-in the storm, and its 0.395% in shift left 1.51% to the chip grid.
+drop at most 1.60% at 1.25 times peak power (1.28% at peak) for the sum to
+stay within 2%. Scan shift draws less than the step storm, and its 0.290% is
+0.36% at 1.25 times the shift power, which leaves 1.64% to the chip grid in
+that mode. Release 1.1's 0.363% at peak left 1.55% to the chip grid.
 
 4. Keep-outs and the top's layers
 =================================
 
 Metal1 to TopMetal1 over the whole die belong to the block. The LEF abstract
 obstructs each of these layers over the block's own metal, and the chip must
-not route on them inside the die. Every obstruction of run 22 lies inside the
+not route on them inside the die. Every obstruction of run 34 lies inside the
 die. Each pin is cut out of the obstruction of its layer, with a clearance of
 that layer's least spacing (0.21 um on Metal2 to Metal4, 1.64 um on TopMetal1)
 around its shape, and the block's own metal inside the clearance belongs to
@@ -380,35 +381,54 @@ is bounded to one core period inside the block.
 Each clock pin feeds a tree of its own. ``clk`` drives a Metal5 trunk along
 the channel with a balanced tree below it, and ``ring_clk`` drives a tree
 behind the ring clock mux. The specification's limits are 3.0 ns insertion and 0.6 ns
-skew at every corner. The arrival at the registers, counted from the clock
-pin, is listed below for function mode, from the timing tables of run 20 (ns).
+skew at every corner. The mean arrival at the registers, counted from the
+clock pin, is listed below for function mode, from sign-off timing of
+release 1.2 in run 34, beside release 1.1's from the timing tables of run 20
+(ns).
 
-.. table:: Clock arrival at the registers
+.. table:: Mean clock arrival at the registers
 
-   ==========  ========  =====  ========  =====  ======
-   Clock       Corner    Sinks  Earliest  Mean   Latest
-   ==========  ========  =====  ========  =====  ======
-   clk         slow      5,657  1.892     1.978  2.171
-   clk         typical   5,657  1.227     1.295  1.445
-   clk         fast      5,657  0.831     0.904  1.048
-   ring_clk    slow        241  1.589     1.604  1.681
-   ring_clk    typical     241  0.994     1.002  1.037
-   ring_clk    fast        241  0.656     0.661  0.680
-   ==========  ========  =====  ========  =====  ======
+   ==========  ========  =====  ===============  ===============
+   Clock       Corner    Sinks  Release 1.2,     Release 1.1,
+                                run 34           run 20
+   ==========  ========  =====  ===============  ===============
+   clk         slow      5,657  2.204            1.978
+   clk         typical   5,657  1.443            1.295
+   clk         fast      5,657  1.008            0.904
+   ring_clk    slow        241  1.728            1.604
+   ring_clk    typical     241  1.100            1.002
+   ring_clk    fast        241  0.748            0.661
+   ==========  ========  =====  ===============  ===============
 
-The macros' clock pins arrive earlier than the registers. Over registers and
-macro clock pins together, the project's clock check of the same layout, on
-the flow's own extraction, read 1.679 to 2.111 ns on ``clk`` at the slow
-corner (skew 0.432 ns), the same in function mode and in scan shift. The
-registers on port paths lie within 0.19 ns of the mean arrival of their clock
-in every mode and corner, and the clock-pin slew is at most 63.5 ps at the
-typical corner (limit 150 ps).
+The project's clock check of the same layout, on the flow's own extraction,
+reads the arrival over the registers and the macros' clock pins together. Its
+figures for function mode in run 34 are listed below (ns). Scan shift gives
+the same figures on ``clk``.
+
+.. table:: Clock insertion and skew, run 34
+
+   ==========  ========  =====  ========  ======  =====
+   Clock       Corner    Sinks  Earliest  Latest  Skew
+   ==========  ========  =====  ========  ======  =====
+   clk         slow      5,675  1.895     2.298   0.403
+   clk         typical   5,675  1.221     1.464   0.243
+   clk         fast      5,675  0.832     0.989   0.157
+   ring_clk    slow        241  1.651     1.744   0.093
+   ring_clk    typical     241  1.042     1.099   0.057
+   ring_clk    fast        241  0.700     0.736   0.036
+   ==========  ========  =====  ========  ======  =====
+
+In release 1.1 (run 20) the same check read 1.679 to 2.111 ns on ``clk`` at
+the slow corner (skew 0.432 ns). In run 34 the registers on port paths lie
+within 0.130 ns of the mean arrival of their clock in every mode and corner,
+and the clock-pin slew is at most 56.6 ps at the typical corner (limit
+150 ps).
 
 The ``clk`` trunk, from the clock pin to the first branch, is drawn at 0.4 um
 on Metal2 to Metal5, twice the least width, apart from tapers at the pins. Its
-largest segment current in run 20 was 24.2 uA, 17.3% of the bar (70% of the
-derated limit) on a single via cut, as the clock trunk report of section 11
-gives.
+largest segment current in run 34 is 23.6 uA, 16.8% of the bar (70% of the
+derated limit) on a single Via4 cut, as the project's trunk check reports
+from the routed layout.
 
 The port budgets of section 6 count from the mean arrival in this table.
 The timing models of section 11 carry the arrival in their arcs, so a chip
@@ -427,36 +447,38 @@ input must not change before the mean arrival, and the chip's capture of an
 output must not need it held past the mean arrival.
 
 The budgets of function mode, and the worst setup slack over each group in
-run 20 at the slow corner, are listed below (ns).
+sign-off timing of run 34 at the slow corner, are listed below (ns).
 
 .. table:: Port budgets, function mode
 
    ===========================================  =====  ========  ======  ======  ===========
    Ports                                        Edge   Clock     Input   Output  Setup slack
    ===========================================  =====  ========  ======  ======  ===========
-   ``sense_valid``, ``sense_data``              north  clk       3.1     none    1.680
-   ``sense_tick``                               north  clk       none    3.1     3.554
-   ``force_*``                                  south  clk       none    3.5     3.714
-   ``cmd_valid``, ``cmd_last``, ``cmd_data``    west   clk       4.6     none    0.947
-   ``cmd_ready``                                west   clk       none    4.6     1.331
-   ``ring_in_*``                                west   ring_clk  16.0    none    13.955
-   ``ring_out_*``                               east   ring_clk  none    16.0    20.967
-   ``scan_in``                                  west   clk       3.478   none    1.880
-   ``scan_out``                                 west   clk       none    3.478   1.470
+   ``sense_valid``, ``sense_data``              north  clk       3.1     none    2.855
+   ``sense_tick``                               north  clk       none    3.1     3.869
+   ``force_*``                                  south  clk       none    3.5     3.749
+   ``cmd_valid``, ``cmd_last``, ``cmd_data``    west   clk       4.6     none    1.475
+   ``cmd_ready``                                west   clk       none    4.6     1.538
+   ``ring_in_*``                                west   ring_clk  16.0    none    10.808
+   ``ring_out_*``                               east   ring_clk  none    16.0    21.076
+   ``scan_in``                                  west   clk       3.478   none    1.940
+   ``scan_out``                                 west   clk       none    3.478   1.859
    ===========================================  =====  ========  ======  ======  ===========
 
 The scan budgets in function mode are 40% of the core period. In scan shift
 mode every port has 16.0 ns each way, 40% of the 40 ns shift period. Every
 input was timed with an ``sg13g2_buf_4`` driving it, and every output with a
-load of 20 fF. Hold passed at every port, mode and corner, by 0.113 ns at
-least (the sensor inputs at the fast corner).
+load of 20 fF. Hold passed at every port, mode and corner, by 0.139 ns at
+least (the sensor inputs at the fast corner). The worst setup path of the
+sensor inputs runs from ``sense_valid`` to the enable of the sample data
+gate (specification, section 6.1).
 
 The resets have no budget. ``rst_n`` and ``ring_rst_n`` reach only the clear
 pins of the reset synchronizers, within one core period (8.695 ns) of the pin.
 ``test_mode`` and ``scan_en`` are held constant in each mode and are not
 timed, so the chip changes them only while the clocks are stopped or with
-time to settle before the next edge. In release 1.1 ``scan_en`` also holds
-the macro enables, and section 9.2 gives its timing into them.
+time to settle before the next edge. ``scan_en`` is also the test enable of
+every clock gate and holds every macro input in shift (section 9.2).
 
 7. Resets and start-up
 ======================
@@ -525,23 +547,26 @@ up to 16 ns after that arrival. The budgets alone therefore do not close a
 hop between two blocks, since one block may drive its output as late as
 23 ns while the next is only sure to take its input until 16 ns, and a hop is
 closed on the blocks' measured delays. From the setup slack of section 6 at the slow corner, a
-block drives ``ring_out_*`` about 2.0 ns after its mean arrival
-(40 - 1.0 - 16 - 20.97) and takes ``ring_in_*`` up to about 30.0 ns after it
-(16 + 13.96), with the specification's 1.0 ns of setup uncertainty already
+block drives ``ring_out_*`` about 1.9 ns after its mean arrival
+(40 - 1.0 - 16 - 21.08) and takes ``ring_in_*`` up to about 26.8 ns after it
+(16 + 10.81), with the specification's 1.0 ns of setup uncertainty already
 taken out. The block's side of a hop is listed below (ns), with the arrival
 of section 5.2.
 
-.. table:: The block's side of a ring hop, run 20
+.. table:: The block's side of a ring hop, run 34
 
    ==================================================  ======  =====  ============
    Figure                                              Budget  Slow   Fast
    ==================================================  ======  =====  ============
-   ``ring_clk`` pin to the mean arrival                none    1.604  0.661
-   Mean arrival to ``ring_out_*`` valid, latest        23.0    2.0    timing model
-   Mean arrival to ``ring_in_*`` at the pins, latest   16.0    30.0   timing model
+   ``ring_clk`` pin to the mean arrival                none    1.728  0.748
+   Mean arrival to ``ring_out_*`` valid, latest        23.0    1.9    timing model
+   Mean arrival to ``ring_in_*`` at the pins, latest   16.0    26.8   timing model
    ==================================================  ======  =====  ============
 
-At the slow corner a hop therefore leaves about 28 ns (30.0 - 2.0) to the
+Release 1.1 drove ``ring_out_*`` 2.0 ns after its mean arrival and took
+``ring_in_*`` up to 30.0 ns after it (run 20), so a hop between two blocks of
+release 1.2 has about 3 ns less than one between two of release 1.1. At the
+slow corner a hop therefore leaves about 25 ns (26.8 - 1.9) to the
 chips and the board. The chip team must hold the following on every hop
 between two chips, and on the two hops at the host with the host's own
 figures in place of a block's:
@@ -549,7 +574,7 @@ figures in place of a block's:
 * Setup. The delay from the ``ring_out_*`` pins of one block to the
   ``ring_in_*`` pins of the next, plus the time by which ``ring_clk`` reaches
   the next block's registers earlier than this block's, must stay within
-  about 28 ns. Jitter between the two chips beyond the 1.0 ns uncertainty
+  about 25 ns. Jitter between the two chips beyond the 1.0 ns uncertainty
   comes off that figure.
 * Hold. The shortest delay of the same path must exceed the time by which
   ``ring_clk`` reaches the next block's registers later than this block's.
@@ -559,7 +584,7 @@ figures in place of a block's:
 * Clock. The arrival at a block's registers is the sum of the board's delay
   to the chip, the chip's own path from its pad to the block's ``ring_clk``
   pin, and the block's insertion in the table. Two chips at opposite corners
-  differ by up to 0.94 ns in the block's insertion alone, and the setup and
+  differ by up to 0.98 ns in the block's insertion alone, and the setup and
   hold terms above must include that difference.
 
 The chip team times every hop at the slow and fast corners with the timing
@@ -582,8 +607,9 @@ Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The chains are
 stitched by location after placement, so the order of the registers in each
 chain is taken from the netlist of the same rebuild. Every chain ends on a
 ``clk`` register that is no synchronizer's first stage, because function
-mode times ``scan_out`` against ``clk``. The chain lengths of run 20 are
-listed below. Release 1.1 keeps them.
+mode times ``scan_out`` against ``clk``. The chain lengths of run 34 are
+listed below. They are those of release 1.1, because release 1.2 adds no
+register.
 
 .. table:: Scan chains
 
@@ -606,64 +632,71 @@ clock, and the scan flops' setup and hold checks on ``D`` do not depend on
 ``scan_en`` in the cells' Liberty, so they are timed with ``scan_en`` held at
 1 as well. Capture at a higher speed than 25 MHz is not timed. The SRAM
 macros are not in the chains (section 10), and their inputs are not timed in
-capture in release 1.1 (section 9.2).
+capture (section 9.2).
 
-9.2 Macros in scan shift
-------------------------
+9.2 Clock gates and macros in scan shift
+----------------------------------------
 
-In release 1.1 the enables of every SRAM macro are held inactive while
-``scan_en`` is high. The macros therefore neither read nor write in any shift
-cycle, and they keep their contents across shift. In capture cycles
-(``scan_en`` low) the enables follow the logic as in release 1.0.1, and
+While ``scan_en`` is high every clock gate is open through its test enable,
+so every register is clocked in every shift cycle. The SRAM wrappers hold the
+memory, write and read enables of every macro inactive, so the macros neither
+read nor write in any shift cycle and keep their contents across shift. Every
+other macro input is held constant as well: the ring write data at the ring
+bridge, the command beat data at the receiver's beat register, and each
+address and the state memory's write data and bit mask at the macro's port
+select, which gives 0 while ``scan_en`` is high (specification, section 6.5).
+The clock pins run. In capture cycles (``scan_en`` low) the gates follow
+their enables and the macro pins follow the logic as in release 1.1, and
 function mode is unchanged.
 
-The enables pass hold gates (``sg13g2_nor2b_1``, whose output is the enable
-and not ``scan_en``), each placed beside the first enable pin that it feeds
-and driven from the scan enable's buffer tree. The 50 live enable pins are the
-memory, write and read enables of the twelve banks and of the gains and state
-memories, and those of both ports of the two step buffers. They are served by
-32 gates, because the write enables of each bank pair share one gate and the
-two step buffers share one gate a port. Six read enables (banks 1, 4, 10 and
-11, gains and state) come from logic that already takes the memory enable of
-their macro, and that logic now takes the held memory enable, so they need no
-gate of their own. The step buffers' enables that are tied low (``A_REN`` and
-``B_WEN``) stay tied.
+The project's scan shift simulation of the final netlist checks, in every
+shift cycle of every pattern, that no macro enable is active, that every data,
+bit-mask and address pin of every macro holds its value, and that every one
+of the 54 clock gate cells pulses at every shift edge of ``clk``. It also
+checks that the memory enable of every macro is asserted in the capture
+cycles. In run 34 no macro enable was active in 14,892 shift cycles, no data,
+bit-mask or address pin of the 16 macros moved in any of the 14,875 shift
+cycles compared, every gate pulsed at each of the 14,892 shift edges, and
+every macro was enabled in the capture cycles of 16 rounds.
 
-The scan shift simulation of the final netlist of release 1.1 also checks the
-macro enables. In run 25 it found every chain clean, no macro enable active
-in 14,892 shift cycles, and the memory enable of every macro asserted in the
-capture cycles of 16 rounds. The same simulation fails on the final netlist
-of release 1.0.1, in which all 50 live enable pins are active in shift.
-Equivalence checking proved the final netlist of release 1.1, in function
-mode with ``scan_en`` held low, equal to the changed RTL and to the RTL of
-release 1.0.1.
+Equivalence checking proved the final netlist of run 34, with ``scan_en``
+held low, equal to the RTL of release 1.1 with the group gates taken as
+enables. Sign-off compared the same netlist with the RTL of release 1.2 with
+``scan_en`` held low as well. It proved every output, register clock, reset
+and macro input, and 5,563 of the 5,898 registers' next states, and the
+remaining 335 compare points, in the lanes' partial product registers, rest
+on 64 random runs of 20,000 cycles without a difference.
 
 Sign-off holds ``scan_en`` by case analysis in both modes (0 in function
-mode, 1 in scan shift), so the hold gates are constant in sign-off timing.
-The paths from ``scan_en`` to the 50 live enable pins are timed by the
-project's own check instead. It releases ``scan_en`` in shift mode, at the
-40 ns shift period, with the shift input budget on ``scan_en`` (16 ns at
-most, 0 at least), on the parasitics of the sign-off run. Its worst slacks
-in run 25 are listed below (ns).
+mode, 1 in scan shift), so the holds and the gates' test enables are
+constant in sign-off timing. The paths from ``scan_en`` to the held macro
+inputs are timed by the project's own check instead, which releases
+``scan_en`` in shift mode at the 40 ns shift period, with the shift input
+budget on ``scan_en`` (16 ns at most, 0 at least), on the parasitics of the
+sign-off run. It covers every live enable, address, data and bit-mask pin of
+the 16 macros (1,230 pins), and the pins tied in the RTL are listed as tied.
+Its worst slacks in run 34 are listed below (ns).
 
-.. table:: Timing of scan_en into the macro enables, shift mode
+.. table:: Timing of scan_en into the held macro inputs, shift mode, run 34
 
-   ======  ========  =======
-   Corner  Setup     Hold
-   ======  ========  =======
-   slow    +13.272   +2.294
-   fast    +19.812   +0.760
-   ======  ========  =======
+   ==============================  =====  ======  =======  ======  ======
+   Pins                            Live   Slow,   Slow,    Fast,   Fast,
+                                          setup   hold     setup   hold
+   ==============================  =====  ======  =======  ======  ======
+   Memory, write, read enables     50     11.843  1.558    19.132  0.542
+   Addresses                       156    10.875  3.619    18.824  1.276
+   Data                            960    11.216  4.331    19.185  1.444
+   State memory bit mask           64     13.880  6.564    20.147  2.273
+   ==============================  =====  ======  =======  ======  ======
 
 A ``scan_en`` that reaches its pin within the shift input budget therefore
-meets the macros' enable checks, both where it falls for capture and where it
-rises for shift.
+meets the macros' input checks, both where it falls for capture and where it
+rises for shift. Release 1.1 timed only the enables, with worst slacks of
+13.272 ns setup and 2.294 ns hold at the slow corner (run 25).
 
 The macros' views condition their input checks on the enables. In shift mode
-the enables are held at 0, so these checks have no path there. The hold
-class from registers to the macros, +0.087 ns in shift mode in release 1.0.1,
-has no path in release 1.1. The same paths are timed in function mode at
-the core period.
+the enables are held at 0, so these checks have no path there. The same
+paths are timed in function mode at the core period.
 
 10. Production test of the SRAMs
 ================================
@@ -675,10 +708,9 @@ memory spaces (interface specification, section 7.6) and the memory clear
 that follows every core reset, which writes zero to every word of all 16
 macros. Running that test in production is the chip team's task.
 
-In release 1.1 the macros are idle in every shift cycle (section 9.2). They
-neither read nor write and keep their contents across shift, so a scan test
-can change them only in its capture cycles, which enable them as in release
-1.0.1.
+The macros are idle in every shift cycle (section 9.2). They neither read
+nor write and keep their contents across shift, so a scan test can change
+them only in its capture cycles, which enable them as in release 1.0.1.
 
 The access that each macro group offers is listed below.
 
@@ -712,9 +744,12 @@ timing margins and the words not reached are not covered.
 ``make handoff`` builds the views into ``build/ple/handoff/`` from the final
 routed database of the same rebuild, and reads each of them back against
 that database. It also writes the supply and clock trunk reports there.
-``make signoff`` builds the views of release 1.1 in the same way into
-``build/eco1/handoff/``, from the routed database of the change, after those
-of release 1.0.1. The views and what they cover are listed below.
+``make signoff`` builds them in the same way after sign-off. Release 1.2
+rebuilds every view: GDS, LEF abstract, timing models, netlists, SPEF and
+SDC. Release 1.1's engineering change build and its views
+(``build/eco1/handoff/``) no longer exist. A chip that still needs the views
+of release 1.1.1 rebuilds them by ``make signoff`` on a checkout of commit
+a1500cc. The views and what they cover are listed below.
 
 .. table:: Hand-off views
 
@@ -744,36 +779,41 @@ of release 1.0.1. The views and what they cover are listed below.
                                              ``clk`` trunk, from the routed layout
    ================  ======================  =================================================
 
-The views of release 1.1, which ``make signoff`` wrote in run 25, are listed
-below with their sizes, beside those of release 1.0.1 in run 22.
+The views of release 1.2, which ``make signoff`` wrote in run 34, are listed
+below with their sizes, beside those of release 1.1 in run 25.
 
 .. table:: Hand-off views by release, sizes in bytes
 
    =================  ==============  ==============
-   File                Release 1.0.1     Release 1.1
-                            (run 22)        (run 25)
+   File                  Release 1.2     Release 1.1
+                            (run 34)        (run 25)
    =================  ==============  ==============
-   ``ple.gds``            72,036,674      72,073,740
-   ``ple.lef``               389,877         389,619
-   ``ple.v``               5,954,916       5,959,838
-   ``ple_lvs.v``           9,957,603       9,962,719
-   ``ple_slow.lib``          812,841         812,758
-   ``ple_fast.lib``          801,378         801,313
-   ``ple_slow.spef``      81,048,277      81,126,295
-   ``ple_fast.spef``      81,048,287      81,126,293
-   ``ple_func.sdc``          111,970         111,970
-   ``ple_shift.sdc``         106,867         106,867
+   ``ple.gds``            73,943,468      72,073,740
+   ``ple.lef``               369,466         389,619
+   ``ple.v``               6,002,678       5,959,838
+   ``ple_lvs.v``           9,993,833       9,962,719
+   ``ple_slow.lib``          804,349         812,758
+   ``ple_fast.lib``          805,996         801,313
+   ``ple_slow.spef``      84,184,088      81,126,295
+   ``ple_fast.spef``      84,184,002      81,126,293
+   ``ple_func.sdc``          111,684         111,970
+   ``ple_shift.sdc``         112,037         106,867
    =================  ==============  ==============
 
-The change leaves the pins, the outline and the supply taps as they were,
-and both SDC files are the same byte for byte. The LEF abstract differs only
-in a few obstruction rectangles where rerouted wires lie (28 lines of
-difference). The netlists gain the 32 hold gates and their nets, and the GDS
-and the SPEF files hold the added gates and the rerouted nets (115 nets, as
-the sign-off command counts them). The timing models' tables move by at most
-2.9 ps at the slow corner and 0.9 ps at the fast corner, because of the
-rerouted neighbours and the added loads on ``scan_en``, and no arc is added or
-removed.
+In run 34 ``make handoff`` built and read back every view, but stopped at the
+failed shift power check (section 12) before it wrote the drop, current
+density and clock trunk reports into the hand-off folder and before the
+trial top. The figures of sections 3 and 5.2 come from the same analyses of
+run 34: the sign-off run's static analysis of the storm, the shift power
+check's analysis of both shift windows and the project's trunk check. The
+trial top was run on the abstract of run 34 by ``make handoff-trial-top``.
+
+Release 1.2 leaves the ports, the pins, the outline and the supply taps as
+they were in release 1.1, and the constraints are unchanged. Its placement,
+clock tree and routing are new, so the LEF abstract's obstructions, the
+netlists, the SPEF files, the GDS, the timing models' tables and the resolved
+hand-off constraints all differ from release 1.1's, and the chip must take
+all of them together from one rebuild.
 
 The corners of the views are those of sign-off timing, listed below. The
 typical corner was used by sign-off for the clock-pin slew limit and for
@@ -792,11 +832,12 @@ power, and has no hand-off view.
 The timing models cover function mode. Scan shift is timed at the chip from
 the netlist, the SPEF and ``ple_shift.sdc``.
 
-Every view of release 1.0.1 in run 22 and of release 1.1 in run 25 was read
-back, and every read-back passed. A failed or unrun read-back fails
-``make handoff``. The checks and their results in run 22 are listed below.
+Every view of release 1.2 in run 34 was read back, and every read-back
+passed, as for release 1.0.1 in run 22 and release 1.1 in run 25. A failed
+or unrun read-back fails ``make handoff``. The checks and their results in
+run 34 are listed below.
 
-.. table:: Read-back of the hand-off views, run 22
+.. table:: Read-back of the hand-off views, run 34
 
    ==================  ===============================================  ==========  ==============================
    Check               Compared                                         Tolerance   Result
@@ -809,39 +850,38 @@ back, and every read-back passed. A failed or unrun read-back fails
                        spacing, against the obstructions of its layer
    Antenna data        gate and diffusion area of every signal pin      1e-4 um2    matched on 154 inputs and
                        against the cells that its net reaches                       85 outputs
-   LVS netlist         cells by master against the DEF                  exact       90,926 cells of 59 masters
+   LVS netlist         cells by master against the DEF                  exact       90,975 cells of 61 masters
                                                                                     on both sides
    Netlist, SPEF, SDC  worst slack and TNS, setup and hold, both modes  1 ps        0.00 ps difference
                        and corners, in a fresh timer against the
                        database
-   Timing models       slack at every port against the routed block,    10 ps       largest difference 5.13 ps
+   Timing models       slack at every port against the routed block,    10 ps       largest difference 5.84 ps
                        both corners                                                 (``scan_out[4]``, clock to
                                                                                     output, slow)
    ==================  ===============================================  ==========  ==============================
 
-The worst slack with the hand-off views of run 22, equal to that of the
+The worst slack with the hand-off views of run 34, equal to that of the
 database, is given below (ns).
 
-.. table:: Worst slack with the hand-off views, run 22
+.. table:: Worst slack with the hand-off views, run 34
 
    ======  =====  =======  ======
    Corner  Mode   Setup    Hold
    ======  =====  =======  ======
-   slow    func   0.554    0.258
-   slow    shift  14.489   0.262
-   fast    func   2.605    0.060
-   fast    shift  20.161   0.060
+   slow    func   0.339    0.196
+   slow    shift  11.269   0.252
+   fast    func   2.787    0.070
+   fast    shift  19.077   0.070
    ======  =====  =======  ======
 
-Sign-off timing of the same layout gave 0.700 ns setup (function mode,
-slow) and 0.061 ns hold (fast, on an internal scan path). Release 1.1 gave
-the same worst slacks in run 25, with 14.664 ns setup (slow) and 0.061 ns
-hold (fast) in scan shift as in release 1.0.1. The hand-off SPEF is
-extracted with the kit's own rules and the cut layers' resistance, as
-sign-off extracts, and the views read hold within 1 ps of sign-off. The
-hand-off SDC refers the port budgets of ``clk`` to one register for both
-corners, while sign-off resolves it in each corner's session, so the views
-read setup 0.146 ns lower than sign-off, on the pessimistic side.
+Sign-off timing of the same layout gave 0.527 ns setup (function mode, slow,
+inside a lane) and 0.063 ns hold (function mode, fast, from a register to a
+data pin of the state memory), and 11.473 ns setup (slow) and 0.063 ns hold
+(fast, on an internal scan path) in scan shift. The views agree with the
+flow's own timing of the routed database, which reads setup 0.188 ns lower
+than sign-off at the slow corner, on the pessimistic side, and hold 0.007 ns
+higher at the fast corner. Release 1.1 gave 0.700 ns setup and 0.061 ns hold
+in sign-off (run 25).
 
 The abstract is also placed in a trial top with a margin of 30.24 um, where
 each of its 239 signal pins is routed to a port on the same side, on Metal1
@@ -851,16 +891,13 @@ listed below.
 
 .. table:: Trial top on the abstract
 
-   ==================  =========================  ===============  =======  ========
-   Abstract            Access points              East pins        Markers  Unjoined
-   ==================  =========================  ===============  =======  ========
-   Release 1.0.1       5,034, at least 11 a pin   13 to 38 a pin   0        0
-   Release 1.0         3,586, at least 6 a pin    6 to 11 a pin    0        0
-   ==================  =========================  ===============  =======  ========
-
-The figures of release 1.0.1 are those of run 22. In run 25 the abstract of
-release 1.1 gave the same access points (5,034, at least 11 a pin), no marker
-and no unjoined net.
+   ==================  ===========  =========================  =======  ========
+   Abstract            Run          Access points              Markers  Unjoined
+   ==================  ===========  =========================  =======  ========
+   Release 1.2         34           5,028, at least 11 a pin   0        0
+   Release 1.1         25           5,034, at least 11 a pin   0        0
+   Release 1.0         20           3,586, at least 6 a pin    0        0
+   ==================  ===========  =========================  =======  ========
 
 The router takes an obstruction over a pin's own shape as part of the pin, so
 the abstract of release 1.0 routed clean as well, although it covered every
@@ -882,8 +919,8 @@ where it gives them.
    tap currents                    read or write energy added at the scheduled rates in
                                    the storm (16 macros, 15.05 mW), with every clock edge
                                    counted in scan shift and priced for its enables'
-                                   state (no access in release 1.1), and the typical
-                                   corner only (1.20 V, 25 C)
+                                   state (no access from release 1.1 on), and the
+                                   typical corner only (1.20 V, 25 C)
    Slow and fast timing, SPEF,     nominal-only extraction rules, with capacitance scaled by
    timing models                   1.12 and 0.88 and resistance unscaled
    Fast timing, fast model         SRAM views characterized at -55 C, cells at -40 C
@@ -896,39 +933,44 @@ the storm). The supply figures of section 3 therefore add each macro's read
 and write energy at its access rate, as the specification derives in its
 section 9.3. In the storm the rates are those of the schedule, with a product
 taken as running without a gap, which lie above the rates that the
-testbench's storm shows (12.18 mW against 15.05 mW added), in release 1.1 as
-in release 1.0.1. In scan shift every clock edge of a macro is counted in the
-simulation dump and priced for the state of its enables, in place of the
-views' clock pin figure, and release 1.1 makes no access.
+testbench's storm shows (12.18 mW against 15.05 mW added in run 34, as in
+release 1.1).
+In scan shift every clock edge of a macro is counted in the simulation dump
+and priced for the state of its enables, in place of the views' clock pin
+figure, and releases 1.1 and 1.2 make no access.
 
 In release 1.0.1 scan shift drew more power than the step storm, 52.74 mW in
 the alternating window (run 27) against 50.29 mW, because the SRAM enables
 followed the shifted data and the macros read or wrote in half of the shift
-cycles or more. Release 1.1 closes this point. Its macros are idle in shift,
-and the alternating window draws 32.18 mW against 50.30 mW in the storm
-(run 25). The step storm is the peak power of the specification, and
-section 3 gives the supply figures of both modes.
+cycles or more. Release 1.1 held the enables, and its alternating window drew
+32.18 mW against 50.30 mW in the storm (run 25). Release 1.2 draws 31.09 mW
+in that window against 39.75 mW in the storm (run 34). The step storm is the
+peak power of the specification, and section 3 gives the supply figures of
+both modes.
 
-Release 1.1 was to lower the power of each shift window below that of release
-1.0.1 by at least the macros' whole share of that window in release 1.0.1.
-This is not met. In run 27 the macros' power fell by 20.56 mW in the
-alternating window and by 18.62 mW in the pseudo-random one, against shares
-of 22.46 and 20.31 mW, while the logic outside the macros draws what it drew
-before (30.28 mW in the alternating window). The remaining 1.90 and 1.69 mW
-is drawn by the macros' data, bit-mask and address pins. The hold gates stop
-the enables only, so these pins still follow the scan registers in shift,
-and the kit's views charge their transitions with ``MEN`` low (0.232 pJ on a
-rising and 0.098 pJ on a falling data or bit-mask pin). The data pins draw
-1.70 mW of the 1.90 mW, the bit-mask pins 0.19 mW and the address pins
-0.01 mW. With the enables held the clock pins draw nothing. The project's
-check of the shift power fails on this, and the miss is left open.
+Release 1.1 missed its shift target, a fall of at least the macros' whole
+share of release 1.0.1 in each window, by the 1.90 and 1.69 mW that the
+macros' data, bit-mask and address pins still drew while they followed the
+scan registers. Release 1.2 holds those pins in shift (section 9.2), and its
+targets are 30.28 mW in the alternating window and 21.71 mW in the
+pseudo-random one, which the project's shift power check holds on the final
+layout. In run 34 the macros draw 0.01 mW in both windows, but the windows
+come to 31.09 and 22.23 mW, 0.81 and 0.52 mW above the targets, and the check
+fails. The clock network, from the trunk through the 54 gates, all open in
+shift, to the registers' clock pins, draws 3.67 mW in the alternating window
+against release 1.1's 2.59 mW (run 27). Each register group is spread over
+its unit's area, so every gate's subtree spans that area again, and the tree
+adds delay cells to balance the small subtrees against the large
+(specification, section 6.6). The miss stands as the pending row
+``ple-shift-power`` with its figures and cause, and the block is not signed
+off while it stands.
 
 The extracted timing is taken from the routed database, which does not hold
 the fill of the GDS. With the fill added as grounded wires, the pessimistic
-bound of floating fill, one timing pass of run 22 lost 0.094 ns of setup at
-the slow corner and 0.004 ns of hold, which the sign-off margins of +0.700 ns
-and +0.061 ns cover. The fill timing check passed on release 1.1 in run 25
-as well.
+bound of floating fill, the fill timing check of run 34 lost 0.080 ns of
+setup at the slow corner in function mode and 0.194 ns in scan shift, and
+hold moved by 0.005 ns at most, which the sign-off margins of +0.527 ns and
++0.063 ns cover.
 
 The following were not checked at the block, or fail, and are left open:
 
@@ -940,9 +982,8 @@ The following were not checked at the block, or fail, and are left open:
   models and its own pad, package, board and clock delays (section 8).
 * The inside of the SRAM macros, which DRC and LVS take as black boxes.
 * The SRAMs' own power at corners other than the typical one.
-* The lowering of the shift power in release 1.1, which falls short of the
-  macros' share of release 1.0.1 by the power of their data, bit-mask and
-  address pins (1.90 mW in the alternating window, 1.69 mW in the
-  pseudo-random one).
 * The macros' clocks, which still run in scan shift, where they draw no
-  power with the enables held.
+  power with every input held.
+* The scan shift power targets, missed in run 34 and listed as a pending row.
+* The drop, current density and clock trunk reports of the hand-off folder,
+  which ``make handoff`` did not write in run 34 (section 11).

@@ -107,13 +107,13 @@ While ``rst_n`` is low and until the core is ready:
 * ``cmd_ready``, ``sense_tick``, ``force_valid`` and ``force_first`` are low,
   and ``force_data`` is zero.
 * Samples on ``sense_valid`` are discarded.
-* Every ring access to a core space (section 6.3) is refused.
+* Every ring access to a core space (section 7.6) is refused.
 * The ring keeps forwarding bytes, and ring-local registers keep their values.
 
 After the internal core reset ends, the memory clear writes zero to every word of
 all 16 macros, one address per cycle for 512 cycles. The core is ready
 (``core_ready`` = 1) from the end of the clear, at most 520 clk cycles after
-``rst_n`` rises. The core registers (section 7) return to their reset values,
+``rst_n`` rises. The core registers (section 8.2) return to their reset values,
 so the loop and frame enables are clear: ``cmd_ready`` stays low until the host
 sets ``frame_enable``, which it does after loading the actuator base, gains and
 coefficients. The reset therefore loses every frame in flight, the staged
@@ -127,7 +127,7 @@ the ring-local counters clear. ``ring_out_frame`` is low during the reset. After
 the reset ends, the node forwards frame low and zero data, and acts on nothing,
 until it has sampled ``ring_in_frame`` low once. It then forwards and acts
 normally from the next packet. A packet that was cut by the reset appears
-downstream as a packet cut short (section 6.5).
+downstream as a packet cut short (section 7.5).
 
 The core keeps running: frames, products, the loop and the core registers are
 unaffected. A ring access that the core had started before the reset completes
@@ -172,7 +172,7 @@ frame B words 256 to 423. A buffer passes through the states free, filling,
 full, in product and applied. The receiver fills buffer A first after reset, and
 then takes the buffer that it did not fill last if that one is free, or else
 the other. A malformed frame counts as filled for this rule. A buffer is freed when the commit
-of its frame has read the own steps (section 5.4).
+of its frame has read the own steps (section 5.5).
 
 5. Loop schedule and feedforward
 ================================
@@ -192,7 +192,7 @@ is 0 at the first tick after the clear or after an alignment.
 5.2 Alignment
 -------------
 
-A write of ``C`` to the register ``align`` (section 7) loads
+A write of ``C`` to the register ``align`` (section 8.2) loads
 ``tick_count`` with ``((C mod 2300) + (H mod 2300)) mod 2300``, where ``H`` is
 the node's ``hop_offset``. The load takes effect at a core edge between 2
 and 8 clk cycles after the ring edge at which the write's last data byte is

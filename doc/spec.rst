@@ -254,14 +254,329 @@ In test mode the clock mux ``ple_clock_mux`` puts the ring domain on ``clk``,
 so the eight scan chains mix both domains without lockup latches. Chains are
 balanced within 5% of each other and stitched by location after global
 placement. Every chain ends on a ``clk`` register that is no synchronizer's
-first stage, because function mode times the scan outputs against ``clk``. Clock gates
-(``ple_clock_gate``) gate every lane, the PD pipeline, the receiver and the ring
-node, with the test enable on ``scan_en``.
+first stage, because function mode times the scan outputs against ``clk``.
 
-From release 1.1 each SRAM wrapper also holds its macro's memory, write and
-read enables inactive while ``scan_en`` is high, so the macros stay idle and
-keep their contents in every shift cycle. Capture cycles and function mode
-are unchanged.
+The clock is gated by register group, through 54 clock gates
+(``ple_clock_gate``) at one level, 53 on ``clk`` and the ring node's on the
+ring domain's clock (section 6.1). The test enable of every gate is
+``scan_en``, so every register is clocked in every shift cycle and every
+chain shifts. Each SRAM wrapper holds its macro's memory, write and read
+enables inactive while ``scan_en`` is high, and every other input of every
+macro is held constant in shift (section 6.5), so the macros stay idle, keep
+their contents and see no input move. Capture cycles and function mode are
+unchanged.
+
+6.1 Clock gating
+----------------
+
+A group of registers gets a clock gate of its own when it has at least eight
+bits and its gate saves more power in the step storm than the gate and the
+clock buffers below it cost in scan shift. Gates are never cascaded: every
+gate takes the ungated clock of its domain, and a group that a unit gate
+clocked in release 1.1 has that gate's enable in its own enable, ANDed in or
+implied by its terms. A group's enable is the OR of every condition under which any
+register of the group changes, so it covers loads, clears, restarts and the
+return of a pulse to 0. Valid, pending and one-cycle pulse flags stay out of
+the group gates unless their clearing condition is in the enable. Every
+enable also holds the inverse of its domain's internal reset, so every gate is
+open while that reset is asserted and no register depends on a clock edge to
+enter or leave reset. No enable has a path from ``scan_en`` other than the
+gate's own test pin, and none comes from the bank read data.
+
+An enable must settle before the clock reaches its gate, which is earlier than
+the group's registers by the tree below the gate. Every enable therefore
+leaves a register, or a few gates after one. The enables of the sample data
+and the beat data gates come from ``sense_valid`` and ``cmd_valid``, inside
+the input budgets of section 7.
+
+6.2 Gates
+---------
+
+The gates are listed below, with each gate's enable, the register bits behind
+it in the RTL and its enable duty in the step storm. The duty is the share of
+core cycles with the enable high in the storm window of the RTL simulation
+(39,100 cycles), and for the ring node's gate the share of ring cycles. The
+lane gates are instantiated in each of the six lanes (``l`` = 0 to 5) with
+the same bits and duty. Unit gates are marked (unit), and every enable also
+holds its domain's reset.
+
+.. table:: Clock gates
+
+   ==============================================  =================================================  ====  ======
+   Gate                                            Enable                                             Bits  Duty
+   ==============================================  =================================================  ====  ======
+   ``u_feedforward.g_lane[l].u_lane``
+   ``.u_clock_gate`` (unit)                        product running, or a ring access to the lane's    219   83.1%
+                                                   banks in progress
+   ``.u_word_gate``                                the lane's word slot, one cycle in four of a       134   20.6%
+                                                   product
+   ``.u_result_gate``                              last column of a row in the accumulator            44    0.1%
+   ``.u_ring_read_gate``                           capture stage of a ring read of the lane's banks   64    0.0%
+   ``u_feedforward``
+   ``.u_slot_sequence_gate``                       product start, and the last cycle of each slot     26    20.6%
+   ``.u_result_bus_gate``                          a row result or an own step sent on the result     71    0.9%
+                                                   bus
+   ``.u_ring_return_gate``                         a lane completes a ring access                     64    0.0%
+   ``u_pd``
+   ``.u_clock_gate`` (unit)                        tick, samples, pass, commit, results, staging,     25    19.1%
+                                                   memory reads or a ring access in progress
+   ``.u_sample_data_gate``                         ``sense_valid``                                    64    0.4%
+   ``.u_sample_buffer_gate``                       a beat accepted into the sample buffer             576   0.4%
+   ``.u_read_word_gate``                           a state or gains read in the cycle before          128   2.6%
+   ``.u_stage_1_gate``                             an actuator issued, or ``sense_tick``              29    1.6%
+   ``.u_stage_2_gate``                             stage 1 valid                                      23    1.6%
+   ``.u_stage_3_gate``                             stage 2 valid                                      138   1.6%
+   ``.u_stage_4_gate``                             stage 3 valid                                      175   1.6%
+   ``.u_stage_5_gate``                             stage 4 valid                                      138   1.6%
+   ``.u_stage_6_gate``                             stage 5 valid                                      106   1.6%
+   ``.u_stage_7_gate``                             stage 6 valid                                      60    1.6%
+   ``.u_stage_8_gate``                             stage 7 valid                                      22    1.6%
+   ``.u_force_gate``                               stage 8 valid                                      113   1.6%
+   ``.u_result_input_gate``                        a beat on the result bus                           71    0.9%
+   ``.u_commit_gate``                              apply, or the commit pass running                  276   3.5%
+   ``.u_fifo_gate``                                a row result pushed to staging                     93    0.7%
+   ``.u_ring_read_gate``                           capture stage of a ring read of either memory      64    0.0%
+   ``u_sequencer``
+   ``.u_schedule_gate``                            clear running, tick, alignment load, product end   38    0.1%
+                                                   or commit end
+   ``.u_access_gate``                              a core access from its request to its answer       187   0.0%
+   ``u_ring_bridge``
+   ``.u_request_gate``                             a new request taken from the ring half             84    0.0%
+   ``.u_response_gate``                            the answer of an access                            65    0.0%
+   ``u_receiver``
+   ``.u_clock_gate`` (unit)                        beats, reads, own steps, ring accesses and their   7     42.9%
+                                                   flags
+   ``.u_beat_gate``                                a beat accepted (``cmd_valid`` and ``cmd_ready``)  64    2.6%
+   ``.u_fill_gate``                                beat valid, product start, apply or buffer         18    2.6%
+                                                   release
+   ``.u_own_address_gate``                         an own-step request of the commit                  9     0.2%
+   ``.u_read_data_gate``                           a step buffer read in flight                       64    20.8%
+   ``u_ring_node``
+   ``.u_clock_gate`` (unit)                        ``ring_in_frame``, a packet in progress or an      221   0.0%
+                                                   access outstanding
+   ==============================================  =================================================  ====  ======
+
+The 45 group gates hold 4,218 register bits, which synthesis keeps as 4,216
+flops, and the nine unit gates 1,567. At ``LANES`` = 4 each bank's read
+register of a lane has a gate of its own as well, opened by that bank's read.
+
+6.3 Registers outside the group gates
+-------------------------------------
+
+The unit gates of the lanes, the PD pipeline, the receiver and the ring node
+stay, because the registers left behind them still change only while the unit
+is active. The registers that sit on a unit gate or on the free clock are
+listed below with the reason (bits for each lane where marked).
+
+.. table:: Registers on a unit gate or ungated
+
+   ================  ====================================================  ====  ==========  ===================================
+   Unit              Registers                                             Bits  Clock       Reason
+   ================  ====================================================  ====  ==========  ===================================
+   Lane, each        ``slot_1``, ``slot_2`` and their bank, address,       27    unit gate   load every cycle of a product
+                     row and flag copies
+   Lane, each        ``word_valid``, ``word_phase``                        3     unit gate   change every cycle of a product
+   Lane, each        ``coef``, ``step``, ``partial_*``, ``product``,       181   unit gate   load every cycle of a product
+                     ``acc`` with their tags, ``acc_wrapped``,
+                     ``acc_sign``
+   Lane, each        ``result_pending``, ``overflow``                      2     unit gate   pending flag and pulse
+   Lane, each        ``ring_pending``, ``ring_read_stage``,                6     unit gate   ring flags, under eight bits
+                     ``ring_select``, ``ring_done``
+   Feedforward       ``running``, ``phase``, ``slot``, ``engine_busy``,    9     clk         change every cycle of a product
+                     ``drain``
+   Feedforward       ``result_valid``, ``credit_return``, ``credits``,     7     clk         pulses, a status copy and a 2-bit
+                     ``product_done``, ``coef_done``, ``acc_overflow``                       counter
+   PD pipeline       ``valid_1`` to ``valid_8``, ``state_read``,           16    unit gate   valid flags and pulses
+                     ``gains_read``, ``force_valid``,
+                     ``result_in_valid``, ``commit_done``,
+                     ``own_step_request``, ``result_credit``,
+                     ``memory_done``
+   PD pipeline       ``pass_active``, ``fifo_count``, ``fifo_head``,       9     unit gate   small control state, moves on most
+                     ``stage_phase``, ``ring_pending``, ``ring_stage``,                      active cycles
+                     ``ring_from_state``
+   PD pipeline       ``since_tick``                                        11    clk         counts every cycle to saturation
+   PD pipeline       ``sense_tick``, ``sample_valid``,                     8     clk         pin and window flags that open the
+                     ``sample_in_window``, ``beat_count``,                                   unit gate
+                     ``window_miss``
+   Sequencer         ``tick_count``, ``since_tick``                        24    clk         free-running tick counters
+   Sequencer         ``tick``, ``product_start``, ``apply``,               11    clk         one-cycle pulses
+                     ``buffer_release``, ``product_overrun``,
+                     ``acc_done``, ``coef_request``,
+                     ``memory_request``, ``step_request``,
+                     ``align_pending``, ``align_load``
+   Sequencer         ``waiting``, ``waiting_buffer``, ``status``           6     clk         copy other units' flags every cycle
+   Receiver          ``beat_valid``, ``beat_last``, ``cmd_ready``          3     clk         pin registers, load every cycle
+   Receiver          ``frame_error``, ``own_pending``, ``ring_pending``,   7     unit gate   pulses, pending and tag flags
+                     ``read_tag``, ``own_step_valid``, ``ring_done``
+   Bridge            request and acknowledge synchronizers                 8     both        synchronizers
+   Bridge            ``settle``, ``request_seen``, ``ack_level``,          8     clk         settle count and handshake flags
+                     ``acc_valid``, ``busy``, ``answer``
+   Bridge, top       reset synchronizers of both halves, the access        10    both        reset synchronizers
+                     and both domains
+   Ring node         ``armed``, ``ring_out_frame``, ``ring_out_data``      10    ring clock  forwarding register, never gated
+   Ring node         every other register                                  221   unit gate   closed through the storm, so no
+                                                                                             group gate would save power
+   ================  ====================================================  ====  ==========  ===================================
+
+Of the 5,898 flops, 115 run on the free clock of their domain.
+
+6.4 Storm saving
+----------------
+
+Each group was sized against the step storm of release 1.1 (run 27), in the
+same analysis, window and macro power. The table below gives, for each
+group, the share of cycles in which its registers were clocked in release 1.1,
+its change duty (the largest share of cycles in which one bit of the group
+toggles, the lower bound of its enable duty), and the clock pin power saved
+net of the gate's own cell and clock net, both at the change duty and at the
+enable duty of section 6.2. A quiet flop's clock edge is priced at the
+views' 0.0215 pJ (``sg13g2_sdfrbpq_1``), capped at each flop's internal
+power. Lane rows give the range over the six lanes, for each lane.
+
+.. table:: Saving of each group gate in the step storm, typical corner
+
+   ==========================================  =======  =======  ============  ============
+   Gate                                        Clocked  Change   Net saving    Net saving
+                                               in 1.1   duty     at change     at enable
+                                                                 duty (mW)     duty (mW)
+   ==========================================  =======  =======  ============  ============
+   lane ``u_word_gate``                        0.791    0.106    0.411-0.413   0.342-0.345
+   lane ``u_result_gate``                      0.791    0.001    0.132-0.134   0.132-0.134
+   lane ``u_ring_read_gate``                   0.791    0.000    0.247-0.249   0.247-0.249
+   ``u_feedforward.u_slot_sequence_gate``      1.000    0.196    0.080         0.079
+   ``u_feedforward.u_result_bus_gate``         1.000    0.007    0.287         0.286
+   ``u_feedforward.u_ring_return_gate``        1.000    0.000    0.313         0.313
+   ``u_pd.u_sample_data_gate``                 1.000    0.002    0.242         0.242
+   ``u_pd.u_sample_buffer_gate``               0.184    0.000    0.404         0.395
+   ``u_pd.u_read_word_gate``                   0.184    0.013    0.098         0.090
+   ``u_pd.u_stage_1_gate``                     0.184    0.016    0.019         0.019
+   ``u_pd.u_stage_2_gate``                     0.184    0.016    0.014         0.014
+   ``u_pd.u_stage_3_gate``                     0.184    0.016    0.102         0.102
+   ``u_pd.u_stage_4_gate``                     0.184    0.016    0.127         0.127
+   ``u_pd.u_stage_5_gate``                     0.184    0.016    0.098         0.098
+   ``u_pd.u_stage_6_gate``                     0.184    0.016    0.076         0.076
+   ``u_pd.u_stage_7_gate``                     0.184    0.016    0.045         0.045
+   ``u_pd.u_stage_8_gate``                     0.184    0.016    0.013         0.013
+   ``u_pd.u_force_gate``                       0.184    0.002    0.078         0.071
+   ``u_pd.u_result_input_gate``                0.184    0.007    0.052         0.051
+   ``u_pd.u_commit_gate``                      0.184    0.018    0.183         0.161
+   ``u_pd.u_fifo_gate``                        0.184    0.007    0.061         0.061
+   ``u_pd.u_ring_read_gate``                   0.184    0.000    0.056         0.056
+   ``u_sequencer.u_schedule_gate``             1.000    0.000    0.168         0.168
+   ``u_sequencer.u_access_gate``               1.000    0.000    0.916         0.916
+   ``u_ring_bridge.u_request_gate``            1.000    0.000    0.412         0.412
+   ``u_ring_bridge.u_response_gate``           1.000    0.000    0.318         0.318
+   ``u_receiver.u_beat_gate``                  1.000    0.017    0.250         0.247
+   ``u_receiver.u_fill_gate``                  0.417    0.033    0.028         0.029
+   ``u_receiver.u_own_address_gate``           0.417    0.001    0.013         0.013
+   ``u_receiver.u_read_data_gate``             0.417    0.106    0.092         0.056
+   ==========================================  =======  =======  ============  ============
+
+Over the 45 gates the registers' saving is 9.497 mW and the gates cost
+0.193 mW, which nets 9.30 mW at the change duty and 8.80 mW at the enable
+duty. From release 1.1's 50.30 mW this projects 41.00 and 41.50 mW, against
+the storm target of 45.27 mW (section 9.4). The table credits no clock net or
+buffer below a gate, which now switches at the gate's duty. The final layout
+of release 1.2 draws 39.75 mW in the storm (run 34, an estimate on the
+typical SRAM views), below both projections, because its clock network
+draws 5.80 mW against release 1.1's 7.57 mW.
+
+6.5 Macro inputs in scan shift
+------------------------------
+
+Every macro input is held constant while ``scan_en`` is high, with the fewest
+gates. The enables are held in the SRAM wrappers. Where one register or bus
+drives a data input, it is held at its source: the ring write data at the
+bridge's output (``acc_wdata``) and the beat data at the receiver's beat
+register. Where the value is a decode of several scan registers, as for the
+addresses and for the state memory's write data and bit mask, it is held at
+the macro's port select, whose first case is ``scan_en`` and gives 0. No
+select register is held, since some of them also feed gate enables. In
+capture cycles and in function mode every pin carries the value that it
+carried in release 1.1. What each macro sees in shift is listed below. The
+clock pins run, the delay selects stay at 1 and the BIST pins at 0.
+
+.. table:: Macro inputs while scan_en is high
+
+   ======================  =========================  ==========================  ====================  =========================
+   Macro                   Enables                    Data                        Bit mask              Address
+   ======================  =========================  ==========================  ====================  =========================
+   Banks (12)              0, held in the wrapper     0, ring write data held at  tied to ones          0, at the lane's port
+                                                      the bridge                                        select
+   Step buffers (2),       0, held in the wrapper     0, beat data held at the    tied to ones          0, at the receiver's
+   port A                                             receiver's beat register                          write select
+   Step buffers (2),       0, held in the wrapper     tied to 0                   tied to 0             0, at the receiver's
+   port B                  (write enable tied to 0)                                                     read select
+   Gains memory            0, held in the wrapper     0, ring write data held at  tied to ones          0, at the PD pipeline's
+                                                      the bridge                                        gains select
+   State memory            0, held in the wrapper     0, at the PD pipeline's     0, at the state       0, at the PD pipeline's
+                           and at the state select    state select                select                state select
+   ======================  =========================  ==========================  ====================  =========================
+
+6.6 Shift budget
+----------------
+
+The added gates are held open in shift and draw power there, as do the clock
+buffers below them, while the holds of section 6.5 save the switching of the
+macros' data, bit-mask and address pins and of the nets that drive them. The
+budget below sets the 45 gates and 604 buffers of release 1.2's synthesized
+netlist (leaf clusters of 8) against release 1.1's shift analysis of run 27,
+on its 1,675 held nets, at 25 MHz and the typical corner.
+
+.. table:: Shift budget of the added gates (mW)
+
+   ===========================================  ===========  =============
+   Figure                                       Alternating  Pseudo-random
+   ===========================================  ===========  =============
+   Macro data pins (``A_DIN``)                  1.697        1.524
+   Macro bit-mask pins (``A_BM``)               0.188        0.145
+   Macro address pins (``A_ADDR``, ``B_ADDR``)  0.013        0.012
+   Held nets' own switching                     0.181        0.161
+   Saving                                       2.078        1.841
+   Gates held open, cells and clock inputs      0.067        0.067
+   Buffers below the gates                      0.756        0.756
+   Inputs of the hold logic                     0.014        0.012
+   Cost                                         0.837        0.836
+   Net saving                                   1.241        1.006
+   ===========================================  ===========  =============
+
+The budget comes out at a saving in both windows. It charges every buffer
+below an added gate as new, although the registers behind the gates were
+driven by leaf buffers of the tree before as well, and its cost was taken as
+an upper bound. That claim was wrong. The clock network of the final layout
+cost more than the budget allowed, and the shift windows of run 34 come to
+31.09 and 22.23 mW, above the targets of section 9.4 by 0.81 and 0.52 mW.
+The shift power of run 34 is listed below by part, beside release 1.1's of
+run 27, for the alternating window.
+
+.. table:: Shift power by part, alternating window, typical corner (estimates, mW)
+
+   ===========================================  ===========  ===========
+   Part                                         Release 1.1  Release 1.2
+                                                (run 27)     (run 34)
+   ===========================================  ===========  ===========
+   Flops                                        19.97        20.21
+   Clock gates                                  0.01         0.10
+   Clock tree cells and trunk                   2.58         3.57
+   Macros                                       1.90         0.01
+   Other cells                                  7.72         7.21
+   Total                                        32.18        31.09
+   ===========================================  ===========  ===========
+
+The holds saved what the budget expected. The clock network (gates, tree
+cells and trunk) draws 3.67 mW against 2.59 mW, 1.07 mW more where the
+budget allowed 0.82 mW for the gates and their buffers, and the
+pseudo-random window shows the same rise (3.65 against 2.60 mW). The cause
+is the spread of the groups. Each group's registers lie over its unit's
+whole area (the word registers of lane 2 span about 800 x 860 um, across the
+lane's column and the channel below its banks), so every gate's subtree
+spans that area again, and the tree builder adds delay cells to balance the
+small subtrees against the large. The tree holds 1,507 cells against release
+1.1's 1,065, and the
+subtrees below the lane gates cost 0.50 to 0.78 uW a sink against 0.41 to
+0.50 uW below release 1.1's lane gates. A budget from the synthesized
+netlist cannot see this, since the spread comes from placement. The miss is
+listed as the pending row ``ple-shift-power``.
 
 7. Port budgets
 ===============
@@ -398,6 +713,15 @@ die edge inward, on Metal2 or Metal4 on the north and south edges and on
 Metal3 on the west and east edges, where the pins stay within the height of the
 core's rows. The via stacks of the edge rails start 3.15 um from the die edge,
 so no stack meets a pin.
+
+The pins were placed at RTL freeze by the pin placer within these edges and
+released with release 1.1. From release 1.2 on, the floorplan reads them from
+the released outline file (``signoff/ple_outline_1_1.def``, generated from
+release 1.1's final DEF) after the pin placer has run, puts every signal pin
+back on its released layer, shape and place, and stops on a port that the
+file lacks or on a released pin without a port. The sign-off command's frozen
+check holds ports, pin shapes, pin order and outline to the same file, and
+found no change in run 34.
 
 9. Power grid
 =============
@@ -537,9 +861,54 @@ of the clock pin power that the analysis gives, so no access is counted
 twice. The other input pins keep the views' energy at the activity of the
 dump. With ``MEN`` low, a data or bit-mask pin still draws 0.232 pJ on a
 rising and 0.098 pJ on a falling edge, and an address pin 0.009 and 0.002 pJ.
-In release 1.0.1 the enables follow the shifted data, and the macros read and
-write in shift. From release 1.1 the enables are held in shift (section 6),
-so only the data, bit-mask and address pins that still toggle draw power.
+In release 1.0.1 the enables followed the shifted data, and the macros read
+and wrote in shift. Release 1.1 held the enables, and the data, bit-mask and
+address pins that still toggled drew 1.90 mW in the alternating window
+(1.70 mW of it on the data pins). Release 1.2 holds every macro input in
+shift (section 6.5), so only the clock pins move, and the views charge an
+idle clock edge nothing.
+
+9.4 Power targets
+-----------------
+
+Power is analysed at the typical corner with the macro power of section 9.3.
+The targets below hold for release 1.2. Release 1.1's figures of run 27 set
+them: the storm target is 10% below its 50.30 mW, and each shift target is
+release 1.0.1's figure (52.74 and 42.02 mW) less the macros' whole share of
+it (22.46 and 20.31 mW), both in run 27's analysis.
+
+.. table:: Power targets
+
+   ===========================  ==========  ==============================================
+   Workload                     Target      Window
+   ===========================  ==========  ==============================================
+   Step storm                   45.27 mW    ``storm_start_ns`` to ``storm_end_ns``
+   Scan shift, alternating      30.28 mW    32 shift cycles of alternating data
+   Scan shift, pseudo-random    21.71 mW    32 shift cycles of pseudo-random data
+   ===========================  ==========  ==============================================
+
+No SRAM enable may be active in any shift cycle. The storm target is a goal
+of the sign-off configuration, and ``make check-shift-power`` holds the shift
+targets, with the macro pins' power reported by pin and condition.
+
+The results of release 1.2's final layout (run 34) are listed below. They
+rest on the kit's typical-only SRAM views and are estimates.
+
+.. table:: Power targets against run 34
+
+   ===========================  ==========  ==========  =============================
+   Workload                     Target      Run 34      Result
+   ===========================  ==========  ==========  =============================
+   Step storm                   45.27 mW    39.75 mW    met
+   Scan shift, alternating      30.28 mW    31.09 mW    missed by 0.81 mW
+   Scan shift, pseudo-random    21.71 mW    22.23 mW    missed by 0.52 mW
+   SRAM enables in shift        none        none        met, 14,892 shift cycles
+   ===========================  ==========  ==========  =============================
+
+The storm is 21% below release 1.1's. The shift windows fall by 1.09 and
+1.16 mW, short of the targets, because the clock network below the added
+gates draws more than release 1.1's (section 6.6). Both shift misses stand as
+the pending row ``ple-shift-power``.
 
 10. Clock tree
 ==============
@@ -556,9 +925,21 @@ the channel, in the gap between Metal5 straps nearest its middle, and routed on
 Metal5 at 0.4 um (twice the minimum) with double spacing. The trunk is held
 fixed, and the tree below it is built on the clock as a whole, because trees
 built net by net from the trunk's taps are not balanced across the clock gates
-(their registers spread by 1.85 ns in run 04). The ring domain's clock, from
-``ring_clk`` through the clock mux, gets a tree of its own. Hold is repaired to
-a margin of 0.1 ns at every corner.
+(their registers spread by 1.85 ns in run 04). The tree balances the
+registers behind all 53 gates of ``clk`` and the ungated ones to the same
+insertion and skew targets, with the gates placed beside their groups. The
+tree is built from inverters as well as buffers (``sg13g2_inv_4`` to
+``_16``, ``sg13g2_buf_4`` to ``_16``), because a tree of buffers alone, which
+the tree builder picks for a clock with gates on it, drew 0.37 mW more in
+scan shift (section 6.6). The ring domain's clock, from ``ring_clk`` through
+the clock mux, gets a tree of its own behind the ring node's gate. Hold is
+repaired to a margin of 0.1 ns at every corner.
+
+In run 34 the trees of both clocks hold 1,507 cells. Over the registers and
+the macros' clock pins, ``clk`` arrives 1.895 to 2.298 ns after its pin at the
+slow corner in both modes (skew 0.403 ns), and ``ring_clk`` 1.651 to
+1.744 ns (skew 0.093 ns). The skew of ``clk`` is 0.243 ns at the typical
+corner and 0.157 ns at the fast corner.
 
 11. Sign-off
 ============
@@ -571,7 +952,12 @@ and ``ring_clk``. The testbench prints ``FIGURE frame_cycles N``,
 run, and the power window covers the storm between those two figures.
 Utilization, skew, insertion, current density, trunk width and current,
 clock-pin slew where the SDC limits it, the TopMetal2 spacing rule, scan chains
-and the four-state reset check are the project's own scripts.
+and the four-state reset check are the project's own scripts. So are the
+clock gate check (``make check-gates``), which runs every test of the
+testbench and every reset case with each gate modelled open and fails where a
+register behind a closed gate would have changed, the scan shift simulation's
+checks of the macro pins and gate pulses (``make check-scan``), and the shift
+power check of section 9.4.
 
 DRC runs the kit's main and extra rules without its density rules. Their
 global bounds are judged over the assembled die, whose grid and fill cover
@@ -582,12 +968,26 @@ is still filled on Activ, GatPoly and Metal1 to TopMetal1, and the project's
 TopMetal2 check holds it to its layers, with no TopMetal2 shape of any
 datatype in the GDS.
 
-A change after release is made as an ECO on the released routed database.
-The RTL and test changes are patches applied to a copy, a script adds the
-gates in free sites and reroutes only the touched nets, and a configuration
-of its own (``signoff/ple_eco1.toml`` for release 1.1) includes the same
-limits and freezes ports, pins, outline, placement, clock tree and logic
-against the released final DEF, with the changed cells listed and explained.
+Release 1.2 is rebuilt from the RTL, because clock gating by register group
+reaches every unit's clocking, which no change on a routed database can
+carry. Its configuration keeps a ``[frozen]`` table that holds ports, pins,
+pin order and outline against a start file of release 1.1's die, core rows
+and pins, which chip integration already holds. The final netlist is also
+proved, with ``scan_en`` low, against release 1.1's RTL with the group gates
+taken as enables (the release 1.1 equivalence proof).
+
+The flow's ECO stage (``flow/eco.tcl``) runs on every routed database. It
+makes the last setup, hold, slew and capacitance repairs on the extracted
+wires, reroutes only the nets that it touched, and reports every added,
+removed, resized and moved cell and rerouted net
+(``reports/5_eco_changes.rpt``). A change after release 1.2 is made in that
+stage on the released routed database. A functional change after release
+would be an ECO with its RTL and test changes as patches applied to a copy,
+and with a sign-off configuration of its own, holding the same limits and a
+``[frozen]`` table against the released layout. Release 1.1's ECO script,
+patches and configuration are no longer in the tree. Release 1.1.1 is
+rebuilt by ``make signoff`` on a checkout of its commit a1500cc, which holds
+them.
 
 12. Risks
 =========
