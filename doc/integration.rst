@@ -803,10 +803,11 @@ below with their sizes, beside those of release 1.1 in run 25.
 In run 34 ``make handoff`` built and read back every view, but stopped at the
 failed shift power check (section 12) before it wrote the drop, current
 density and clock trunk reports into the hand-off folder and before the
-trial top. The figures of sections 3 and 5.2 come from the same analyses of
-run 34: the sign-off run's static analysis of the storm, the shift power
-check's analysis of both shift windows and the project's trunk check. The
-trial top was run on the abstract of run 34 by ``make handoff-trial-top``.
+trial top. The shift power check has since been separated from the analysis
+that the reports use, and run 37 wrote those reports and ran the trial top on
+run 34's build (``make power-reports handoff-trial-top``). The figures of
+sections 3 and 5.2 are those of the reports of run 37, which repeat the
+analyses of run 34.
 
 Release 1.2 leaves the ports, the pins, the outline and the supply taps as
 they were in release 1.1, and the constraints are unchanged. Its placement,

@@ -2,19 +2,19 @@ name,figure,value
 ple,bench_frame_cycles,4600
 ple,bench_storm_end_ns,2.34493e+06
 ple,bench_storm_start_ns,1.98756e+06
-ple,cell_area_um2,728502
+ple,cell_area_um2,738060
 ple,core_area_um2,3.40154e+06
 ple,die_area_um2,3.43064e+06
-ple,excepted_endpoints,496
+ple,excepted_endpoints,508
 ple,exceptions,10
-ple,hold_slack_ns,0.060683
+ple,hold_slack_ns,0.062964
 ple,max_delays_ns,8.695
 ple,period_ns,8.695
-ple,power_mw,50.2906
-ple,setup_slack_ns,0.700272
-ple,synth_cells,35781
-ple,timed_endpoints,32126
-ple,wire_length_um,3.50851e+06
+ple,power_mw,39.7483
+ple,setup_slack_ns,0.527463
+ple,synth_cells,35770
+ple,timed_endpoints,30984
+ple,wire_length_um,3.64971e+06
 ple-eco1,bench_frame_cycles,4600
 ple-eco1,bench_storm_end_ns,2.34493e+06
 ple-eco1,bench_storm_start_ns,1.98756e+06
