@@ -71,7 +71,9 @@ every gate with its enable net, its ``scan_en`` net, its place and its pins.
    :width: 800
    :alt: The channel between banks 0 and 1 with four hold gates beside the enable pins
 
-The picture (``make picture-eco1``, from the ECO build's final DEF) shows
+The picture (``make picture-eco1`` with ``scripts/eco_picture.py`` of commit
+a1500cc, from the ECO build's final DEF; both left the tree with release
+1.2) shows
 the channel between banks 0 and 1: the hold gates in red, the banks' enable
 pins in green on their facing edges, and the standard cells around them.
 
