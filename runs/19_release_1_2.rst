@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 =================================================
-Runs 30 to 37: release 1.2
+Runs 30 to 38: release 1.2
 =================================================
 
 1. Change
@@ -25,7 +25,8 @@ Runs 30 and 31 are trial layouts in a build folder of the working tree.
 Runs 32 to 34 are ``make signoff`` on clean checkouts with ``HOME`` set at
 8 threads, and run 35 is ``signoff run signoff/ple.toml --release`` on the
 results of run 34. Runs 36 and 37 ran the mutant proofs and the hand-off's
-power reports and trial top after run 34 (section 6).
+power reports and trial top after run 34, and run 38 repeated ``make
+signoff`` on a later commit (section 6).
 
 2. Before the RTL
 =================
@@ -156,6 +157,20 @@ commit::
 Run 36, ``make check-mutant-proofs`` on commit 2573d84, proved in 97 s that
 mutants 6, 12 and 101 cannot change the ports. Mutant 96 is caught by the
 extra bench that run 34 already ran, and 112 stays open.
+
+Run 38 was ``make signoff`` on a clean checkout of commit 094e236, with the
+split shift power check and the mutant proofs. It rebuilt run 34's final
+DEF byte for byte, gave ``SIGNOFF PASS ple: 30 passed`` again, and ran every
+project check and the whole hand-off to the end::
+
+    mutant proof ple_bridge_alive: PASS
+    gate_check: PASS, 54 gates held over 13 runs, 128666399 closed edges checked
+    scan: PASS, 8 chains, 16 macros, 54 gates
+    shift_power_check: FAIL, 2 faults
+    storm_power_breakdown: PASS, 39.748 mW over 46064 instances against the sign-off's 39.748 mW (-0.000 %)
+
+The trial top joined every pin, and the only failing check is the shift
+power's.
 
 7. Results
 ==========
