@@ -350,6 +350,16 @@ module ple_mac_lane
     end
   end
 
+  // Operands held at 0 in shift, so the multiplier does not follow the
+  // shifted data. In function and capture they pass unchanged. The kept
+  // wires stop synthesis from folding the hold into the product's gates,
+  // where the registers would still reach part of the multiplier.
+  (* keep *) logic signed [15:0] coef_operand;
+  (* keep *) logic signed [15:0] step_operand;
+
+  assign coef_operand = scan_en ? 16'sd0 : coef;
+  assign step_operand = scan_en ? 16'sd0 : step;
+
   // The step is split into a signed high byte and an unsigned low byte, so
   // each stage holds a 16x8 product or the 32-bit sum of the two
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -366,8 +376,8 @@ module ple_mac_lane
       partial_last  <= operand_last;
       partial_row   <= operand_row;
       if (operand_valid) begin
-        partial_high <= coef * $signed(step[15:8]);
-        partial_low  <= coef * $signed({1'b0, step[7:0]});
+        partial_high <= coef_operand * $signed(step_operand[15:8]);
+        partial_low  <= coef_operand * $signed({1'b0, step_operand[7:0]});
       end
     end
   end
