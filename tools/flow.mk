@@ -91,6 +91,35 @@ define run_equivalence
 	  tail -5 check.log; exit $$status
 endef
 
+# Netlist against netlist, register by register from any start, with scan_en
+# low. Copies of a clock gate (the layout's clones) are taken to power up as
+# the gate does (cloned_gates: allow). The macros are boxes, as the RTL proof
+# lists them.
+# $(1): golden netlist, $(2): candidate netlist, $(3): work folder, $(4): box list
+define run_netlist_equivalence
+	rm -rf $(3) && mkdir -p $(3)/in
+	test -s $(4)
+	tools/eqcheck_netlist.py $(1) $(3)/in/golden.v ple scan_out
+	tools/eqcheck_netlist.py $(2) $(3)/in/candidate.v ple scan_out
+	cp $(4) $(3)/in/boxes
+	{ echo "input_paths:"; \
+	  echo "  - ['in/golden.v', 'in/boxes']"; \
+	  echo "  - ['in/candidate.v', 'in/boxes']"; \
+	  echo "verilog_design1_top: 'ple'"; \
+	  echo "verilog_design2_top: 'ple'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))]"; \
+	  echo "registers: paired"; \
+	  echo "cloned_gates: allow"; \
+	  echo "clock: ['clk', 'ring_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: 'report.json'"; } > $(3)/job.yaml
+	cd $$(realpath $(3)) && $(EQUIV_TOOL) --config job.yaml > check.log 2>&1; status=$$?; \
+	  tail -2 check.log; exit $$status
+endef
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
