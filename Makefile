@@ -44,7 +44,7 @@ include tools/flow.mk
 
 .DEFAULT_GOAL := place
 
-.PHONY: synth floorplan place picture ci-flow equivalence check-floorplan ci clean-layout tool-versions FORCE signoff-checks \
+.PHONY: synth floorplan place clones picture ci-flow equivalence check-floorplan ci clean-layout tool-versions FORCE signoff-checks \
         scan cts route eco final gds signoff check-clock check-trunk check-topmetal2 picture-routed \
         check-scan check-reset check-em check-hold check-die check-bank-reads check-sram-power check-home storm-breakdown
 
@@ -76,7 +76,10 @@ $(STAMPS)/place: $(BUILD)/2_floorplan.odb FORCE
 
 ROUTE_COMMON := $(FLOW_COMMON) $(SHIFT_SDC_FILE) $(FAST_LIBS) flow/scenes.tcl flow/reports.tcl tools/layout_hooks.tcl
 
-$(STAMPS)/scan: $(BUILD)/3_place.odb FORCE
+$(STAMPS)/clones: $(BUILD)/3_place.odb FORCE
+	$(call stamp,$@,$< $(SDC_FILE) $(LAYOUT_VIEWS) $(FLOW_COMMON) flow/gate_clones.tcl,$(THREADS))
+
+$(STAMPS)/scan: $(BUILD)/3_clones.odb FORCE
 	$(call stamp,$@,$< $(SDC_FILE) $(LAYOUT_VIEWS) $(FLOW_COMMON) flow/scan_stitch.tcl,$(THREADS))
 
 $(STAMPS)/cts: $(BUILD)/3_scan.odb FORCE
@@ -123,6 +126,17 @@ $(BUILD)/3_place.odb: $(STAMPS)/place
 	cat $(REPORTS)/3_summary.rpt
 
 $(BUILD)/3_place.def $(BUILD)/3_place.v $(BUILD)/2_floorplan.def: | $(BUILD)/3_place.odb
+
+# Gates whose registers spread wider than the reach split into clones, each
+# placed among its own registers
+clones: $(BUILD)/3_clones.odb
+
+$(BUILD)/3_clones.odb: $(STAMPS)/clones
+	$(call run_layout,flow/gate_clones.tcl,$(LOGS)/3_clones.log)
+	head -1 $(REPORTS)/3_gate_clones.rpt
+	cat $(REPORTS)/3_clones_timing.rpt
+
+$(BUILD)/3_clones.def $(BUILD)/3_clones.v: | $(BUILD)/3_clones.odb
 
 scan: $(BUILD)/3_scan.odb
 
@@ -201,22 +215,34 @@ check-die: gds
 	python3 scripts/check_floorplan.py --def $(BUILD)/6_final.def --floorplan-def $(BUILD)/2_floorplan.def \
 	  --settings flow/settings.tcl --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --gds $(BUILD)/6_final.gds
 
-equivalence: place
+# The placed netlist against the RTL, and the netlist with the gate clones
+# against the placed one, register by register. The clones are proved in
+# this second step, because the RTL proof frees the registers and its search
+# did not end in 10 minutes with 163 gate cells for 54.
+equivalence: clones
 	$(call run_equivalence,$(RTL_FILES),$(BUILD)/3_place.v,$(BUILD)/equivalence)
+	$(call run_netlist_equivalence,$(BUILD)/3_place.v,$(BUILD)/3_clones.v,$(BUILD)/equivalence_clones,$(BUILD)/equivalence/in/ref.v.boxes)
+
+# The final netlist against the placed one, register by register, which
+# closes the chain from the RTL proofs of the placed netlist
+.PHONY: equivalence-final
+
+equivalence-final: equivalence final
+	$(call run_netlist_equivalence,$(BUILD)/3_place.v,$(BUILD)/6_final.v,$(BUILD)/equivalence_final,$(BUILD)/equivalence/in/ref.v.boxes)
 
 # ----------------------------------------------------------------------------
 # Equivalence with release 1.1
 # ----------------------------------------------------------------------------
 
-# The final netlist, or the placed one before layout, against release 1.1's
-# RTL with scan_en held low. That RTL is rebuilt from the history, at the
+# The placed netlist against release 1.1's RTL with scan_en held low, and
+# through equivalence-final the final one. That RTL is rebuilt from the history, at the
 # release's commit with its own ECO 1 patch. Release 1.1 loads its registers
 # by enables behind one gate a unit, and the proof relates each register
 # behind a group gate to its enabled twin with no relaxed setting.
 RELEASE11_COMMIT  ?= a1500cce93042d280889600901f19bb45f01223a
 RELEASE11_WORK    ?= $(BUILD)/release11
 RELEASE11_SOURCE  := $(RELEASE11_WORK)/source
-RELEASE11_NETLIST ?= $(firstword $(wildcard $(BUILD)/6_final.v) $(BUILD)/3_place.v)
+RELEASE11_NETLIST ?= $(BUILD)/3_place.v
 
 .PHONY: release11-source equivalence-release11
 
@@ -231,9 +257,33 @@ release11-source:
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1] + "/design.json")); \
 	  print("\n".join(sys.argv[1] + "/" + f for f in d["files"]))' $(RELEASE11_SOURCE) > $(RELEASE11_SOURCE)/files.txt
 
-equivalence-release11: release11-source
+equivalence-release11: release11-source equivalence-final
 	test -s $(RELEASE11_NETLIST)
 	$(call run_equivalence,$$(cat $(RELEASE11_SOURCE)/files.txt),$(RELEASE11_NETLIST),$(RELEASE11_WORK)/check)
+
+# The placed netlist against release 1.2's RTL, rebuilt from its commit, with
+# scan_en low, and through equivalence-final the final one. The operand holds
+# pass their operands there.
+RELEASE12_COMMIT  ?= 3e522f7457b140b5ddbfe34087ab68628a423c50
+RELEASE12_WORK    ?= $(BUILD)/release12
+RELEASE12_SOURCE  := $(RELEASE12_WORK)/source
+RELEASE12_NETLIST ?= $(BUILD)/3_place.v
+
+.PHONY: release12-source equivalence-release12
+
+release12-source:
+	@git cat-file -e $(RELEASE12_COMMIT)^{commit} 2>/dev/null || { \
+	  echo "release12-source: FAIL, release 1.2 (commit $(RELEASE12_COMMIT)) is not in this checkout's history; a full clone is needed"; \
+	  exit 1; }
+	rm -rf $(RELEASE12_SOURCE) && mkdir -p $(RELEASE12_SOURCE)
+	git archive -o $(RELEASE12_WORK)/release12.tar $(RELEASE12_COMMIT) design.json rtl
+	tar -xf $(RELEASE12_WORK)/release12.tar -C $(RELEASE12_SOURCE)
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1] + "/design.json")); \
+	  print("\n".join(sys.argv[1] + "/" + f for f in d["files"]))' $(RELEASE12_SOURCE) > $(RELEASE12_SOURCE)/files.txt
+
+equivalence-release12: release12-source equivalence-final
+	test -s $(RELEASE12_NETLIST)
+	$(call run_equivalence,$$(cat $(RELEASE12_SOURCE)/files.txt),$(RELEASE12_NETLIST),$(RELEASE12_WORK)/check)
 
 # ----------------------------------------------------------------------------
 # Layout checks of the project's own
@@ -486,7 +536,9 @@ signoff-checks: check-home gds
 	$(MAKE) check-scan || status=1; \
 	$(MAKE) check-reset || status=1; \
 	$(MAKE) check-gates || status=1; \
+	$(MAKE) equivalence-final || status=1; \
 	$(MAKE) equivalence-release11 || status=1; \
+	$(MAKE) equivalence-release12 || status=1; \
 	$(MAKE) check-mutant-proofs || status=1; \
 	$(MAKE) -o shift-power check-shift-power || status=1; \
 	$(MAKE) check-sram-power || status=1; \
@@ -509,7 +561,7 @@ FORCE:
 # Power, drop and current density in scan shift, and hand-off reports
 # ============================================================================
 
-.PHONY: shift-activity shift-power check-shift-power power-reports shift-budget
+.PHONY: shift-activity shift-power check-shift-power power-reports shift-budget shift-breakdown
 
 SHIFT_WORK     ?= $(BUILD)/shift_power
 SHIFT_VCD      := $(SHIFT_WORK)/shift.vcd
@@ -601,6 +653,22 @@ shift-power: shift-activity
 check-shift-power: shift-power
 	python3 scripts/shift_power_check.py --reports $(REPORTS) --targets $(SHIFT_POWER_TARGETS) \
 	  --reference $(SHIFT_POWER_RELEASED) --reference-name "1.1, run 27" --report $(SHIFT_POWER_REPORT)
+
+# ----------------------------------------------------------------------------
+# Shift power by clock gate and register group
+# ----------------------------------------------------------------------------
+
+SHIFT_BREAKDOWN_REPORT ?= $(REPORTS)/shift_breakdown.rpt
+SHIFT_BREAKDOWN_GROUPS ?= scripts/gate_groups.tsv
+
+# Both windows of shift-power, read as they stand: the clock network split by
+# gate, and the combinational cells by the register groups that drive their
+# input cones, with totals held to the timer's
+shift-breakdown:
+	@mkdir -p $(dir $(SHIFT_BREAKDOWN_REPORT))
+	python3 scripts/shift_breakdown.py --netlist $(BUILD)/6_final.v --def $(BUILD)/6_final.def \
+	  --shift-folder $(SHIFT_WORK) --windows $(SHIFT_PATTERNS) --liberty $(TYPICAL_LIBS) \
+	  --groups $(SHIFT_BREAKDOWN_GROUPS) --clock clk --report $(SHIFT_BREAKDOWN_REPORT)
 
 # ----------------------------------------------------------------------------
 # Shift budget of the added clock gates

@@ -191,6 +191,73 @@ estimate_parasitics -placement
 report_cts -out_file $reports/4_cts.rpt
 report_stage 4
 
+# ----------------------------------------------------------------------------
+# Gates and clones with their trees
+# ----------------------------------------------------------------------------
+
+# Below each gate cell: its registers, the tree cells, and those tree cells
+# that drive one other tree cell alone, which pad a short branch to balance
+# it. The enable fanout counts every load of the gate's enable net.
+proc tree_below {net} {
+    set cells 0
+    set serial 0
+    set sinks 0
+    set depth 0
+    set level [list $net]
+    while {[llength $level]} {
+        set next {}
+        foreach net $level {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set output [$inst getFirstOutput]
+                if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || $output eq "NULL"} {
+                    incr sinks
+                    continue
+                }
+                incr cells
+                set loads {}
+                foreach load [[$output getNet] getITerms] {
+                    if {![$load isOutputSignal]} {
+                        lappend loads [[$load getInst] getMaster]
+                    }
+                }
+                if {[llength $loads] == 1 && ![[lindex $loads 0] isSequential] && ![[lindex $loads 0] isBlock]} {
+                    incr serial
+                }
+                lappend next [$output getNet]
+            }
+        }
+        if {[llength $next]} {
+            incr depth
+        }
+        set level $next
+    }
+    list $sinks $cells $serial $depth
+}
+
+set gate_report [open $reports/4_gate_clones.rpt w]
+puts $gate_report [format "%-58s %6s %6s %7s %6s %7s" gate sinks cells serial depth enable]
+set totals {0 0 0}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if {[[$inst getMaster] getName] ne $gate_clone_cell} {
+        continue
+    }
+    lassign [tree_below [[$inst findITerm GCLK] getNet]] sinks cells serial depth
+    set enable_loads 0
+    foreach iterm [[[$inst findITerm GATE] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            incr enable_loads
+        }
+    }
+    puts $gate_report [format "%-58s %6d %6d %7d %6d %7d" [$inst getName] $sinks $cells $serial $depth $enable_loads]
+    set totals [list [expr {[lindex $totals 0] + 1}] [expr {[lindex $totals 1] + $cells}] [expr {[lindex $totals 2] + $serial}]]
+}
+puts $gate_report [format "gate cells %d, tree cells below them %d, of which serial %d" {*}$totals]
+close $gate_report
+
 # ============================================================================
 # Results
 # ============================================================================

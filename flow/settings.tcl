@@ -115,6 +115,16 @@ set place_density          0.65
 set place_seed             1
 
 # ----------------------------------------------------------------------------
+# Gate clones
+# ----------------------------------------------------------------------------
+
+# A gate whose registers spread wider than the reach is split into clones,
+# one for each part of its registers, as derived in the specification.
+set gate_clone_cell        sg13g2_slgcp_1
+set gate_clone_reach       250.0
+set gate_clone_least_sinks 8
+
+# ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
 
