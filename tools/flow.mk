@@ -55,6 +55,22 @@ define run_picture
 endef
 
 # ----------------------------------------------------------------------------
+# Sign-off's timer
+# ----------------------------------------------------------------------------
+
+# The hand-off SPEF and SDC are made, and the views read back, in the open
+# timer, whose extractor and choice of reference pins are those of sign-off.
+# The router's extractor reads 5% more capacitance on the median net.
+TIMER_TOOL := openroad
+
+# $(1): script, $(2): log
+define run_timer
+	mkdir -p $(LOGS) $(REPORTS)
+	$(LAYOUT_ENV) $(TIMER_TOOL) -threads $(THREADS) -no_splash -no_init -exit \
+	  -log $(2) $(1) > /dev/null 2>&1 || { grep -E "ERROR|Error|FAIL" $(2) | tail -20; exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
 
