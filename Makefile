@@ -725,16 +725,20 @@ power-reports: shift-power
 HANDOFF         ?= $(BUILD)/handoff
 HANDOFF_WORK    ?= $(BUILD)/handoff_work
 HANDOFF_CORNERS := slow fast
-HANDOFF_VIEWS   := $(HANDOFF)/ple.gds $(HANDOFF)/ple.lef $(HANDOFF)/ple.v $(HANDOFF)/ple_lvs.v \
-                   $(HANDOFF)/ple_func.sdc $(HANDOFF)/ple_shift.sdc \
+HANDOFF_MODES   := func shift
+HANDOFF_SDCS    := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ple_$(mode)_$(corner).sdc))
+HANDOFF_VIEWS   := $(HANDOFF)/ple.gds $(HANDOFF)/ple.lef $(HANDOFF)/ple.v $(HANDOFF)/ple_lvs.v $(HANDOFF_SDCS) \
                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ple_$(corner).lib $(HANDOFF)/ple_$(corner).spef)
 
 # Read-back tolerances in ps (derived in the hand-off run record)
 NETLIST_SLACK_TOLERANCE ?= 1
 MODEL_PORT_TOLERANCE    ?= 10
+SIGNOFF_SLACK_TOLERANCE ?= 10
 
-# Sign-off configuration that lists the supply taps
-HANDOFF_CONFIG ?= signoff/ple.toml
+# Sign-off configuration that lists the supply taps, and the sign-off run of
+# the same layout, whose worst slacks the views must reproduce
+HANDOFF_CONFIG  ?= signoff/ple.toml
+HANDOFF_SIGNOFF ?= $(EM_SIGNOFF)
 
 # Set empty to run the read-back checks on views that are already there
 HANDOFF_VIEWS_TARGET ?= handoff-views
@@ -749,6 +753,7 @@ MODEL_READBACKS   := $(addprefix handoff-readback-model-,$(HANDOFF_CORNERS))
 handoff: handoff-check-abstract handoff-check-netlist handoff-check-model power-reports
 	@tail -1 $(REPORTS)/handoff_abstract.rpt
 	@tail -1 $(REPORTS)/handoff_netlist.rpt
+	@tail -1 $(REPORTS)/handoff_signoff.rpt
 	@cat $(foreach corner,$(HANDOFF_CORNERS),$(REPORTS)/handoff_model_$(corner).rpt) | grep -E '^(pass|fail):'
 
 handoff-views: $(HANDOFF_VIEWS)
@@ -782,24 +787,51 @@ $(HANDOFF)/ple.lef $(HANDOFF)/ple_lvs.v &: $(BUILD)/6_final.odb $(LAYOUT_VIEWS) 
 	python3 scripts/abstract_clearance.py --tech-lef $(TECH_LEF) --abstract $(HANDOFF_WORK)/ple_merged.lef \
 	  --out $(HANDOFF)/ple.lef
 
-$(HANDOFF)/ple_func.sdc $(HANDOFF)/ple_shift.sdc $(HANDOFF_WORK)/views_func.sdc &: $(BUILD)/6_final.odb \
-        $(SDC_FILE) $(SHIFT_SDC_FILE) $(LAYOUT_VIEWS) $(FAST_LIBS) $(FLOW_COMMON) flow/scenes.tcl \
-        tools/layout_hooks.tcl flow/handoff_constraints.tcl
-	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
-	$(call run_layout,flow/handoff_constraints.tcl,$(LOGS)/handoff_constraints.log)
-	grep '^handoff:' $(LOGS)/handoff_constraints.log
-
-# One session a corner, so that no view sees the other corner's libraries.
-# The parasitics are extracted with the kit's own rules.
+# The parasitics are extracted with the kit's own rules by the extractor that
+# sign-off uses, from the final DEF, one session a corner.
 RCX_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
-$(HANDOFF)/ple_%.lib $(HANDOFF)/ple_%.spef $(HANDOFF_WORK)/%_database.txt: export VIEW_CORNER = $*
-$(HANDOFF)/ple_%.lib $(HANDOFF)/ple_%.spef $(HANDOFF_WORK)/%_database.txt: export RCX_RULES := $(RCX_RULES)
-$(HANDOFF)/ple_%.lib $(HANDOFF)/ple_%.spef $(HANDOFF_WORK)/%_database.txt: $(BUILD)/6_final.odb \
-        $(HANDOFF)/ple_func.sdc $(HANDOFF)/ple_shift.sdc $(HANDOFF_WORK)/views_func.sdc \
-        $(LAYOUT_VIEWS) $(FAST_LIBS) $(RCX_RULES) flow/handoff_corner.tcl
+$(HANDOFF)/ple_%.spef: export VIEW_CORNER = $*
+$(HANDOFF)/ple_%.spef: export VIEW_STEP = extract
+$(HANDOFF)/ple_%.spef: export RCX_RULES := $(RCX_RULES)
+$(HANDOFF)/ple_%.spef: $(BUILD)/6_final.def $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(RCX_RULES) flow/handoff_corner.tcl
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	$(call run_timer,flow/handoff_corner.tcl,$(LOGS)/handoff_extract_$*.log)
+	grep '^handoff:' $(LOGS)/handoff_extract_$*.log
+
+# Each mode's SDC is resolved at each corner in the timer of sign-off, with
+# the corner's SPEF, one session a mode and corner.
+HANDOFF_SDC_INPUTS = $(BUILD)/6_final.def $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIBS) $(FAST_LIBS) \
+                     flow/handoff_constraints.tcl
+
+# The same sessions time the database with the committed SDC, as the
+# reference of the netlist read-back.
+HANDOFF_FUNC_SDC  := $(HANDOFF)/ple_func_%.sdc $(HANDOFF_WORK)/views_func_%.sdc $(HANDOFF_WORK)/%_func_database.txt
+HANDOFF_SHIFT_SDC := $(HANDOFF)/ple_shift_%.sdc $(HANDOFF_WORK)/%_shift_database.txt
+HANDOFF_DATABASE  := $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(corner)_$(mode)_database.txt))
+
+.SECONDARY: $(HANDOFF_DATABASE) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/views_func_$(corner).sdc)
+
+$(HANDOFF_FUNC_SDC): export VIEW_MODE = func
+$(HANDOFF_SHIFT_SDC): export VIEW_MODE = shift
+$(HANDOFF_FUNC_SDC) $(HANDOFF_SHIFT_SDC): export VIEW_CORNER = $*
+
+$(HANDOFF_FUNC_SDC): $(HANDOFF)/ple_%.spef $(SDC_FILE) $(HANDOFF_SDC_INPUTS)
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	$(call run_timer,flow/handoff_constraints.tcl,$(LOGS)/handoff_constraints_func_$*.log)
+	grep '^handoff:' $(LOGS)/handoff_constraints_func_$*.log
+
+$(HANDOFF_SHIFT_SDC): $(HANDOFF)/ple_%.spef $(SHIFT_SDC_FILE) $(HANDOFF_SDC_INPUTS)
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	$(call run_timer,flow/handoff_constraints.tcl,$(LOGS)/handoff_constraints_shift_$*.log)
+	grep '^handoff:' $(LOGS)/handoff_constraints_shift_$*.log
+
+# One session a corner, so that no view sees the other corner's libraries.
+$(HANDOFF)/ple_%.lib: export VIEW_CORNER = $*
+$(HANDOFF)/ple_%.lib: export VIEW_STEP = model
+$(HANDOFF)/ple_%.lib: $(BUILD)/6_final.odb $(HANDOFF)/ple_%.spef $(HANDOFF_WORK)/views_func_%.sdc \
+        $(LAYOUT_VIEWS) $(FAST_LIBS) flow/handoff_corner.tcl
 	$(call run_layout,flow/handoff_corner.tcl,$(LOGS)/handoff_$*.log)
-	cat $(HANDOFF_WORK)/$*_database.txt
 
 # ----------------------------------------------------------------------------
 # Read-back checks
@@ -813,19 +845,27 @@ handoff-check-abstract: | $(HANDOFF_VIEWS_TARGET)
 	python3 scripts/check_handoff_views.py abstract --records $(HANDOFF_WORK)/abstract_readback.txt \
 	  --config $(HANDOFF_CONFIG) --lvs-netlist $(HANDOFF)/ple_lvs.v --report $(REPORTS)/handoff_abstract.rpt
 
-# Netlist, SPEF and SDC in a fresh timer, against the database's own timing
+# Netlist, SPEF and SDC in a fresh session of sign-off's timer, against the
+# database's timing and against the sign-off run of the same layout
 handoff-check-netlist: $(NETLIST_READBACKS)
+	status=0; \
 	python3 scripts/check_handoff_views.py netlist \
-	  --reference $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(corner)_database.txt) \
+	  --reference $(HANDOFF_DATABASE) \
 	  --readback $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(corner)_netlist.txt) \
 	  --log $(foreach corner,$(HANDOFF_CORNERS),$(LOGS)/handoff_readback_netlist_$(corner).log) \
-	  --sdc $(HANDOFF)/ple_func.sdc $(HANDOFF)/ple_shift.sdc \
-	  --tolerance-ps $(NETLIST_SLACK_TOLERANCE) --report $(REPORTS)/handoff_netlist.rpt
+	  --sdc $(HANDOFF_SDCS) \
+	  --tolerance-ps $(NETLIST_SLACK_TOLERANCE) --report $(REPORTS)/handoff_netlist.rpt || status=1; \
+	python3 scripts/check_handoff_views.py signoff \
+	  --readback $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(corner)_netlist.txt) \
+	  --signoff-report $(HANDOFF_SIGNOFF)/report.json --def $(BUILD)/6_final.def \
+	  --constraints $(SDC_FILE) $(SHIFT_SDC_FILE) \
+	  --tolerance-ps $(SIGNOFF_SLACK_TOLERANCE) --report $(REPORTS)/handoff_signoff.rpt || status=1; \
+	exit $$status
 
 $(NETLIST_READBACKS): | $(HANDOFF_VIEWS_TARGET)
 	@mkdir -p $(HANDOFF_WORK)
 	rm -f $(HANDOFF_WORK)/$(VIEW_CORNER)_netlist.txt
-	$(call run_layout,scripts/view_readback_netlist.tcl,$(LOGS)/handoff_readback_netlist_$(VIEW_CORNER).log)
+	$(call run_timer,scripts/view_readback_netlist.tcl,$(LOGS)/handoff_readback_netlist_$(VIEW_CORNER).log)
 
 # Timing models against the block's own port timing, each corner
 handoff-check-model: $(BLOCK_READBACKS) $(MODEL_READBACKS)
@@ -843,11 +883,46 @@ $(BLOCK_READBACKS) $(MODEL_READBACKS): handoff-readback-probe
 	rm -f $(HANDOFF_WORK)/$(VIEW_CORNER)_ports_$(VIEW_SIDE).txt
 	$(call run_layout,scripts/view_readback_ports.tcl,$(LOGS)/handoff_readback_ports_$(VIEW_CORNER)_$(VIEW_SIDE).log)
 
+# The probe keeps only clocks, case analysis, derates, loads and port false
+# paths, which are alike at both corners.
 handoff-readback-probe: | $(HANDOFF_VIEWS_TARGET)
 	@mkdir -p $(HANDOFF_WORK)
 	python3 scripts/check_handoff_views.py prepare-model --netlist $(HANDOFF)/ple.v \
-	  --sdc $(HANDOFF_WORK)/views_func.sdc --wrapper $(HANDOFF_WORK)/model_wrapper.v \
+	  --sdc $(HANDOFF_WORK)/views_func_slow.sdc --wrapper $(HANDOFF_WORK)/model_wrapper.v \
 	  --probe $(HANDOFF_WORK)/ports_probe.sdc
+
+# ----------------------------------------------------------------------------
+# Sign-off's worst paths in the views, point by point
+# ----------------------------------------------------------------------------
+
+# Each case is check-mode-corner. The worst path of group clk in the sign-off
+# run's report is timed through the same pins and edges with the views, and
+# the two are set side by side with each net's C and R from both SPEF files.
+COMPARE_CASES   ?= setup-func-slow hold-func-fast
+COMPARE_TARGETS := $(addprefix handoff-compare-,$(COMPARE_CASES))
+
+.PHONY: handoff-compare $(COMPARE_TARGETS)
+
+handoff-compare: $(COMPARE_TARGETS)
+
+$(COMPARE_TARGETS): compare_check  = $(word 1,$(subst -, ,$*))
+$(COMPARE_TARGETS): compare_mode   = $(word 2,$(subst -, ,$*))
+$(COMPARE_TARGETS): compare_corner = $(word 3,$(subst -, ,$*))
+$(COMPARE_TARGETS): compare_run    = $(wildcard $(HANDOFF_SIGNOFF)/timing/$(compare_mode)/$(compare_corner)_*)
+
+$(COMPARE_TARGETS): handoff-compare-%: | $(HANDOFF_VIEWS_TARGET)
+	@mkdir -p $(HANDOFF_WORK) $(REPORTS)
+	test -s $(compare_run)/$(compare_check).rpt
+	python3 scripts/handoff_timing_compare.py script --report $(compare_run)/$(compare_check).rpt --group clk \
+	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
+	  --liberty $(if $(filter slow,$(compare_corner)),$(SLOW_LIBS),$(FAST_LIBS)) --netlist $(HANDOFF)/ple.v \
+	  --sdc $(HANDOFF)/ple_$(compare_mode)_$(compare_corner).sdc --spef $(HANDOFF)/ple_$(compare_corner).spef \
+	  --out $(HANDOFF_WORK)/compare_$*.tcl --out-report $(HANDOFF_WORK)/compare_$*.rpt
+	$(call run_timer,$(HANDOFF_WORK)/compare_$*.tcl,$(LOGS)/handoff_compare_$*.log)
+	python3 scripts/handoff_timing_compare.py compare --first $(compare_run)/$(compare_check).rpt \
+	  --second $(HANDOFF_WORK)/compare_$*.rpt --group clk \
+	  --spef $(wildcard $(HANDOFF_SIGNOFF)/parasitics/$(compare_corner)_*.spef) $(HANDOFF)/ple_$(compare_corner).spef \
+	  --report $(REPORTS)/handoff_compare_$*.rpt
 
 # ============================================================================
 # Trial top on the LEF abstract

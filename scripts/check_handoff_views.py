@@ -4,6 +4,8 @@
 # ============================================================================
 
 import argparse
+import hashlib
+import json
 import math
 import re
 import sys
@@ -12,6 +14,10 @@ from pathlib import Path
 
 ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 CORNER_CONDITIONS = {"slow": (1.08, 125.0), "fast": (1.32, -40.0)}
+
+# Sign-off gives its slacks to 1 fs, and two timers on the same files can
+# round the last digit apart, so one step of it is not counted as optimism.
+FIGURE_STEP_NS = 1e-6
 
 
 class CheckError(Exception):
@@ -255,18 +261,75 @@ def check_netlist(args):
     # Worst slack
     lines.append(f"{'Corner':6s} {'Mode':6s} {'Check':5s} {'Database':>10s} {'Views':>10s} {'Diff (ps)':>10s} "
                  f"{'TNS db':>8s} {'TNS views':>9s}")
-    for reference_path, readback_path in zip(args.reference, args.readback):
-        reference, readback = slack_table(reference_path), slack_table(readback_path)
-        if set(reference) != set(readback):
-            failures.append(f"{readback_path}: rows differ from {reference_path}")
-        for key in sorted(set(reference) & set(readback)):
-            (slack, total), (view_slack, view_total) = reference[key], readback[key]
-            difference = view_slack - slack
-            lines.append(f"{key[0]:6s} {key[1]:6s} {key[2]:5s} {slack:10.4f} {view_slack:10.4f} "
-                         f"{difference * 1000:10.2f} {total:8.3f} {view_total:9.3f}")
-            if abs(difference) > tolerance or abs(view_total - total) > tolerance:
-                failures.append(f"{' '.join(key)}: views give {view_slack:.4f} ns (TNS {view_total:.3f}), "
-                                f"the database {slack:.4f} ns (TNS {total:.3f})")
+    reference, readback = {}, {}
+    for path in args.reference:
+        reference.update(slack_table(path))
+    for path in args.readback:
+        readback.update(slack_table(path))
+    for key in sorted(set(reference) ^ set(readback)):
+        failures.append(f"{' '.join(key)}: only in the {'database' if key in reference else 'views'} timing")
+    for key in sorted(set(reference) & set(readback)):
+        (slack, total), (view_slack, view_total) = reference[key], readback[key]
+        difference = view_slack - slack
+        lines.append(f"{key[0]:6s} {key[1]:6s} {key[2]:5s} {slack:10.4f} {view_slack:10.4f} "
+                     f"{difference * 1000:10.2f} {total:8.3f} {view_total:9.3f}")
+        if abs(difference) > tolerance or abs(view_total - total) > tolerance:
+            failures.append(f"{' '.join(key)}: views give {view_slack:.4f} ns (TNS {view_total:.3f}), "
+                            f"the database {slack:.4f} ns (TNS {total:.3f})")
+    return write_report(args.report, lines, failures)
+
+
+def signoff_inputs(report, paths):
+    """Files that the sign-off run read, matched by name, against the files given."""
+    failures = []
+    inputs = report.get("inputs", {})
+    for path in paths:
+        found = [key for key in inputs if Path(key).name == Path(path).name]
+        if len(found) != 1:
+            failures.append(f"{path}: {len(found)} inputs of that name in the sign-off report, not one")
+            continue
+        digest = hashlib.sha256(Path(path).read_bytes()).hexdigest()
+        if inputs[found[0]] != digest:
+            failures.append(f"{path}: differs from the sign-off run's {found[0]}")
+    return failures
+
+
+def check_signoff(args):
+    failures = []
+    tolerance = args.tolerance_ps / 1000
+    lines = ["Hand-off netlist, SPEF and SDC against sign-off's timing of the same layout", "",
+             f"{args.signoff_report}",
+             f"tolerance {args.tolerance_ps:g} ps, and never more optimistic but by the last digit "
+             f"({FIGURE_STEP_NS * 1e6:g} fs)", ""]
+    report = json.loads(read_text(args.signoff_report))
+    failures += signoff_inputs(report, [args.def_file, *args.constraints])
+    figures = report.get("figures", {})
+
+    # Every mode at both corners of the views
+    readback = {}
+    for path in args.readback:
+        readback.update(slack_table(path))
+    for name in figures:
+        match = re.fullmatch(r"(setup|hold)_slack_([a-z]+)_(slow|fast)_\w+_ns", name)
+        if match and (match.group(3), match.group(2), match.group(1)) not in readback:
+            failures.append(f"{name}: no such row in the views' timing")
+
+    lines.append(f"{'Corner':6s} {'Mode':6s} {'Check':5s} {'Sign-off':>10s} {'Views':>10s} {'Diff (ps)':>10s}  Figure")
+    for (corner, mode, check), (view_slack, _) in sorted(readback.items()):
+        pattern = re.compile(rf"{check}_slack_{mode}_{corner}_\w+_ns")
+        names = [name for name in figures if pattern.fullmatch(name)]
+        if len(names) != 1:
+            failures.append(f"{corner} {mode} {check}: {len(names)} sign-off figures match, not one")
+            continue
+        slack = float(figures[names[0]])
+        difference = view_slack - slack
+        lines.append(f"{corner:6s} {mode:6s} {check:5s} {slack:10.4f} {view_slack:10.4f} "
+                     f"{difference * 1000:10.2f}  {names[0]}")
+        if abs(difference) > tolerance:
+            failures.append(f"{corner} {mode} {check}: views give {view_slack:.4f} ns, sign-off {slack:.4f} ns")
+        elif difference > FIGURE_STEP_NS * 1.5:
+            failures.append(f"{corner} {mode} {check}: views give {view_slack:.6f} ns, more optimistic than "
+                            f"sign-off's {slack:.6f} ns")
     return write_report(args.report, lines, failures)
 
 
@@ -419,6 +482,14 @@ def main():
     netlist.add_argument("--tolerance-ps", type=float, required=True)
     netlist.add_argument("--report", required=True)
 
+    signoff = commands.add_parser("signoff", help="views' worst slack against the sign-off run's")
+    signoff.add_argument("--readback", nargs="+", required=True)
+    signoff.add_argument("--signoff-report", required=True)
+    signoff.add_argument("--def", dest="def_file", required=True, help="final DEF that sign-off must have judged")
+    signoff.add_argument("--constraints", nargs="+", required=True, help="committed SDC files that sign-off read")
+    signoff.add_argument("--tolerance-ps", type=float, required=True)
+    signoff.add_argument("--report", required=True)
+
     prepare = commands.add_parser("prepare-model", help="wrapper and probe constraints for the model check")
     prepare.add_argument("--netlist", required=True)
     prepare.add_argument("--sdc", required=True)
@@ -436,10 +507,8 @@ def main():
     model.add_argument("--report", required=True)
 
     args = parser.parse_args()
-    if args.command == "netlist" and len(args.reference) != len(args.readback):
-        parser.error("--reference and --readback need one file each per corner")
     try:
-        return {"abstract": check_abstract, "netlist": check_netlist,
+        return {"abstract": check_abstract, "netlist": check_netlist, "signoff": check_signoff,
                 "prepare-model": prepare_model, "model": check_model}[args.command](args)
     except (CheckError, OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
         print(f"FAIL  {error}", file=sys.stderr)

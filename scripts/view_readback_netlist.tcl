@@ -2,11 +2,19 @@
 # view_readback_netlist.tcl    Hand-off netlist, SPEF and SDC in a fresh timer
 # ============================================================================
 
-# Only the corner's libraries and the hand-off files are read. The markers
-# let the check find every message of the SDC and SPEF readers.
+# Only the corner's libraries and the hand-off files are read, in sign-off's
+# timer, so that the slacks compare with sign-off's own. The LEF files give
+# the netlist reader its technology and nothing else. The markers let the
+# check find every message of the SDC and SPEF readers.
 set corner  $::env(VIEW_CORNER)
 set handoff $::env(HANDOFF_DIR)
 set work    $::env(HANDOFF_WORK_DIR)
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+}
 
 set libraries [dict get {slow SLOW_LIBS fast FAST_LIBS} $corner]
 foreach lib $::env($libraries) {
@@ -17,8 +25,8 @@ read_verilog $handoff/ple.v
 link_design ple
 
 puts "readback: constraints begin"
-read_sdc -mode func  $handoff/ple_func.sdc
-read_sdc -mode shift $handoff/ple_shift.sdc
+read_sdc -mode func  $handoff/ple_func_${corner}.sdc
+read_sdc -mode shift $handoff/ple_shift_${corner}.sdc
 puts "readback: constraints end"
 
 puts "readback: parasitics begin"
