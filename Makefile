@@ -974,7 +974,8 @@ MUTANT_PROOFS      ?= ple_sequencer_rules \
                       ple_feedforward_slots \
                       ple_pd_gains_use \
                       ple_lane_bank_write \
-                      ple_bridge_alive
+                      ple_bridge_alive \
+                      ple_overrun_bound
 MUTANT_PROOF_WORK  ?= $(BUILD)/mutant_proofs
 MUTANT_PROOF_LIMIT ?= 600
 

@@ -221,7 +221,8 @@ steps. It starts at a tick where all of these hold:
 * ``tick_index`` is a multiple of ``PT``.
 
 Of two full frames the older one starts first. The product ends within
-``PRODUCT_CYCLES`` + 100 cycles, so before the tick ``PT`` ticks later. The
+``PRODUCT_CYCLES`` + 32 cycles, plus up to 72 cycles while a PD pass holds the
+state memory, so before the tick ``PT`` ticks later. The
 results apply at the first tick after the product ends, which is tick ``T_s`` +
 ``PT`` for a product that starts at ``T_s``. At that tick the next product can
 start, so a frame is accepted every ``FRAME_CYCLES`` cycles when frames are
@@ -475,8 +476,10 @@ The core registers are reset by the core reset alone.
 
 Status bits are sticky, and a write of 1 clears a bit. A status event in the
 same cycle as the clearing write sets the bit again. ``product_overrun`` is set
-when a product is still running at its apply tick, which cannot happen at the
-accepted lane counts. Bits of a word above those listed read 0 and are ignored
+when a product is still running at its apply tick. At 6 lanes this cannot
+happen, because a product ends within 4,250 cycles of its start tick and its
+apply tick comes at least 4,600 cycles after it (a proof of the mutant proofs).
+Bits of a word above those listed read 0 and are ignored
 on write.
 
 8.3 Gains memory (space 3)

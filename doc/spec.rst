@@ -104,8 +104,10 @@ next bank in turn, so every bank reads throughout each product. A row of 672
 columns ends every 672 cycles, and every lane then sends its 40-bit saturated
 sum on the result bus to the state memory's staging words.
 
-At 6 lanes a product takes 4,032 cycles plus a fill and drain of at most 100,
-so it ends before the second tick after its start. The results apply at the
+At 6 lanes a product takes 4,032 cycles plus a fill and drain of 32, and a PD
+pass can hold its last results off the state memory for up to 72 more, so it
+ends within 4,250 cycles of its start (the mutant proof of the product's
+length), before the second tick after its start. The results apply at the
 first tick after the product ends. At that tick the next product can start, so
 frames are accepted every 4,600 cycles. In general the frame interval is
 2,300 x ceil((24,192 / LANES + 100) / 2,300) cycles, which is 2,300 at 12 lanes
