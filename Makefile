@@ -349,7 +349,9 @@ SCAN_REPORT  ?= $(REPORTS)/scan_shift.rpt
 
 # Scan shift through every chain of the final netlist, with capture rounds.
 # In every shift cycle the macros' enables, data, bit-mask and address pins
-# must hold and every clock gate cell must pulse. The flops of a copy of
+# and the lanes' held multiplier operands must hold, and every clock gate
+# cell must pulse. The bench is given the count of clock gate cells in the
+# netlist and fails when its probes find another number. The flops of a copy of
 # the cell models get a clock-to-output delay of 1 ns, because with a
 # zero-delay clock tree a flop on a deeper branch could take its neighbour's
 # new value and the chain would lose bits.
@@ -357,6 +359,7 @@ check-scan:
 	@mkdir -p $(SCAN_WORK) $(dir $(SCAN_REPORT))
 	python3 scripts/scan_chain_lengths.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) \
 	  --args $(SCAN_WORK)/chains.args
+	echo "+clock_gates=$$(grep -cE '^ *sg13g2_(sl|l)gcp_[0-9]+ ' $(SCAN_NETLIST))" >> $(SCAN_WORK)/chains.args
 	sed -E 's/^(\s*)buf \((Q|Q_N), (int_fwire_IQN?)\);/\1buf #1 (\2, \3);/' \
 	  $(CELL_MODELS)/sg13g2_stdcell.v > $(SCAN_WORK)/cells.v
 	grep -q 'buf #1 (Q,' $(SCAN_WORK)/cells.v
@@ -586,6 +589,7 @@ shift-activity:
 	@mkdir -p $(SHIFT_WORK)
 	python3 scripts/scan_chain_lengths.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) \
 	  --args $(SHIFT_WORK)/chains.args
+	echo "+clock_gates=$$(grep -cE '^ *sg13g2_(sl|l)gcp_[0-9]+ ' $(SCAN_NETLIST))" >> $(SHIFT_WORK)/chains.args
 	echo "+activity_vcd=$(abspath $(SHIFT_VCD))" >> $(SHIFT_WORK)/chains.args
 	sed -E 's/^(\s*)buf \((Q|Q_N), (int_fwire_IQN?)\);/\1buf #1 (\2, \3);/' \
 	  $(CELL_MODELS)/sg13g2_stdcell.v > $(SHIFT_WORK)/cells.v
@@ -1045,22 +1049,25 @@ $(FILL_TIMING_WORK)/fill_shapes.txt: $(BUILD)/6_final.gds scripts/fill_shapes.py
 
 .PHONY: check-enable-timing
 
-# Sign-off holds scan_en by case analysis in both modes. These paths are
-# timed here in shift with scan_en released, on the sign-off run's
-# parasitics, one corner a session.
-ENABLE_TIMING_SIGNOFF ?= $(HOLD_SIGNOFF)
+# Sign-off holds scan_en by case analysis in both modes. These paths, to the
+# macro inputs and through the lanes' operand holds to the partial product
+# registers, are timed here in shift with scan_en released, on the sign-off
+# run's parasitics, one corner a session.
+ENABLE_TIMING_SIGNOFF   ?= $(HOLD_SIGNOFF)
+ENABLE_TIMING_SLOW_SPEF ?= $(ENABLE_TIMING_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+ENABLE_TIMING_FAST_SPEF ?= $(ENABLE_TIMING_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 
 check-enable-timing: final
 	@mkdir -p $(LOGS) $(REPORTS)
-	test -s $(ENABLE_TIMING_SIGNOFF)/parasitics/slow_1p08V_125C.spef
-	test -s $(ENABLE_TIMING_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+	test -s $(ENABLE_TIMING_SLOW_SPEF)
+	test -s $(ENABLE_TIMING_FAST_SPEF)
 	rm -f $(REPORTS)/enable_hold_timing_slow.rpt $(REPORTS)/enable_hold_timing_fast.rpt
 	$(CHECK_ENV) CORNER=slow_1p08V_125C CORNER_LIBS="$(SLOW_LIBS)" MODE_SDC_FILE=$(SHIFT_SDC_FILE) \
-	  SPEF_FILE=$(ENABLE_TIMING_SIGNOFF)/parasitics/slow_1p08V_125C.spef REPORT=$(REPORTS)/enable_hold_timing_slow.rpt \
+	  SPEF_FILE=$(ENABLE_TIMING_SLOW_SPEF) REPORT=$(REPORTS)/enable_hold_timing_slow.rpt \
 	  openroad -threads $(THREADS) -no_splash -no_init -exit scripts/enable_hold_timing.tcl \
 	  > $(LOGS)/enable_hold_timing_slow.log 2>&1 || { tail -20 $(LOGS)/enable_hold_timing_slow.log; exit 1; }
 	$(CHECK_ENV) CORNER=fast_1p32V_m40C CORNER_LIBS="$(FAST_LIBS)" MODE_SDC_FILE=$(SHIFT_SDC_FILE) \
-	  SPEF_FILE=$(ENABLE_TIMING_SIGNOFF)/parasitics/fast_1p32V_m40C.spef REPORT=$(REPORTS)/enable_hold_timing_fast.rpt \
+	  SPEF_FILE=$(ENABLE_TIMING_FAST_SPEF) REPORT=$(REPORTS)/enable_hold_timing_fast.rpt \
 	  openroad -threads $(THREADS) -no_splash -no_init -exit scripts/enable_hold_timing.tcl \
 	  > $(LOGS)/enable_hold_timing_fast.log 2>&1 || { tail -20 $(LOGS)/enable_hold_timing_fast.log; exit 1; }
 	cat $(REPORTS)/enable_hold_timing_slow.rpt $(REPORTS)/enable_hold_timing_fast.rpt

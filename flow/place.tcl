@@ -22,6 +22,20 @@ set reports $::env(REPORTS_DIR)
 check_setup -verbose -unconstrained_endpoints > $reports/3_check_setup.rpt
 
 # ============================================================================
+# Held operands
+# ============================================================================
+
+# The lanes' multiplier operands are held in scan shift on kept nets, which
+# the scan bench and the enable timing check find by name. Timing repair
+# merged 16 of the holds into their loads when the nets were free, so the
+# nets are kept through every later stage.
+set held_operands [get_nets -quiet {u_feedforward.g_lane*.u_lane.coef_operand* u_feedforward.g_lane*.u_lane.step_operand*}]
+if {[llength $held_operands] != 192} {
+    error "place: [llength $held_operands] held operand nets, 192 expected"
+}
+set_dont_touch $held_operands
+
+# ============================================================================
 # Global placement
 # ============================================================================
 

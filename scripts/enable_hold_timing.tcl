@@ -1,5 +1,5 @@
 # ============================================================================
-# enable_hold_timing.tcl    Scan enable to held macro inputs, one corner
+# enable_hold_timing.tcl    Scan enable to held inputs, one corner
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -103,10 +103,97 @@ foreach cell [lsort -dictionary $macros] {
 if {$pins == 0} {
     incr faults
 }
+
+# ----------------------------------------------------------------------------
+# Held multiplier operands
+# ----------------------------------------------------------------------------
+
+# Each lane's coefficient and step operands are held at 0 in shift by one
+# gate a bit, which drives the kept operand net. Every held bit must have a
+# timed path from scan_en through its gate to the lane's partial product
+# registers. A missing operand net counts as a bit not reached.
+set lanes 6
+set operand_bits 0
+set operand_reached 0
+set operand_faults 0
+set partials {}
+foreach cell [all_registers -edge_triggered -cells] {
+    if {[regexp {^u_feedforward\.g_lane\[([0-9]+)\]\.u_lane\.partial_(high|low)\[} [get_full_name $cell] -> lane]} {
+        dict lappend partials $lane $cell
+    }
+}
+
+puts $report ""
+puts $report "held operands, scan_en through each hold to the lane's partial product registers"
+puts $report [format "%-4s %9s %8s %7s %10s %10s" lane registers held reached setup hold]
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    set ends {}
+    if {[dict exists $partials $lane]} {
+        set ends [get_pins -of_objects [dict get $partials $lane] -filter "name==D"]
+    }
+    set holds {}
+    set reached 0
+    set unreached {}
+    set setup_slack 1e9
+    foreach operand {coef_operand step_operand} {
+        for {set bit 0} {$bit < 16} {incr bit} {
+            incr operand_bits
+            set net [get_nets -quiet "u_feedforward.g_lane\\\[$lane\\\].u_lane.$operand\\\[$bit\\\]"]
+            if {$net eq ""} {
+                lappend unreached "$operand\[$bit\] (no net)"
+                continue
+            }
+            # A -through on the net itself crashes the timer, so the path
+            # is taken through the hold gate's output pin.
+            set gate [get_pins -of_objects $net -filter "direction==output"]
+            if {$gate eq "" || [llength $ends] == 0} {
+                lappend unreached "$operand\[$bit\] (no driver or no register)"
+                continue
+            }
+            set paths [find_timing_paths -path_delay max -from [get_ports scan_en] -through $gate -to $ends \
+                           -group_path_count 1]
+            if {[llength $paths] == 0} {
+                lappend unreached "$operand\[$bit\] (no path)"
+                continue
+            }
+            incr reached
+            lappend holds $gate
+            set setup_slack [expr {min($setup_slack, [get_property [lindex $paths 0] slack])}]
+        }
+    }
+    incr operand_reached $reached
+    if {$reached == 0} {
+        puts $report [format "%-4d %9d %8d %7d %10s %10s" $lane [llength $ends] 32 0 "no path" ""]
+        puts $report "     not reached: [join $unreached {, }]"
+        incr operand_faults 32
+        continue
+    }
+    set paths [find_timing_paths -path_delay min -from [get_ports scan_en] -through $holds -to $ends \
+                   -group_path_count 1]
+    set hold_slack [get_property [lindex $paths 0] slack]
+    puts $report [format "%-4d %9d %8d %7d %10.3f %10.3f" $lane [llength $ends] 32 $reached $setup_slack $hold_slack]
+    if {[llength $unreached]} {
+        puts $report "     not reached: [join $unreached {, }]"
+    }
+    incr operand_faults [expr {32 - $reached}]
+    if {$setup_slack < 0 || $hold_slack < 0} {
+        incr operand_faults
+    }
+    set worst_setup [expr {min($worst_setup, $setup_slack)}]
+    set worst_hold  [expr {min($worst_hold, $hold_slack)}]
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+incr faults $operand_faults
+puts $report ""
 if {$faults} {
-    puts $report "enable_hold_timing: FAIL, $faults faults among $pins live macro input pins: no path from scan_en or negative slack"
+    puts $report [format "enable_hold_timing: FAIL, %d faults among %d live macro input pins and %d held operand bits (%d reached): no path from scan_en or negative slack" \
+                      $faults $pins $operand_bits $operand_reached]
 } else {
-    puts $report [format "enable_hold_timing: PASS, %d live macro input pins, worst setup %.3f ns, worst hold %.3f ns" \
-                      $pins $worst_setup $worst_hold]
+    puts $report [format "enable_hold_timing: PASS, %d live macro input pins and %d of %d held operand bits, worst setup %.3f ns, worst hold %.3f ns" \
+                      $pins $operand_reached $operand_bits $worst_setup $worst_hold]
 }
 close $report

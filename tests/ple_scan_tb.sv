@@ -155,6 +155,7 @@ module ple_scan_tb;
   localparam int  MACROS   = 16;
   localparam int  PINS     = 6;
   localparam int  CAPTURES = 16;
+  localparam int  LANES    = 6;
 
   // ==========================================================================
   // Device under test
@@ -223,6 +224,20 @@ module ple_scan_tb;
       end
     end
     segment = longest + 32;
+  end
+
+  // ==========================================================================
+  // Clock gate count
+  // ==========================================================================
+
+  // The count of clock gate instances comes from the netlist, so that a clone
+  // or a resized gate that no probe is bound to fails the gate check.
+  int expected_gates;
+
+  initial begin
+    if (!$value$plusargs("clock_gates=%d", expected_gates)) begin
+      $fatal(1, "scan: no clock gate count given");
+    end
   end
 
   // ==========================================================================
@@ -505,6 +520,114 @@ module ple_scan_tb;
   endfunction
 
   // ==========================================================================
+  // Held multiplier operands
+  // ==========================================================================
+
+  // Each lane's coefficient and step operands are held at 0 behind their
+  // registers while scan_en is high. The operand nets are read by name from
+  // the flat netlist, so a netlist without them fails to elaborate. A space
+  // must follow each use of HELD_BIT, because it closes an escaped name.
+`define HELD_BIT(lane, name, bit) dut.\u_feedforward.g_lane[``lane``].u_lane.``name``[``bit``]
+`define HELD_OPERAND(lane, name) { \
+  `HELD_BIT(lane, name, 15) , \
+  `HELD_BIT(lane, name, 14) , \
+  `HELD_BIT(lane, name, 13) , \
+  `HELD_BIT(lane, name, 12) , \
+  `HELD_BIT(lane, name, 11) , \
+  `HELD_BIT(lane, name, 10) , \
+  `HELD_BIT(lane, name, 9) , \
+  `HELD_BIT(lane, name, 8) , \
+  `HELD_BIT(lane, name, 7) , \
+  `HELD_BIT(lane, name, 6) , \
+  `HELD_BIT(lane, name, 5) , \
+  `HELD_BIT(lane, name, 4) , \
+  `HELD_BIT(lane, name, 3) , \
+  `HELD_BIT(lane, name, 2) , \
+  `HELD_BIT(lane, name, 1) , \
+  `HELD_BIT(lane, name, 0) }
+
+  logic [15:0] coef_operand [LANES];
+  logic [15:0] step_operand [LANES];
+
+  assign coef_operand[0] = `HELD_OPERAND(0, coef_operand) ;
+  assign coef_operand[1] = `HELD_OPERAND(1, coef_operand) ;
+  assign coef_operand[2] = `HELD_OPERAND(2, coef_operand) ;
+  assign coef_operand[3] = `HELD_OPERAND(3, coef_operand) ;
+  assign coef_operand[4] = `HELD_OPERAND(4, coef_operand) ;
+  assign coef_operand[5] = `HELD_OPERAND(5, coef_operand) ;
+
+  assign step_operand[0] = `HELD_OPERAND(0, step_operand) ;
+  assign step_operand[1] = `HELD_OPERAND(1, step_operand) ;
+  assign step_operand[2] = `HELD_OPERAND(2, step_operand) ;
+  assign step_operand[3] = `HELD_OPERAND(3, step_operand) ;
+  assign step_operand[4] = `HELD_OPERAND(4, step_operand) ;
+  assign step_operand[5] = `HELD_OPERAND(5, step_operand) ;
+
+`undef HELD_OPERAND
+`undef HELD_BIT
+
+  // A shift cycle is compared as for the macro pins. An operand bit that is
+  // not 0 at any rising edge with scan_en high, unknown included, or that
+  // differs between the two edges of a shift cycle, is a fault. Index 0 is the coefficient and 1
+  // the step.
+  logic [15:0] operand       [LANES][2];
+  logic [15:0] last_operand  [LANES][2];
+  logic [15:0] moved_bits    [LANES][2];
+  logic [15:0] nonzero_bits  [LANES][2];
+  int          operand_moves [LANES][2];
+  int          operand_first [LANES][2];
+  int          nonzero_edges [LANES][2];
+  int          operand_compared;
+  logic        last_operand_shift;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      operand[lane][0] = coef_operand[lane];
+      operand[lane][1] = step_operand[lane];
+    end
+  end
+
+  initial begin
+    last_operand_shift = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        moved_bits[lane][kind]    = '0;
+        nonzero_bits[lane][kind]  = '0;
+        operand_first[lane][kind] = -1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (scan_en === 1'b1 && last_operand_shift) begin
+      operand_compared++;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        if (scan_en === 1'b1) begin
+          for (int index = 0; index < 16; index++) begin
+            if (operand[lane][kind][index] !== 1'b0) begin
+              nonzero_bits[lane][kind][index] = 1'b1;
+            end
+          end
+          if (operand[lane][kind] !== 16'd0) begin
+            nonzero_edges[lane][kind]++;
+          end
+        end
+        if (scan_en === 1'b1 && last_operand_shift && operand[lane][kind] !== last_operand[lane][kind]) begin
+          operand_moves[lane][kind]++;
+          moved_bits[lane][kind] |= operand[lane][kind] ^ last_operand[lane][kind];
+          if (operand_first[lane][kind] < 0) begin
+            operand_first[lane][kind] = operand_compared;
+          end
+        end
+        last_operand[lane][kind] = operand[lane][kind];
+      end
+    end
+    last_operand_shift = (scan_en === 1'b1);
+  end
+
+  // ==========================================================================
   // Shift and compare
   // ==========================================================================
 
@@ -525,6 +648,7 @@ module ple_scan_tb;
     int missing;
     int pin_faults;
     int gate_faults;
+    int operand_faults;
     string macros [string];
 
     scan_en = 1'b1;
@@ -705,8 +829,8 @@ module ple_scan_tb;
 
     gate_faults = 0;
     $display("");
-    $display("gated clocks: %0d clock gate cells, %0d shift edges of clk", ple_scan_probe_pkg::gates.size(),
-             shift_edges);
+    $display("gated clocks: %0d clock gate cells probed of %0d in the netlist, %0d shift edges of clk",
+             ple_scan_probe_pkg::gates.size(), expected_gates, shift_edges);
     foreach (ple_scan_probe_pkg::gates[index]) begin
       ple_scan_probe_pkg::gate_record gate;
       gate = ple_scan_probe_pkg::gates[index];
@@ -719,20 +843,64 @@ module ple_scan_tb;
       gate_faults++;
       $display("fault: no clock gate cell or no shift edge was seen");
     end
+    if (ple_scan_probe_pkg::gates.size() != expected_gates) begin
+      gate_faults++;
+      $display("fault: %0d clock gate cells probed, %0d in the netlist", ple_scan_probe_pkg::gates.size(),
+               expected_gates);
+    end
     if (gate_faults != 0) begin
-      $display("gate_pulses: FAIL, %0d of %0d gates", gate_faults, ple_scan_probe_pkg::gates.size());
+      $display("gate_pulses: FAIL, %0d faults, %0d gates probed", gate_faults, ple_scan_probe_pkg::gates.size());
     end else begin
       $display("gate_pulses: PASS, %0d gates pulsed at each of %0d shift edges", ple_scan_probe_pkg::gates.size(),
                shift_edges);
     end
 
-    // Verdict
-    if (failed != 0 || faults != 0 || missing != 0 || pin_faults != 0 || gate_faults != 0) begin
-      $error("scan: FAIL, %0d of %0d chains, macro enables %s, macro pins %s, gated clocks %s", failed, CHAINS,
-             faults + missing == 0 ? "PASS" : "FAIL", pin_faults == 0 ? "PASS" : "FAIL",
-             gate_faults == 0 ? "PASS" : "FAIL");
+    // ========================================================================
+    // Held multiplier operands
+    // ========================================================================
+
+    operand_faults = 0;
+    $display("");
+    $display("held operands: shift cycles in which the operand moved, and rising edges in shift with a bit not 0");
+    $display("lane  operand  compared  moved    not 0  moved bits    not 0 bits");
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        $display("%4d  %s     %8d  %5d  %7d        %h          %h", lane, kind == 0 ? "coef" : "step", operand_compared,
+                 operand_moves[lane][kind], nonzero_edges[lane][kind], moved_bits[lane][kind],
+                 nonzero_bits[lane][kind]);
+        if (operand_moves[lane][kind] != 0) begin
+          operand_faults++;
+          $display("fault: lane %0d %s_operand moved in %0d of %0d shift cycles, first in compared cycle %0d", lane,
+                   kind == 0 ? "coef" : "step", operand_moves[lane][kind], operand_compared,
+                   operand_first[lane][kind]);
+        end
+        if (nonzero_edges[lane][kind] != 0) begin
+          operand_faults++;
+          $display("fault: lane %0d %s_operand not 0 at %0d shift edges", lane, kind == 0 ? "coef" : "step",
+                   nonzero_edges[lane][kind]);
+        end
+      end
+    end
+    if (operand_compared == 0) begin
+      operand_faults++;
+      $display("fault: no shift cycle was compared");
+    end
+    if (operand_faults != 0) begin
+      $display("held_operands: FAIL, %0d faults", operand_faults);
     end else begin
-      $display("scan: PASS, %0d chains, %0d macros, %0d gates", CHAINS, MACROS, ple_scan_probe_pkg::gates.size());
+      $display("held_operands: PASS, %0d bits of %0d lanes held in each of %0d shift cycles", 2 * 16 * LANES, LANES,
+               operand_compared);
+    end
+
+    // Verdict
+    if (failed != 0 || faults != 0 || missing != 0 || pin_faults != 0 || gate_faults != 0 || operand_faults != 0)
+    begin
+      $error("scan: FAIL, %0d of %0d chains, macro enables %s, macro pins %s, gated clocks %s, held operands %s",
+             failed, CHAINS, faults + missing == 0 ? "PASS" : "FAIL", pin_faults == 0 ? "PASS" : "FAIL",
+             gate_faults == 0 ? "PASS" : "FAIL", operand_faults == 0 ? "PASS" : "FAIL");
+    end else begin
+      $display("scan: PASS, %0d chains, %0d macros, %0d gates, %0d held operand bits", CHAINS, MACROS,
+               ple_scan_probe_pkg::gates.size(), 2 * 16 * LANES);
     end
     $finish;
   end
