@@ -162,3 +162,45 @@ gate clock), the bank read path (no enable comes from read data), insertion
 and skew with one gate level, scan chain balance (no flops added), the
 resets, the test clock mux and the shift-capture switch, and the storm target
 of 45.27 mW.
+
+4. Release 1.3
+==============
+
+The plan of release 1.3's shift power recovery (specification, section 6.7)
+was reviewed against the requirements, release 1.2's measured shift analysis
+(run 34) and its budget. The five findings are listed below, with the fix now
+in the specification and the test or run that covers each.
+
+.. table:: Release 1.3 findings
+
+   ====  ========  =============================================  ==============================================  ================================
+   Id    Severity  Failing case                                   Fix                                             Covered by
+   ====  ========  =============================================  ==============================================  ================================
+   R23   serious   Gate clones can at best bring the shift clock  The operand holds are required, and the         the sizing table of section 6.7
+                   network back to release 1.1's 2.59 mW, a       operand with the most slack is held where the   with each fix's own cost; run
+                   saving of about 1.08 mW before their own cost  step hold does not fit. Each clone's cell and   39's layout at 29.19 and
+                   (a cell held open and its enable wire), where  enable wire enter the clone rule (section 6.7)  20.59 mW against the trial bars
+                   the target with its margin needs 1.11 mW, and                                                  of 29.98 and 21.41 mW, with no
+                   the holds were optional                                                                        negative slack;
+                                                                                                                  ``make check-shift-power``
+   R24   minor     The hold points pointed at the word group      The holds are on ``step`` and ``coef``, the     the lane stage tables of
+                   (134 bits), which feeds only the four-to-one   breakdown splits each lane by stage, no hold    ``make shift-breakdown``; the
+                   select, and a hold on ``acc`` would sit in     goes into the accumulate loop, and a later      scan bench's check of every held
+                   the one-cycle accumulate loop                  stage is held only after its slack is read      operand in every shift cycle
+                                                                                                                  (``make check-scan``)
+   R25   minor     The 0.3 mW margin was said to cover a 0.5 mW   The measured moves (+0.59 mW with the stock     the sizing table of section 6.7
+                   move from budget to layout that no record      tree in run 30, +0.15 and -0.15 mW in run 34)
+                   shows                                          are the margin's reason
+   R26   minor     A spread gate may split into up to 16 clones,  Enable nets are repaired for fanout after       sign-off's electrical check
+                   and no timing repair would buffer an enable    cloning, and the clone reports list each        (fanout), and the enable fanout
+                   net with slack, so the fanout limit would      enable net's fanout                             columns of
+                   break                                                                                          ``reports/3_gate_clones.rpt``
+                                                                                                                  and ``4_gate_clones.rpt`` (at
+                                                                                                                  most 6)
+   R27   minor     The plan changed the RTL and rebuilt from      Release 1.3 is rebuilt from the RTL, because    ``make signoff`` on a clean
+                   placement without saying why, where the        the clones need a new placement and tree and    checkout, with the frozen check
+                   specification made later changes by ECO on     the holds change every lane's RTL, and the      against release 1.1's outline
+                   the released database                          section on changes after release says so        file and the proof against
+                                                                  (section 11)                                    release 1.2's RTL
+                                                                                                                  (``make equivalence-release12``)
+   ====  ========  =============================================  ==============================================  ================================

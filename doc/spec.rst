@@ -577,8 +577,160 @@ small subtrees against the large. The tree holds 1,507 cells against release
 1.1's 1,065, and the
 subtrees below the lane gates cost 0.50 to 0.78 uW a sink against 0.41 to
 0.50 uW below release 1.1's lane gates. A budget from the synthesized
-netlist cannot see this, since the spread comes from placement. The miss is
-listed as the pending row ``ple-shift-power``.
+netlist cannot see this, since the spread comes from placement. Release 1.2
+stands with the miss as the pending row ``ple-shift-power``, and release 1.3
+recovers it (section 6.7).
+
+6.7 Shift power recovery
+------------------------
+
+Release 1.3 recovers the shift power that release 1.2 missed, with the same
+function, ports, pins, outline, core, macro places, power grid, trunk and tap
+trees. Run 34's shift analysis was first broken down by clock gate and by the
+register groups that drive the combinational cells (``make shift-breakdown``).
+The main figures are listed below. A combinational cell's power goes in equal
+parts to the groups whose registers reach its input cone and toggle in the
+window.
+
+.. table:: Shift power of release 1.2 by part, run 34, typical corner (mW)
+
+   ============================================  ===========  =============
+   Part                                          Alternating  Pseudo-random
+   ============================================  ===========  =============
+   Clock network, 54 gates and the tree          3.668        3.654
+   of which the 24 lane gates' subtrees          1.771        1.771
+   Combinational cells                           7.207        4.856
+   of which the six lanes                        3.381        2.510
+   of which the lanes' first stage (from         1.345        1.100
+   ``step`` and ``coef``)
+   of which the lanes' second stage (from        0.156        0.112
+   ``partial_high`` and ``partial_low``)
+   of which the lanes' accumulate (from          0.289        0.213
+   ``product`` and ``acc``)
+   ============================================  ===========  =============
+
+The subtrees of the lane gates, whose registers span up to 2,280 um across and 900 um up,
+cost 0.51 to 0.78 uW a register, while gates whose registers lie within about
+600 um cost 0.38 to 0.50 uW. The tree holds no delay-gate cell. Its padding
+shows as 152 serial cells, each driving one other tree cell alone. Each
+lane's ``step`` and ``coef`` registers load in every shift cycle with the
+chain, so the multiplier behind them switches as the data shifts.
+
+Two fixes were sized from these tables, each with its own cost in shift.
+Together they had to be expected to save the miss plus 0.3 mW, 1.11 and
+0.82 mW. The margin of 0.3 mW covers the move from an estimate to the layout,
+which for release 1.2's budget (section 6.6) was +0.59 mW with the stock
+tree (run 30) and +0.15 and -0.15 mW with the final flow (run 34).
+
+.. table:: Sizing of the fixes from run 34 (mW, alternating / pseudo-random)
+
+   ===========================  ===============  ===============  ===============
+   Fix                          Expected saving  Own cost         Net
+   ===========================  ===============  ===============  ===============
+   Operand holds, 6 lanes x 32  1.345 / 1.100    0.04 / 0.03      1.30 / 1.07
+   bits
+   Gate clones, about 110       0.54 / 0.53      0.23 / 0.19      0.31 / 0.34
+   Total                                                          1.61 / 1.41
+   Needed (miss + 0.3)                                            1.11 / 0.82
+   ===========================  ===============  ===============  ===============
+
+The holds are credited with the whole first stage, and charged with the 192
+hold gates, whose inputs still follow the operand registers. The clones are
+credited with half the clock network's rise over release 1.1 (1.08 and 1.05
+mW), since their parts may still span up to 500 um, and charged with each
+clone's cell held open (1.85 and 1.59 uW, run 34's gate cells) and the wire
+that its enable adds. The holds are therefore a required part of the release,
+and the clones alone would not meet the target with its margin.
+
+Operand holds. Each lane's ``step`` and ``coef`` operands pass to the
+multiplier through one AND gate a bit with ``scan_en`` inverted, on kept
+wires (``step_operand``, ``coef_operand``), so they are 0 in every shift cycle
+and unchanged with ``scan_en`` low. No later stage is held: the partial
+products, the product and the accumulator are scan registers themselves, and
+the 40-bit accumulate must close in one cycle (section 12). The holds add one
+gate to the multiplier's first stage, whose worst path (``step`` to
+``partial_low`` of lane 3) keeps 0.618 ns at the slow corner in the flow's
+timing against 0.648 ns without the holds (run 34), so both operands are
+held.
+
+.. table:: Held operands
+
+   ================================  ====  =====================  ================
+   Operand                           Bits  Held value             Gates
+   ================================  ====  =====================  ================
+   lane ``l`` ``step_operand``       16    0 while ``scan_en``    16 AND, l = 0-5
+   lane ``l`` ``coef_operand``       16    0 while ``scan_en``    16 AND, l = 0-5
+   ================================  ====  =====================  ================
+
+Gate clones. After global placement the flow splits every gate whose
+registers lie farther than the reach from their centroid into clones
+(``flow/gate_clones.tcl``). The registers are parted from the one farthest
+from any part's centroid until each lies within the reach of its part's
+centroid, counted as wire length, and a part of fewer than the least count
+then joins its nearest neighbour. The gate keeps its first part and moves to
+its centroid, and each further part gets a clone named
+``<gate>.u_clone_<n>``, placed at the part's centroid, with the gate's enable,
+test enable and clock. Enable nets that exceed the fanout limit of 8 are
+buffered by the placer's design repair, and the tree is then built over the
+whole clock as before.
+
+The reach and the least count follow from the kit and run 34. A leaf buffer
+drives at most 8 registers (the Liberty fanout limit), so a clone of fewer
+would carry a leaf buffer of its own for fewer registers than the leaf
+buffers of the tree, and the least count is 8. A clone's cell held open
+costs 1.85 uW, which the 0.2 to 0.3 uW a register that a spread subtree
+costs over a compact one repays from about 8 registers on. Gates whose
+registers lie within about 500 um cost the compact rate, so a part may span
+500 um, which sets the reach at 250 um from the part's centroid. A clone's
+enable adds wire that switches in shift, at most 3.1 nW an um (0.173 fF an
+um, one change a cycle at 25 MHz), against 5.2 nW an um for a clock wire
+(0.145 fF an um, rising and falling each cycle), so the enable costs less
+than the clock wire that the clone saves.
+
+.. table:: Gates and clones by unit (run 39)
+
+   ==============  =====  =====  =========
+   Unit            Gates  Parts  Registers
+   ==============  =====  =====  =========
+   Lanes (6)       24     90     2,766
+   Feedforward     3      7      161
+   PD pipeline     17     41     2,101
+   Sequencer       2      7      223
+   Receiver        5      8      162
+   Bridge          2      7      149
+   Ring node       1      3      221
+   Total           54     163    5,783
+   ==============  =====  =====  =========
+
+Of the 54 gates, 35 were split, into 109 clones. The stage lists every part
+with its registers and the fanout of its enable net
+(``reports/3_gate_clones.rpt``), and the clock tree stage lists the tree cells
+and serial cells below each gate and clone (``reports/4_gate_clones.rpt``).
+The clones are proved against the placed netlist register by register, and
+the final netlist likewise, which carries the RTL proofs of the placed
+netlist to it (section 11).
+
+The results of release 1.3's final layout are listed below beside release
+1.2's. They rest on the flow's own extraction, as run 34's figures do.
+
+.. table:: Shift power by part, typical corner (mW, alternating / pseudo-random)
+
+   ===========================  ===============  ===============  ===============
+   Part                         Release 1.2      Release 1.3      Change
+                                (run 34)         (run 39)
+   ===========================  ===============  ===============  ===============
+   Flops                        20.21 / 13.72    20.00 / 13.59    -0.21 / -0.13
+   Clock gates                  0.10 / 0.08      0.29 / 0.25      +0.20 / +0.17
+   Clock tree cells and trunk   3.57 / 3.57      2.87 / 2.87      -0.70 / -0.70
+   Macros                       0.01 / 0.01      0.01 / 0.01      0.00 / 0.00
+   Other cells                  7.21 / 4.86      6.02 / 3.88      -1.19 / -0.98
+   Total                        31.09 / 22.23    29.19 / 20.59    -1.90 / -1.64
+   ===========================  ===============  ===============  ===============
+
+The lanes' first stage fell to 0.073 and 0.059 mW. The clock network, gates
+included, fell to 3.16 and 3.12 mW, and the tree holds 1,414 cells. Both
+windows lie below the targets of section 9.4, by 1.09 and 1.12 mW, and below
+the trial bars of 29.98 and 21.41 mW.
 
 7. Port budgets
 ===============
@@ -978,11 +1130,21 @@ and pins, which chip integration already holds. The final netlist is also
 proved, with ``scan_en`` low, against release 1.1's RTL with the group gates
 taken as enables (the release 1.1 equivalence proof).
 
+Release 1.3 is rebuilt from the RTL as well, because its gate clones need a
+new placement and clock tree and its operand holds change the RTL of all six
+lanes, which an ECO on release 1.2's routed database cannot carry. It keeps
+the ``[frozen]`` table against release 1.1's start file. Its final netlist is
+proved, with ``scan_en`` low, against its own RTL, against release 1.2's RTL
+(``make equivalence-release12``) and against release 1.1's. Each of these
+proofs runs on the placed netlist, and the final netlist is proved equal to
+the placed one register by register, with the clones taken as copies of
+their gates (``make equivalence-final``).
+
 The flow's ECO stage (``flow/eco.tcl``) runs on every routed database. It
 makes the last setup, hold, slew and capacitance repairs on the extracted
 wires, reroutes only the nets that it touched, and reports every added,
 removed, resized and moved cell and rerouted net
-(``reports/5_eco_changes.rpt``). A change after release 1.2 is made in that
+(``reports/5_eco_changes.rpt``). A change after release 1.3 is made in that
 stage on the released routed database. A functional change after release
 would be an ECO with its RTL and test changes as patches applied to a copy,
 and with a sign-off configuration of its own, holding the same limits and a
