@@ -850,6 +850,13 @@ columns at the frozen RTL are listed below.
    PD          3,328.44        310.88      194,482
    ==========  ==============  ==========  ===========
 
+Chip integration holds the macro places of release 1.1, so from release 1.3
+on the floorplan puts each macro back at its released place and orientation
+from the outline file that also holds the pins (``signoff/ple_outline_1_1.def``),
+and the sign-off command's frozen check holds them there. The column shares
+of a later netlist would move macros by up to 0.48 um. Release 1.2 (run 34)
+had bank 7 0.24 um west of its release 1.1 place, and every other macro at it.
+
 A channel runs along the south edge under the row, 134.06 um high under the
 banks (the core's 918.54 um less the banks' 784.48 um) and 233.05 um under the
 step buffers. It carries the step broadcast, the ring's write bus to the banks and its read-return bus,

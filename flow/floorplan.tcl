@@ -332,6 +332,36 @@ if {[lindex [dict get $column_span pd] 1] - $pd_start < [dict get $column_minimu
     error "floorplan: the macro row is wider than the core"
 }
 
+# Chip integration holds the macro places of release 1.1, so each macro then
+# goes back to its released place and orientation, which the column shares
+# above would move by up to 0.48 um as the logic changes. A macro that the
+# released outline lacks stops the run.
+set outline [open $released_pins]
+set released [read $outline]
+close $outline
+set component_section [string range $released [string first "\nCOMPONENTS " $released] [string first "END COMPONENTS" $released]]
+set orientations {N R0 W R90 S R180 E R270 FN MY FW MXR90 FS MX FE MYR90}
+set released_macros 0
+set largest_move 0.0
+foreach {entry name master x y orientation} [regexp -all -inline {\n\s*- (\S+) (\S+) \+ FIXED \( (-?\d+) (-?\d+) \) (\S+) ;} $component_section] {
+    set inst [$block findInst [string map {\\ {}} $name]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne $master} {
+        error "macros: the released macro $name ($master) is not in the netlist"
+    }
+    lassign [$inst getLocation] old_x old_y
+    set largest_move [expr {max($largest_move, (abs($old_x - $x) + abs($old_y - $y)) / double($dbu))}]
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setOrient [dict get $orientations $orientation]
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+    incr released_macros
+}
+if {$released_macros != [llength $macros]} {
+    error "macros: $released_macros released places for [llength $macros] macros"
+}
+puts [format "macros: %d macros at their released places, the largest move %.2f um" $released_macros $largest_move]
+
 # Rows under the macros and their halos go, and a blockage over each halo
 # keeps the global placer out of it too.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -21,8 +21,8 @@ gds   = "$build/6_final.gds"
 # die, core rows and pins, which chip integration already holds.
 [frozen]
 start  = "signoff/ple_outline_1_1.def"
-keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "the outline and every pin were fixed at RTL freeze and released with release 1.1, so release 1.2 keeps its ports, pin shapes and places, pin order and die and core"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "the outline, every pin and the macro row were fixed at RTL freeze and released with release 1.1, so later releases keep its ports, pin shapes and places, pin order, die and core, and the places of its 16 macros, the only cells of the start file"
 
 # ----------------------------------------------------------------------------
 # Modes
