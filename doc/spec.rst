@@ -669,10 +669,14 @@ from any part's centroid until each lies within the reach of its part's
 centroid, counted as wire length, and a part of fewer than the least count
 then joins its nearest neighbour. The gate keeps its first part and moves to
 its centroid, and each further part gets a clone named
-``<gate>.u_clone_<n>``, placed at the part's centroid, with the gate's enable,
-test enable and clock. Enable nets that exceed the fanout limit of 8 are
-buffered by the placer's design repair, and the tree is then built over the
-whole clock as before.
+``<gate>.u_clone_<n>``, placed at the part's centroid, with the gate's enable
+and clock. Every part's gate takes ``scan_en`` from the branch of the scan
+enable tree that serves the part's register nearest its centroid, traced back
+to the port through buffers and an even number of inverters, because one test
+enable net to every clone of a gate ran across the unit and broke the slew
+limit of the gates' test pins once routed (2.61 ns against 2.51 ns). Enable
+nets that exceed the fanout limit of 8 are buffered by the placer's design
+repair, and the tree is then built over the whole clock as before.
 
 The reach and the least count follow from the kit and run 34. A leaf buffer
 drives at most 8 registers (the Liberty fanout limit), so a clone of fewer

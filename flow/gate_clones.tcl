@@ -123,6 +123,55 @@ proc split_sinks {points} {
     return $parts
 }
 
+# The test enable comes from the scan enable tree's branch that serves the
+# part's own register nearest its centroid. The gate's own test enable net
+# would otherwise reach every clone across the unit, and in one trial such a
+# net reached 2.70 ns of slew at the slow corner once routed, against 2.51 ns
+# at the test pin, where the placement estimate had read 1.17 ns.
+proc carries_scan_enable {net} {
+    global scan_enable_port
+    set inversions 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $scan_enable_port} {
+                return [expr {$inversions % 2 == 0}]
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master [[$driver getInst] getMaster]
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return 0
+        }
+        if {[string match sg13g2_inv_* [$master getName]]} {
+            incr inversions
+        } elseif {![string match sg13g2_buf_* [$master getName]]} {
+            return 0
+        }
+        set net [$input getNet]
+    }
+    return 0
+}
+
+proc join_local_scan_enable {inst part} {
+    lassign [centroid $part] x y
+    foreach point [lsort -real -index 3 [lmap point $part {concat $point [distance $point $x $y]}]] {
+        set test_enable [[lindex $point 0] getInst]
+        set pin [$test_enable findITerm SCE]
+        if {$pin ne "NULL" && [$pin getNet] ne "NULL" && [[$test_enable getMaster] isSequential]
+            && [carries_scan_enable [$pin getNet]]} {
+            set gate_pin [$inst findITerm SCE]
+            $gate_pin disconnect
+            $gate_pin connect [$pin getNet]
+            return
+        }
+    }
+    error "clones: no register of [$inst getName]'s part has a connected scan enable"
+}
+
 proc place_at {inst point} {
     global dbu
     set master [$inst getMaster]
@@ -183,6 +232,7 @@ foreach gate $gates {
             incr clone_count
         }
         place_at $inst [centroid $part]
+        join_local_scan_enable $inst $part
         lassign [extent $part] x0 y0 x1 y1
         lappend records [list $name [$inst getName] [llength $part] \
                              [expr {$x1 - $x0}] [expr {$y1 - $y0}] [lmap point $part {lindex $point 0}]]
