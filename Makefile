@@ -544,6 +544,7 @@ signoff-checks: check-home gds
 	$(MAKE) equivalence-release12 || status=1; \
 	$(MAKE) check-mutant-proofs || status=1; \
 	$(MAKE) -o shift-power check-shift-power || status=1; \
+	$(MAKE) shift-breakdown || status=1; \
 	$(MAKE) check-sram-power || status=1; \
 	$(MAKE) storm-breakdown || status=1; \
 	$(MAKE) fill-timing || status=1; \
