@@ -178,8 +178,8 @@ in the specification and the test or run that covers each.
    ====  ========  =============================================  ==============================================  ================================
    R23   serious   Gate clones can at best bring the shift clock  The operand holds are required, and the         the sizing table of section 6.7
                    network back to release 1.1's 2.59 mW, a       operand with the most slack is held where the   with each fix's own cost; run
-                   saving of about 1.08 mW before their own cost  step hold does not fit. Each clone's cell and   39's layout at 29.19 and
-                   (a cell held open and its enable wire), where  enable wire enter the clone rule (section 6.7)  20.59 mW against the trial bars
+                   saving of about 1.08 mW before their own cost  step hold does not fit. Each clone's cell and   41's layout at 29.60 and
+                   (a cell held open and its enable wire), where  enable wire enter the clone rule (section 6.7)  20.83 mW against the trial bars
                    the target with its margin needs 1.11 mW, and                                                  of 29.98 and 21.41 mW, with no
                    the holds were optional                                                                        negative slack;
                                                                                                                   ``make check-shift-power``

@@ -18,7 +18,21 @@ instances are configured through an 8-bit register ring that runs from chip to
 chip, from the east edge of one instance through the pads of both chips and
 the board to the west edge of the next (section 8).
 
-Release 1.2 gates the core clock by register group and holds every input of
+Release 1.3 is release 1.2's function and interface with two changes that
+lower the power of scan shift. Each lane's multiplier operands are held at 0
+while ``scan_en`` is high, and every clock gate whose registers are spread
+over its unit is split into clones placed among them (section 9). It is
+rebuilt from its RTL, and its placement, clock tree and routing are new
+again. The ports, pins and their order, the outline, the core, the macro
+places and the supply taps are unchanged, and the sign-off command's frozen
+check now holds the macro places as well. The function at the ports is
+unchanged: the final netlist is proved equal to release 1.2's RTL with
+``scan_en`` low. Every hand-off view is rebuilt (section 11), and the views
+now time the block exactly as sign-off does. A chip that integrated release
+1.2 replaces every view with release 1.3's from one rebuild and keeps its
+interface.
+
+Release 1.2 gated the core clock by register group and held every input of
 every SRAM macro constant while ``scan_en`` is high, so the macros neither
 read nor write in scan shift and none of their pins but the clocks moves
 (section 9). It is rebuilt from its RTL, and its placement, clock tree and
@@ -31,8 +45,10 @@ is rebuilt (section 11), and the power figures have changed (section 3.4).
 Function, ports and registers are given in the Cardigan-PLE specification and
 the Cardigan-PLE interface specification. This document gives what the chip
 team needs to place, supply, clock, time and test the block. Measured figures
-of release 1.2 come from run 34, the whole sign-off run of commit 3e522f7 on a
-clean checkout. Release 1.1 (runs 25 and 27) was release 1.0.1 with its
+of release 1.3 come from run 41, the whole sign-off run of commit 1355771 on
+a clean checkout, and those of release 1.2 from run 34, the whole sign-off
+run of commit 3e522f7. Where a table gives run 34's figures alone, release
+1.3's are in its hand-off reports. Release 1.1 (runs 25 and 27) was release 1.0.1 with its
 macro enables held in shift, made as an engineering change on release
 1.0.1's routed database (run 22, commit 021be6a), which in turn kept the
 routed layout of release 1.0 (run 20, commit 7119ced). Figures of those runs
@@ -47,21 +63,23 @@ the layout that release 1.2 replaces.
    Die                       3,704.4 x 926.1 um (3.43 mm2)             fixed at RTL freeze
    Layers used               Metal1 to TopMetal1                       specification, section 9
    SRAM macros               16                                        specification, section 4
-   Standard cells            46,048, 738,060 um2 without fill          run 34
+   Standard cells            47,705, 751,969 um2 without fill          run 41
    Core clock ``clk``        115 MHz (8.695 ns)                        specification, section 6
    Ring clock ``ring_clk``   25 MHz (40 ns), asynchronous              specification, section 6
    Supply                    VDD and VSS, 1.2 V typical                the kit's corners
-   Power, step storm         39.75 mW, typical (estimate)              run 34
-   Power, scan shift         31.09 mW alternating, 22.23 mW            run 34
+   Power, step storm         38.79 mW, typical (estimate)              run 41
+   Power, scan shift         29.60 mW alternating, 20.83 mW            run 41
                              pseudo-random, typical (estimate)
    ========================  ========================================  ==========================
 
 Release 1.1 had 45,564 standard cells (728,792 um2 without fill) and drew
 50.30 mW in the step storm, and 32.18 and 23.39 mW in the alternating and
 pseudo-random scan shift windows (run 27). Release 1.2 adds 45 clock gates
-and draws 21% less in the step storm. In scan shift it draws 1.09 and
-1.16 mW less than release 1.1, but misses its targets of 30.28 and 21.71 mW
-(section 12).
+and draws 21% less in the step storm. In scan shift it drew 1.09 and
+1.16 mW less than release 1.1, but missed its targets of 30.28 and 21.71 mW.
+Release 1.3 adds 102 clone gate cells and 192 hold gates, and in scan shift
+draws 29.60 and 20.83 mW, within both targets (section 12), and 38.79 mW in
+the step storm.
 
 2. Outline and pins
 ===================
@@ -243,8 +261,8 @@ the storm the read and write energy of every access is added at the
 scheduled rates of the specification (section 9.3). In scan shift every
 clock edge of a macro in the simulation is priced for the state of its
 enables, in place of the views' clock pin figure that the analysis gives.
-The figures of release 1.2 (run 34) are listed below beside those of release
-1.1 (run 25). They rest on the kit's typical-only SRAM views and are
+The figures of release 1.3 (run 41) and release 1.2 (run 34) are listed
+below beside those of release 1.1 (run 25). They rest on the kit's typical-only SRAM views and are
 estimates.
 
 .. table:: Supply figures of the block by workload (estimates)
@@ -253,10 +271,13 @@ estimates.
    Workload              Release  Power (mW)  SRAMs (mW)  Drop, VDD  Drop, VSS  Worst density of
                                                                                 derated
    ====================  =======  ==========  ==========  =========  =========  ==================
+   Step storm (func)     1.3      38.79       16.54       0.242%     0.246%     26.6% (Metal1)
    Step storm (func)     1.2      39.75       16.54       0.320%     0.319%     33.0% (Metal1)
    Step storm (func)     1.1      50.30       16.54       0.363%     0.354%     33.7% (Metal1)
+   Shift, alternating    1.3      29.60       0.01        0.277%     0.263%     32.9% (Metal1)
    Shift, alternating    1.2      31.09       0.01        0.290%     0.276%     30.7% (Metal1)
    Shift, alternating    1.1      32.18       1.90        0.292%     0.276%     31.5% (Metal1)
+   Shift, pseudo-random  1.3      20.83       0.01        0.196%     0.186%     23.5% (Metal1)
    Shift, pseudo-random  1.2      22.23       0.01        0.204%     0.194%     22.6% (Metal1)
    Shift, pseudo-random  1.1      23.39       1.69        0.208%     0.196%     22.5% (Metal1)
    ====================  =======  ==========  ==========  =========  =========  ==================
@@ -265,8 +286,12 @@ Release 1.1 held the macros idle in shift, but their data, bit-mask and
 address pins still followed the scan registers and drew 1.90 and 1.69 mW.
 Release 1.2 holds those pins as well (section 9.2), and the macros draw
 0.01 mW in both windows. The clock network below the added gates, which are
-all open in shift, draws more than release 1.1's (section 12), so the shift
-power fell by only 1.09 and 1.16 mW.
+all open in shift, drew more than release 1.1's, so the shift power fell by
+only 1.09 and 1.16 mW. Release 1.3 holds the multipliers' operands and
+places gate clones among their registers (section 9.3), and the shift power
+falls by another 1.49 and 1.41 mW. The per-layer and per-macro tables below
+are release 1.2's; release 1.3's worst layer is Metal1 in every workload,
+and its hand-off reports give every layer.
 
 The current density check gives the worst density of every layer as a share
 of half the technology LEF's DC limit, against a bar of 70%. Its figures for
@@ -313,12 +338,12 @@ run 34 is listed below. The step buffers' row gives the worse of the two.
 The state memory at the east end sees more drop in scan shift than in the
 storm, because the shift current gathers at the east end of the core.
 
-Drop is linear in current, so the block's 0.320% at peak is 0.40% at 1.25
-times peak. The chip grid, from the chip's supply to the taps, may therefore
-drop at most 1.60% at 1.25 times peak power (1.28% at peak) for the sum to
-stay within 2%. Scan shift draws less than the step storm, and its 0.290% is
-0.36% at 1.25 times the shift power, which leaves 1.64% to the chip grid in
-that mode. Release 1.1's 0.363% at peak left 1.55% to the chip grid.
+Drop is linear in current, so release 1.3's 0.277% in the alternating shift
+window, its worst workload for drop, is 0.35% at 1.25 times that power, and
+its 0.246% at the storm's peak is 0.31%. The chip grid, from the chip's
+supply to the taps, may therefore drop at most 1.65% at 1.25 times peak
+power for the sum to stay within 2%. Release 1.2's 0.320% at peak left
+1.60% to the chip grid, and release 1.1's 0.363% left 1.55%.
 
 4. Keep-outs and the top's layers
 =================================
@@ -696,7 +721,51 @@ rises for shift. Release 1.1 timed only the enables, with worst slacks of
 
 The macros' views condition their input checks on the enables. In shift mode
 the enables are held at 0, so these checks have no path there. The same
-paths are timed in function mode at the core period.
+paths are timed in function mode at the core period. The macro pin table
+above is release 1.2's. Release 1.3's check passes on all 1,230 pins, with
+worst slacks of 4.949 ns setup and 4.227 ns hold at the slow corner and
+16.703 ns and 1.446 ns at the fast corner over the macro pins and the held
+operands of section 9.3 together (run 41).
+
+9.3 Multiplier operands and gate clones in scan shift
+-----------------------------------------------------
+
+From release 1.3 each lane's 16-bit ``step`` and ``coef`` operands reach its
+multiplier through one AND gate a bit, which gives 0 while ``scan_en`` is
+high, so the multipliers stay still in shift. With ``scan_en`` low the
+operands pass unchanged, so capture and function mode are as in release 1.2.
+The clock gates whose registers are spread over their unit are split into
+clones, each placed among its own registers with the gate's enable, so the
+block holds 156 gate cells, the 54 gates and 102 clones, each of which takes
+its test enable from the scan enable tree near its registers. Every clone is
+open in shift, as its gate is.
+
+In run 41 the scan shift simulation of the final netlist found all 192 held
+operand bits at 0 in each of the 14,875 shift cycles compared, and every one
+of the 156 gate cells pulsing at each of the 14,892 shift edges, with the
+macro checks of section 9.2 passing as before. The project's timing check
+times ``scan_en`` through every hold to the lane's 49 partial product
+registers in shift mode, as for the macro pins. Its worst slacks by lane are
+listed below (ns).
+
+.. table:: Timing of scan_en through the operand holds, shift mode, run 41
+
+   ====  ======  ======  ======  ======
+   Lane  Slow,   Slow,   Fast,   Fast,
+         setup   hold    setup   hold
+   ====  ======  ======  ======  ======
+   0     10.180  5.548   18.550  1.943
+   1     9.049   4.363   18.097  1.642
+   2     6.589   6.438   17.416  2.208
+   3     8.650   5.083   18.062  1.793
+   4     4.949   8.023   16.703  2.761
+   5     5.918   8.561   17.018  2.960
+   ====  ======  ======  ======  ======
+
+The final netlist of run 41 is proved, with ``scan_en`` held low, equal to
+the placed netlist register by register with the clones taken as copies of
+their gates, and the placed netlist equal to the RTL of releases 1.3, 1.2 and
+1.1. The function at the ports is therefore release 1.2's.
 
 10. Production test of the SRAMs
 ================================
@@ -743,78 +812,80 @@ timing margins and the words not reached are not covered.
 
 ``make handoff`` builds the views into ``build/ple/handoff/`` from the final
 routed database of the same rebuild, and reads each of them back against
-that database. It also writes the supply and clock trunk reports there.
-``make signoff`` builds them in the same way after sign-off. Release 1.2
-rebuilds every view: GDS, LEF abstract, timing models, netlists, SPEF and
-SDC. Release 1.1's engineering change build and its views
-(``build/eco1/handoff/``) no longer exist. A chip that still needs the views
-of release 1.1.1 rebuilds them by ``make signoff`` on a checkout of commit
-a1500cc. The views and what they cover are listed below.
+that database and against the sign-off run of the same layout. It also
+writes the supply and clock trunk reports there. ``make signoff`` builds them
+in the same way after sign-off. Release 1.3 rebuilds every view: GDS, LEF
+abstract, timing models, netlists, SPEF and SDC. A chip that still needs the
+views of release 1.2 or 1.1.1 rebuilds them by ``make signoff`` on a checkout
+of commit 3e522f7 or a1500cc. The views and what they cover are listed below.
 
 .. table:: Hand-off views
 
-   ================  ======================  =================================================
-   View              Files                   Content
-   ================  ======================  =================================================
-   GDS               ``ple.gds``             the final layout, with the kit's cell and SRAM
-                                             layouts merged and the fill added
-   LEF abstract      ``ple.lef``             die size, signal pins, the ten TopMetal1 taps as
-                                             VDD and VSS, obstructions on Metal1 to TopMetal1
-                                             with every pin cleared, antenna data on every
-                                             signal pin
-   Timing models     ``ple_slow.lib``,       function mode, one Liberty file a corner
+   ================  ========================  =================================================
+   View              Files                     Content
+   ================  ========================  =================================================
+   GDS               ``ple.gds``               the final layout, with the kit's cell and SRAM
+                                               layouts merged and the fill added
+   LEF abstract      ``ple.lef``               die size, signal pins, the ten TopMetal1 taps as
+                                               VDD and VSS, obstructions on Metal1 to TopMetal1
+                                               with every pin cleared, antenna data on every
+                                               signal pin
+   Timing models     ``ple_slow.lib``,         function mode, one Liberty file a corner
                      ``ple_fast.lib``
-   Netlist           ``ple.v``               the final netlist
-   Netlist for LVS   ``ple_lvs.v``           the final netlist with physical cells and supply
-                                             connections
-   Parasitics        ``ple_slow.spef``,      the final layout, one file a corner
-                     ``ple_fast.spef``
-   Constraints       ``ple_func.sdc``,       one file a mode, with every value resolved and
-                     ``ple_shift.sdc``       no file sourced
-   Drop              ``drop_*.rpt``          static drop of each rail for each workload of
-                                             section 3.4, with the workload and its window
-   Current density   ``em_*.rpt``            worst supply current density of every layer
-                                             for the same workloads, against the derated limit
-   Clock trunk       ``clock_trunk.rpt``     width and current of every segment of the
-                                             ``clk`` trunk, from the routed layout
-   ================  ======================  =================================================
+   Netlist           ``ple.v``                 the final netlist
+   Netlist for LVS   ``ple_lvs.v``             the final netlist with physical cells and supply
+                                               connections
+   Parasitics        ``ple_slow.spef``,        the final layout, one file a corner, extracted
+                     ``ple_fast.spef``         as sign-off extracts it
+   Constraints       ``ple_func_slow.sdc``,    one file a mode and corner, resolved as sign-off
+                     ``ple_func_fast.sdc``,    resolves the constraints at that corner, with
+                     ``ple_shift_slow.sdc``,   every value resolved and no file sourced
+                     ``ple_shift_fast.sdc``
+   Drop              ``drop_*.rpt``            static drop of each rail for each workload of
+                                               section 3.4, with the workload and its window
+   Current density   ``em_*.rpt``              worst supply current density of every layer
+                                               for the same workloads, against the derated limit
+   Clock trunk       ``clock_trunk.rpt``       width and current of every segment of the
+                                               ``clk`` trunk, from the routed layout
+   ================  ========================  =================================================
 
-The views of release 1.2, which ``make signoff`` wrote in run 34, are listed
-below with their sizes, beside those of release 1.1 in run 25.
+The views of release 1.3, which ``make signoff`` wrote in run 41, are listed
+below with their sizes, beside those of release 1.2 in run 34.
 
 .. table:: Hand-off views by release, sizes in bytes
 
-   =================  ==============  ==============
-   File                  Release 1.2     Release 1.1
-                            (run 34)        (run 25)
-   =================  ==============  ==============
-   ``ple.gds``            73,943,468      72,073,740
-   ``ple.lef``               369,466         389,619
-   ``ple.v``               6,002,678       5,959,838
-   ``ple_lvs.v``           9,993,833       9,962,719
-   ``ple_slow.lib``          804,349         812,758
-   ``ple_fast.lib``          805,996         801,313
-   ``ple_slow.spef``      84,184,088      81,126,295
-   ``ple_fast.spef``      84,184,002      81,126,293
-   ``ple_func.sdc``          111,684         111,970
-   ``ple_shift.sdc``         112,037         106,867
-   =================  ==============  ==============
+   =======================  ==============  ==============
+   File                        Release 1.3     Release 1.2
+                                  (run 41)        (run 34)
+   =======================  ==============  ==============
+   ``ple.gds``                  74,790,716      73,943,468
+   ``ple.lef``                     360,960         369,466
+   ``ple.v``                     6,352,861       6,002,678
+   ``ple_lvs.v``                10,375,161       9,993,833
+   ``ple_slow.lib``                812,607         804,349
+   ``ple_fast.lib``                803,633         805,996
+   ``ple_slow.spef``            55,103,583      84,184,088
+   ``ple_fast.spef``            55,103,583      84,184,002
+   ``ple_func_slow.sdc``           115,820         111,684
+   ``ple_func_fast.sdc``           100,126         -
+   ``ple_shift_slow.sdc``          100,777         112,037
+   ``ple_shift_fast.sdc``          111,587         -
+   =======================  ==============  ==============
 
-In run 34 ``make handoff`` built and read back every view, but stopped at the
-failed shift power check (section 12) before it wrote the drop, current
-density and clock trunk reports into the hand-off folder and before the
-trial top. The shift power check has since been separated from the analysis
-that the reports use, and run 37 wrote those reports and ran the trial top on
-run 34's build (``make power-reports handoff-trial-top``). The figures of
-sections 3 and 5.2 are those of the reports of run 37, which repeat the
-analyses of run 34.
+The SPEF files of release 1.3 are written by sign-off's extractor from the
+final DEF, and the two differ only in their capacitance unit (1.12 and 0.88
+of the nominal extraction). Release 1.2 had one SDC file a mode
+(``ple_func.sdc`` and ``ple_shift.sdc``), listed against the slow corner's
+files of release 1.3.
 
-Release 1.2 leaves the ports, the pins, the outline and the supply taps as
-they were in release 1.1, and the constraints are unchanged. Its placement,
-clock tree and routing are new, so the LEF abstract's obstructions, the
-netlists, the SPEF files, the GDS, the timing models' tables and the resolved
-hand-off constraints all differ from release 1.1's, and the chip must take
-all of them together from one rebuild.
+Release 1.3 leaves the ports, the pins, the outline, the macro places and
+the supply taps as they were in release 1.1, and the constraints are
+unchanged. Its placement, clock tree and routing are new, so the LEF
+abstract's obstructions, the netlists, the SPEF files, the GDS, the timing
+models' tables and the resolved hand-off constraints all differ from release
+1.2's, and the chip must take all of them together from one rebuild. The
+constraints are now written once for each mode and corner, in place of one
+file a mode.
 
 The corners of the views are those of sign-off timing, listed below. The
 typical corner was used by sign-off for the clock-pin slew limit and for
@@ -831,14 +902,13 @@ power, and has no hand-off view.
    ========  ===============  ===================  ===========================
 
 The timing models cover function mode. Scan shift is timed at the chip from
-the netlist, the SPEF and ``ple_shift.sdc``.
+the netlist, the SPEF and ``ple_shift_slow.sdc`` or ``ple_shift_fast.sdc``.
 
-Every view of release 1.2 in run 34 was read back, and every read-back
-passed, as for release 1.0.1 in run 22 and release 1.1 in run 25. A failed
-or unrun read-back fails ``make handoff``. The checks and their results in
-run 34 are listed below.
+Every view of release 1.3 in run 41 was read back, and every read-back
+passed, as for release 1.2 in run 34. A failed or unrun read-back fails
+``make handoff``. The checks and their results in run 41 are listed below.
 
-.. table:: Read-back of the hand-off views, run 34
+.. table:: Read-back of the hand-off views, run 41
 
    ==================  ===============================================  ==========  ==============================
    Check               Compared                                         Tolerance   Result
@@ -851,38 +921,71 @@ run 34 are listed below.
                        spacing, against the obstructions of its layer
    Antenna data        gate and diffusion area of every signal pin      1e-4 um2    matched on 154 inputs and
                        against the cells that its net reaches                       85 outputs
-   LVS netlist         cells by master against the DEF                  exact       90,975 cells of 61 masters
+   LVS netlist         cells by master against the DEF                  exact       92,315 cells of 61 masters
                                                                                     on both sides
    Netlist, SPEF, SDC  worst slack and TNS, setup and hold, both modes  1 ps        0.00 ps difference
                        and corners, in a fresh timer against the
                        database
-   Timing models       slack at every port against the routed block,    10 ps       largest difference 5.84 ps
-                       both corners                                                 (``scan_out[4]``, clock to
-                                                                                    output, slow)
+   Against sign-off    worst setup and hold slack, both modes and       10 ps, not  0.00 ps difference at all
+                       corners, against the sign-off run of the same    optimistic  eight
+                       layout, with the DEF and SDC that it read
+   Timing models       slack at every port against the routed block,    10 ps       largest difference 5.75 ps
+                       both corners                                                 (``ring_out_data[5]``, clock
+                                                                                    to output, slow)
    ==================  ===============================================  ==========  ==============================
 
-The worst slack with the hand-off views of run 34, equal to that of the
-database, is given below (ns).
+The worst slack with the hand-off views of run 41, equal to that of sign-off
+to the last digit that sign-off reports, is given below (ns).
 
-.. table:: Worst slack with the hand-off views, run 34
+.. table:: Worst slack with the hand-off views, run 41
 
    ======  =====  =======  ======
    Corner  Mode   Setup    Hold
    ======  =====  =======  ======
-   slow    func   0.339    0.196
-   slow    shift  11.269   0.252
-   fast    func   2.787    0.070
-   fast    shift  19.077   0.070
+   slow    func   0.326    0.245
+   slow    shift  14.613   0.245
+   fast    func   2.800    0.076
+   fast    shift  20.289   0.086
    ======  =====  =======  ======
 
-Sign-off timing of the same layout gave 0.527 ns setup (function mode, slow,
-inside a lane) and 0.063 ns hold (function mode, fast, from a register to a
-data pin of the state memory), and 11.473 ns setup (slow) and 0.063 ns hold
-(fast, on an internal scan path) in scan shift. The views agree with the
-flow's own timing of the routed database, which reads setup 0.188 ns lower
-than sign-off at the slow corner, on the pessimistic side, and hold 0.007 ns
-higher at the fast corner. Release 1.1 gave 0.700 ns setup and 0.061 ns hold
-in sign-off (run 25).
+The worst setup path runs in lane 2's multiplier, from ``coef[10]`` through
+its hold gate to ``partial_low[24]``, and the worst hold path from the ring
+bridge's write data to a data pin of bank 2, a register to a macro pin as in
+release 1.2. Release 1.2's views (run 34)
+timed the block at 0.339 ns setup and 0.070 ns hold where its sign-off gave
+0.527 ns and 0.063 ns, pessimistic on setup and optimistic on hold. Two
+causes were found, both in the views. Their SPEF came from the router's own
+extractor, which reads the same layout with the same rules as 2.9% more
+capacitance in total, 5.5% more on the median net and 1.67 times the
+coupling, and the Metal5 trunk at 365 ohm where sign-off reads 571 ohm. Their
+SDC took its port reference pins in one session of both corners without
+parasitics. From release 1.3 the SPEF is extracted by sign-off's extractor,
+each mode's SDC is resolved at each corner, and ``make handoff`` fails where
+a view's worst slack lies more than 10 ps from sign-off's or on the
+optimistic side.
+
+The chip must time the block with these views: the SPEF of the corner, the
+SDC of the mode and corner, and extraction as sign-off extracts, with the
+kit's ``IHP_rcx_patterns.rules``, the technology LEF's cut resistances and
+capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner.
+No margin beyond sign-off's is then needed. A chip that extracts the block
+with the router's own extractor instead must keep at least the largest
+optimistic difference that run 34's layout showed at any endpoint against
+sign-off's extraction, listed below (ps).
+
+.. table:: Margin for the router's extraction, run 34's layout (ps)
+
+   ======  =====  =====  ====
+   Corner  Mode   Setup  Hold
+   ======  =====  =====  ====
+   slow    func   92     118
+   slow    shift  50     112
+   fast    func   30     38
+   fast    shift  18     33
+   ======  =====  =====  ====
+
+Release 1.2 gave 0.527 ns setup and 0.063 ns hold in sign-off (run 34), and
+release 1.1 0.700 ns and 0.061 ns (run 25).
 
 The abstract is also placed in a trial top with a margin of 30.24 um, where
 each of its 239 signal pins is routed to a port on the same side, on Metal1
@@ -895,6 +998,7 @@ listed below.
    ==================  ===========  =========================  =======  ========
    Abstract            Run          Access points              Markers  Unjoined
    ==================  ===========  =========================  =======  ========
+   Release 1.3         41           4,219, at least 11 a pin   0        0
    Release 1.2         34           5,028, at least 11 a pin   0        0
    Release 1.1         25           5,034, at least 11 a pin   0        0
    Release 1.0         20           3,586, at least 6 a pin    0        0
@@ -952,26 +1056,24 @@ both modes.
 Release 1.1 missed its shift target, a fall of at least the macros' whole
 share of release 1.0.1 in each window, by the 1.90 and 1.69 mW that the
 macros' data, bit-mask and address pins still drew while they followed the
-scan registers. Release 1.2 holds those pins in shift (section 9.2), and its
+scan registers. Release 1.2 held those pins in shift (section 9.2), and its
 targets are 30.28 mW in the alternating window and 21.71 mW in the
 pseudo-random one, which the project's shift power check holds on the final
-layout. In run 34 the macros draw 0.01 mW in both windows, but the windows
-come to 31.09 and 22.23 mW, 0.81 and 0.52 mW above the targets, and the check
-fails. The clock network, from the trunk through the 54 gates, all open in
-shift, to the registers' clock pins, draws 3.67 mW in the alternating window
-against release 1.1's 2.59 mW (run 27). Each register group is spread over
-its unit's area, so every gate's subtree spans that area again, and the tree
-adds delay cells to balance the small subtrees against the large
-(specification, section 6.6). The miss stands as the pending row
-``ple-shift-power`` with its figures and cause, and the block is not signed
-off while it stands.
+layout. Release 1.2 missed them at 31.09 and 22.23 mW (run 34), because the
+clock network below its 54 gates, all open in shift and each spanning its
+unit, drew 3.67 mW against release 1.1's 2.59 mW. Release 1.3 meets them at
+29.60 and 20.83 mW (run 41): the lanes' multipliers no longer switch in
+shift (1.35 mW less), and the gate clones bring the clock network to
+3.11 mW, while the clones' longer enable nets took back about 0.52 mW
+elsewhere (specification, section 6.7). These figures rest on the flow's own
+extraction, as the targets do.
 
 The extracted timing is taken from the routed database, which does not hold
 the fill of the GDS. With the fill added as grounded wires, the pessimistic
-bound of floating fill, the fill timing check of run 34 lost 0.080 ns of
-setup at the slow corner in function mode and 0.194 ns in scan shift, and
-hold moved by 0.005 ns at most, which the sign-off margins of +0.527 ns and
-+0.063 ns cover.
+bound of floating fill, the fill timing check of run 41 lost 0.074 ns of
+setup at the slow corner in function mode and 0.145 ns in scan shift in the
+flow's timing, and hold moved by 0.009 ns at most, which the sign-off
+margins of +0.326 ns and +0.076 ns cover.
 
 The following were not checked at the block, or fail, and are left open:
 
@@ -985,6 +1087,5 @@ The following were not checked at the block, or fail, and are left open:
 * The SRAMs' own power at corners other than the typical one.
 * The macros' clocks, which still run in scan shift, where they draw no
   power with every input held.
-* The scan shift power targets, missed in run 34 and listed as a pending row.
-* The drop, current density and clock trunk reports of the hand-off folder,
-  which ``make handoff`` did not write in run 34 (section 11).
+* The operand holds with ``scan_en`` high, which only the scan simulation
+  and the project's timing check cover (section 9.3).

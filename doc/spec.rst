@@ -609,9 +609,9 @@ window.
    ``product`` and ``acc``)
    ============================================  ===========  =============
 
-The subtrees of the lane gates, whose registers span up to 2,280 um across and 900 um up,
-cost 0.51 to 0.78 uW a register, while gates whose registers lie within about
-600 um cost 0.38 to 0.50 uW. The tree holds no delay-gate cell. Its padding
+The subtrees of the lane gates, whose registers span up to 2,280 um across
+and 900 um up, cost 0.51 to 0.78 uW a register, while gates whose registers
+lie within about 600 um cost 0.38 to 0.50 uW. The tree holds no delay-gate cell. Its padding
 shows as 152 serial cells, each driving one other tree cell alone. Each
 lane's ``step`` and ``coef`` registers load in every shift cycle with the
 chain, so the multiplier behind them switches as the data shifts.
@@ -691,28 +691,28 @@ um, one change a cycle at 25 MHz), against 5.2 nW an um for a clock wire
 (0.145 fF an um, rising and falling each cycle), so the enable costs less
 than the clock wire that the clone saves.
 
-.. table:: Gates and clones by unit (run 39)
+.. table:: Gates and clones by unit (run 41)
 
-   ==============  =====  =====  =========
-   Unit            Gates  Parts  Registers
-   ==============  =====  =====  =========
-   Lanes (6)       24     90     2,766
-   Feedforward     3      7      161
-   PD pipeline     17     41     2,101
-   Sequencer       2      7      223
-   Receiver        5      8      162
-   Bridge          2      7      149
-   Ring node       1      3      221
-   Total           54     163    5,783
-   ==============  =====  =====  =========
+   ==============  =====  =====  =====  =========
+   Unit            Gates  Split  Parts  Registers
+   ==============  =====  =====  =====  =========
+   Lanes (6)       24     19     82     2,766
+   Feedforward     3      3      8      161
+   PD pipeline     17     9      37     2,101
+   Sequencer       2      1      10     223
+   Receiver        5      2      8      162
+   Bridge          2      2      7      149
+   Ring node       1      1      4      221
+   Total           54     37     156    5,783
+   ==============  =====  =====  =====  =========
 
-Of the 54 gates, 35 were split, into 109 clones. The stage lists every part
+Of the 54 gates, 37 were split, into 102 clones. The stage lists every part
 with its registers and the fanout of its enable net
 (``reports/3_gate_clones.rpt``), and the clock tree stage lists the tree cells
 and serial cells below each gate and clone (``reports/4_gate_clones.rpt``).
-The clones are proved against the placed netlist register by register, and
-the final netlist likewise, which carries the RTL proofs of the placed
-netlist to it (section 11).
+No enable net drives more than 6 gate cells. The clones are proved against
+the placed netlist register by register, and the final netlist likewise,
+which carries the RTL proofs of the placed netlist to it (section 11).
 
 The results of release 1.3's final layout are listed below beside release
 1.2's. They rest on the flow's own extraction, as run 34's figures do.
@@ -721,20 +721,27 @@ The results of release 1.3's final layout are listed below beside release
 
    ===========================  ===============  ===============  ===============
    Part                         Release 1.2      Release 1.3      Change
-                                (run 34)         (run 39)
+                                (run 34)         (run 41)
    ===========================  ===============  ===============  ===============
-   Flops                        20.21 / 13.72    20.00 / 13.59    -0.21 / -0.13
-   Clock gates                  0.10 / 0.08      0.29 / 0.25      +0.20 / +0.17
-   Clock tree cells and trunk   3.57 / 3.57      2.87 / 2.87      -0.70 / -0.70
+   Flops                        20.21 / 13.72    20.15 / 13.66    -0.06 / -0.06
+   Clock gates                  0.10 / 0.08      0.28 / 0.24      +0.18 / +0.16
+   Clock tree cells and trunk   3.57 / 3.57      2.83 / 2.83      -0.74 / -0.74
    Macros                       0.01 / 0.01      0.01 / 0.01      0.00 / 0.00
-   Other cells                  7.21 / 4.86      6.02 / 3.88      -1.19 / -0.98
-   Total                        31.09 / 22.23    29.19 / 20.59    -1.90 / -1.64
+   Other cells                  7.21 / 4.86      6.34 / 4.10      -0.87 / -0.76
+   Total                        31.09 / 22.23    29.60 / 20.83    -1.49 / -1.41
    ===========================  ===============  ===============  ===============
 
-The lanes' first stage fell to 0.073 and 0.059 mW. The clock network, gates
-included, fell to 3.16 and 3.12 mW, and the tree holds 1,414 cells. Both
-windows lie below the targets of section 9.4, by 1.09 and 1.12 mW, and below
-the trial bars of 29.98 and 21.41 mW.
+The lanes' first stage fell from 1.345 and 1.100 mW to 0.038 and 0.033 mW,
+as the sizing expected. The clock network, gates included, fell from 3.67
+and 3.65 mW to 3.11 and 3.07 mW, with 1,372 tree cells. The combinational
+cells outside the lanes rose by 0.52 mW in the alternating window (the
+sequencer by 0.23 mW, the ring node, bridge and feedforward engine by about
+0.10 mW each), partly the clones' longer enable nets and their buffers, whose
+drivers alone went from 0.04 to 0.09 mW, and partly the new placement. The
+sizing had charged the enable wire 0.04 mW. Counting that whole rise
+against the clones, their net saving comes to about 0.0 mW where 0.31 mW was
+expected, and the holds carry the release. Both windows lie below the targets of section 9.4, by 0.68 and
+0.88 mW, and below the trial bars of 29.98 and 21.41 mW.
 
 7. Port budgets
 ===============
@@ -1037,7 +1044,7 @@ idle clock edge nothing.
 -----------------
 
 Power is analysed at the typical corner with the macro power of section 9.3.
-The targets below hold for release 1.2. Release 1.1's figures of run 27 set
+The targets below hold from release 1.2 on. Release 1.1's figures of run 27 set
 them: the storm target is 10% below its 50.30 mW, and each shift target is
 release 1.0.1's figure (52.74 and 42.02 mW) less the macros' whole share of
 it (22.46 and 20.31 mW), both in run 27's analysis.
@@ -1072,8 +1079,25 @@ rest on the kit's typical-only SRAM views and are estimates.
 
 The storm is 21% below release 1.1's. The shift windows fall by 1.09 and
 1.16 mW, short of the targets, because the clock network below the added
-gates draws more than release 1.1's (section 6.6). Both shift misses stand as
-the pending row ``ple-shift-power``.
+gates draws more than release 1.1's (section 6.6). Both shift misses stood
+as the pending row ``ple-shift-power`` of release 1.2.
+
+The results of release 1.3's final layout (run 41) are listed below. They
+rest on the same views and analyses.
+
+.. table:: Power targets against run 41
+
+   ===========================  ==========  ==========  =============================
+   Workload                     Target      Run 41      Result
+   ===========================  ==========  ==========  =============================
+   Step storm                   45.27 mW    38.79 mW    met, macros 16.54 mW as before
+   Scan shift, alternating      30.28 mW    29.60 mW    met by 0.68 mW
+   Scan shift, pseudo-random    21.71 mW    20.83 mW    met by 0.88 mW
+   SRAM enables in shift        none        none        met, 14,892 shift cycles
+   ===========================  ==========  ==========  =============================
+
+The shift windows fall by 1.49 and 1.41 mW from release 1.2 (section 6.7),
+and the storm by 0.96 mW, mostly in the clock network (5.80 to 5.30 mW).
 
 10. Clock tree
 ==============
@@ -1100,11 +1124,18 @@ scan shift (section 6.6). The ring domain's clock, from ``ring_clk`` through
 the clock mux, gets a tree of its own behind the ring node's gate. Hold is
 repaired to a margin of 0.1 ns at every corner.
 
-In run 34 the trees of both clocks hold 1,507 cells. Over the registers and
-the macros' clock pins, ``clk`` arrives 1.895 to 2.298 ns after its pin at the
-slow corner in both modes (skew 0.403 ns), and ``ring_clk`` 1.651 to
-1.744 ns (skew 0.093 ns). The skew of ``clk`` is 0.243 ns at the typical
-corner and 0.157 ns at the fast corner.
+In run 34 (release 1.2) the trees of both clocks hold 1,507 cells. Over the
+registers and the macros' clock pins, ``clk`` arrives 1.895 to 2.298 ns after
+its pin at the slow corner in both modes (skew 0.403 ns), and ``ring_clk``
+1.651 to 1.744 ns (skew 0.093 ns). The skew of ``clk`` is 0.243 ns at the
+typical corner and 0.157 ns at the fast corner.
+
+Release 1.3 builds the tree in the same way over its 156 gate cells, the 54
+gates and their 102 clones of section 6.7. In run 41 the trees hold 1,372
+cells. ``clk`` arrives 1.688 to 2.118 ns after its pin at the slow corner
+(skew 0.430 ns), and ``ring_clk`` 1.097 to 1.190 ns (skew 0.093 ns). The
+skew of ``clk`` is 0.280 ns at the typical corner and 0.194 ns at the fast
+corner.
 
 11. Sign-off
 ============
