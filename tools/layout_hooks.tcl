@@ -34,9 +34,10 @@ proc hook_extract_for_timing {rules} {
 # Repairs setup, hold, slew and capacitance on extracted wires and routes the
 # changed nets again (repair_routed_timing), keeping the router's markers in
 # the report.
-proc hook_repair_routed {rules hold_margin drc_report} {
+proc hook_repair_routed {rules setup_margin hold_margin drc_report} {
     set_extraction_rules_file $rules
-    repair_routed_timing -hold_margin $hold_margin -route_args [list -output_drc $drc_report]
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -route_args [list -output_drc $drc_report]
 }
 
 # Runs the router's checker on the finished layout and returns its count of
