@@ -46,7 +46,8 @@ include tools/flow.mk
 
 .PHONY: synth floorplan place clones picture ci-flow equivalence check-floorplan ci clean-layout tool-versions FORCE signoff-checks \
         scan cts route eco final gds signoff check-clock check-trunk check-topmetal2 picture-routed \
-        check-scan check-reset check-em check-hold check-die check-bank-reads check-sram-power check-home storm-breakdown
+        check-scan check-reset check-em check-hold check-die check-bank-reads check-sram-power check-home storm-breakdown \
+        eco-extractions check-eco-extractions stage-timing parasitics-table
 
 # ============================================================================
 # Content stamps
@@ -62,7 +63,7 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp: $(notdir $(1)) changed"; fi
 endef
 
-LAYOUT_VIEWS := $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIBS) $(PLATFORM_DIR)/setRC.tcl
+LAYOUT_VIEWS := $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIBS) flow/parasitics.tcl
 FLOW_COMMON  := flow/settings.tcl flow/libraries.tcl flow/macro_pins.tcl flow/checks.tcl tools/flow.mk
 
 $(STAMPS)/synth: FORCE
@@ -91,7 +92,7 @@ $(STAMPS)/route: $(BUILD)/4_cts.odb FORCE
 $(STAMPS)/eco: $(BUILD)/5_route.odb FORCE
 	$(call stamp,$@,$< $(SDC_FILE) $(LAYOUT_VIEWS) $(ROUTE_COMMON) flow/eco.tcl,$(THREADS))
 
-$(STAMPS)/final: $(BUILD)/5_eco.odb FORCE
+$(STAMPS)/final: $(BUILD)/5_eco.odb $(REPORTS)/5_eco_extractions.rpt FORCE
 	$(call stamp,$@,$< $(SDC_FILE) $(LAYOUT_VIEWS) $(ROUTE_COMMON) flow/final.tcl,$(THREADS))
 
 $(STAMPS)/gds: $(BUILD)/6_final.def FORCE
@@ -165,7 +166,37 @@ $(BUILD)/5_eco.odb: $(STAMPS)/eco
 	sed -n '1,/^nets_removed/p' $(REPORTS)/5_eco_changes.rpt
 	tail -1 $(REPORTS)/5_eco_changes.rpt
 
-$(BUILD)/5_eco.def: | $(BUILD)/5_eco.odb
+$(BUILD)/5_eco.def $(BUILD)/5_eco.spef: | $(BUILD)/5_eco.odb
+
+# The repaired layout is extracted again by sign-off's extractor, and each
+# mode and corner is timed on both extractions, one session each. A missed
+# target is reported here and failed by check-eco-extractions.
+ECO_WORK            := $(BUILD)/eco_extractions
+ECO_SETUP_TARGET    ?= 0.45
+ECO_HOLD_TARGET     ?= 0.0
+ECO_SESSIONS        := $(foreach mode,func shift,$(foreach corner,slow fast,$(foreach extraction,router signoff,$(mode):$(corner):$(extraction))))
+
+eco-extractions: $(REPORTS)/5_eco_extractions.rpt
+
+$(REPORTS)/5_eco_extractions.rpt: $(BUILD)/5_eco.odb scripts/eco_extractions.tcl scripts/eco_extractions.py
+	rm -rf $(ECO_WORK) && mkdir -p $(ECO_WORK) $(LOGS)
+	$(CHECK_ENV) ECO_STEP=extract ECO_WORK=$(ECO_WORK) DEF_FILE=$(BUILD)/5_eco.def ROUTER_SPEF=$(BUILD)/5_eco.spef \
+	  RCX_RULES=$(RCX_RULES) openroad -threads $(THREADS) -no_splash -no_init -exit scripts/eco_extractions.tcl \
+	  > $(LOGS)/eco_extract.log 2>&1 || { tail -20 $(LOGS)/eco_extract.log; exit 1; }
+	echo $(ECO_SESSIONS) | tr ' ' '\n' | xargs -P $(THREADS) -I{} sh -c 'set -- $$(echo {} | tr : " "); \
+	  case $$1 in func) sdc=$(SDC_FILE);; *) sdc=$(SHIFT_SDC_FILE);; esac; \
+	  case $$2 in slow) libs="$(SLOW_LIBS)";; *) libs="$(FAST_LIBS)";; esac; \
+	  $(CHECK_ENV) ECO_STEP=time ECO_WORK=$(ECO_WORK) DEF_FILE=$(BUILD)/5_eco.def ECO_MODE=$$1 ECO_CORNER=$$2 \
+	    ECO_EXTRACTION=$$3 MODE_SDC_FILE=$$sdc CORNER_LIBS="$$libs" \
+	    openroad -threads 1 -no_splash -no_init -exit scripts/eco_extractions.tcl \
+	    > $(LOGS)/eco_time_$$1_$$2_$$3.log 2>&1 || { tail -20 $(LOGS)/eco_time_$$1_$$2_$$3.log; exit 255; }'
+	python3 scripts/eco_extractions.py --work $(ECO_WORK) --setup-target $(ECO_SETUP_TARGET) \
+	  --hold-target $(ECO_HOLD_TARGET) --report $@.new; status=$$?; \
+	  if [ $$status -ne 0 ] && [ $$status -ne 3 ]; then rm -f $@.new; exit 1; fi
+	mv $@.new $@
+
+check-eco-extractions: $(REPORTS)/5_eco_extractions.rpt
+	grep -q '^eco_extractions: PASS' $<
 
 final: $(BUILD)/6_final.odb
 
@@ -192,6 +223,32 @@ $(BUILD)/6_final.gds: $(STAMPS)/fill
 	  -rd macros="$(MACROS)" -rd threads=$(THREADS) \
 	  -r flow/fill.py > $(LOGS)/6_fill.log 2>&1 || { rm -f $@; tail -20 $(LOGS)/6_fill.log; exit 1; }
 	grep -A8 '^fill: layer' $(LOGS)/6_fill.log
+
+# The wire and via values of the flow against a least-squares fit of a
+# sign-off run's extraction, written as the specification's table. The
+# table in doc/ comes from release 1.3's run (run 41).
+PARASITICS_SIGNOFF     ?= build/signoff/ple
+PARASITICS_ROUTER_SPEF ?= $(BUILD)/6_final.spef
+PARASITICS_TABLE       ?= $(REPORTS)/parasitics_table.rst
+PARASITICS_LAYOUT      ?= the routed layout of this build
+
+parasitics-table:
+	@mkdir -p $(REPORTS) $(BUILD)/parasitics_fit
+	python3 scripts/parasitics_fit.py --odb $(PARASITICS_SIGNOFF)/layout/final.odb \
+	  --lengths $(BUILD)/parasitics_fit/lengths.txt \
+	  --spef $(PARASITICS_SIGNOFF)/parasitics/typ_1p20V_25C.spef \
+	  --slow-spef $(PARASITICS_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	  --fast-spef $(PARASITICS_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
+	  --router-spef $(PARASITICS_ROUTER_SPEF) --platform-rc $(PLATFORM_DIR)/setRC.tcl \
+	  --tech-lef $(TECH_LEF) --table $(PARASITICS_TABLE) --layout-name "$(PARASITICS_LAYOUT)"
+
+# Any saved stage timed on this flow's estimates, such as an earlier run's
+# clock tree stage beside this one's (STAGE_DB, STAGE_NAME)
+stage-timing: export STAGE_DB := $(abspath $(STAGE_DB))
+stage-timing: export STAGE_NAME := $(STAGE_NAME)
+stage-timing:
+	test -s $(STAGE_DB)
+	$(call run_layout,flow/stage_timing.tcl,$(LOGS)/$(STAGE_NAME)_stage_timing.log)
 
 picture: $(IMAGE)
 
@@ -528,6 +585,7 @@ signoff: signoff-checks
 signoff-checks: check-home gds
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --record || status=1; \
+	$(MAKE) check-eco-extractions || status=1; \
 	$(MAKE) check-clock || status=1; \
 	$(MAKE) check-trunk || status=1; \
 	$(MAKE) check-topmetal2 || status=1; \

@@ -179,7 +179,7 @@ read_sdc -mode func  $::env(SDC_FILE)
 read_sdc -mode shift $::env(SHIFT_SDC_FILE)
 
 estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

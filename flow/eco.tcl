@@ -72,15 +72,20 @@ lassign [layout_state $block] cells_before wires_before
 
 file delete -force $reports/5_eco_drc.rpt
 
-# Sign-off's extraction reads hold at the fast corner some 35 ps tighter than
-# the estimates of global routing, so setup, hold, slew and capacitance are
-# repaired once more on the extracted wires. The router then takes the layout
-# with only the changed nets' wires removed, and routes those nets alone.
-hook_repair_routed $rules $hold_margin $reports/5_eco_drc.rpt
+# Setup, hold, slew and capacitance are repaired once more on the extracted
+# wires. The router's extraction is nominal for every scene, so the margins
+# add the gap to sign-off's scaled extraction measured at each corner. The
+# router then routes the changed nets alone.
+hook_repair_routed $rules $eco_setup_margin $eco_hold_margin $reports/5_eco_drc.rpt
 
 hook_extract_for_timing $rules
 report_stage 5_eco
 set figures_after [timing_figures]
+
+# The repaired layout's extraction, nominal, for the comparison with
+# sign-off's extractor that follows this stage
+extract_parasitics -ext_model_file $rules
+write_spef $::env(RESULTS_DIR)/5_eco.spef
 
 lassign [layout_state $block] cells_after wires_after
 

@@ -8,7 +8,7 @@ source $::env(FLOW_DIR)/libraries.tcl
 read_verilog $::env(NETLIST)
 link_design ple
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/parasitics.tcl
 set_dont_use $dont_use_cells
 
 set db    [ord::get_db]

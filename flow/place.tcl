@@ -7,7 +7,7 @@ source $::env(FLOW_DIR)/libraries.tcl
 
 read_db $::env(RESULTS_DIR)/2_floorplan.odb
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/parasitics.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment TopMetal1 $topmetal1_adjustment

@@ -29,7 +29,7 @@ report_stage 5_1
 # ============================================================================
 
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 
 detailed_placement
 check_placement -verbose

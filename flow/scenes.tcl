@@ -17,7 +17,7 @@ define_scene func_fast  -mode func  -liberty $::env(FAST_LIBS)
 define_scene shift_slow -mode shift -liberty $::env(SLOW_LIBS)
 define_scene shift_fast -mode shift -liberty $::env(FAST_LIBS)
 
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/parasitics.tcl
 source $::env(LAYOUT_HOOKS)
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers

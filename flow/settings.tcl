@@ -149,6 +149,11 @@ set cts_cells              {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_4
 set small_clock_buffer     sg13g2_buf_4
 set hold_margin            0.1
 
+# Setup slack that repair keeps in hand after the tree and on global routes.
+# The estimates follow sign-off's slow extraction, and sign-off's bar is
+# +0.45 ns (specification, section 11.2).
+set setup_margin           0.5
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
@@ -157,6 +162,12 @@ set hold_margin            0.1
 set routing_adjustments    {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.7}
 set antenna_diode          sg13g2_antennanp
 set antenna_margin         30
+
+# The routed repair extracts one nominal corner for every scene. Its
+# margins are sign-off's bars plus the gap measured between that extraction
+# and sign-off's scaled one (specification, section 11.2).
+set eco_setup_margin       0.5
+set eco_hold_margin        0.1
 
 # ----------------------------------------------------------------------------
 # Fill
