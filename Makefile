@@ -350,20 +350,36 @@ CHECK_ENV = TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
 	SLOW_LIBS="$(SLOW_LIBS)" TYPICAL_LIBS="$(TYPICAL_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
 	DEF_FILE=$(BUILD)/6_final.def SPEF_FILE=$(BUILD)/6_final.spef
 
-# Clock insertion and skew, one mode a run
-check-clock: final
-	$(CHECK_ENV) MODE=func MODE_SDC_FILE=$(SDC_FILE) REPORT=$(REPORTS)/clock_tree_func.rpt \
-	  openroad -threads $(THREADS) -no_splash -no_init -exit scripts/clock_tree_check.tcl > $(LOGS)/clock_tree_func.log 2>&1 \
-	  || { tail -20 $(LOGS)/clock_tree_func.log; exit 1; }
-	$(CHECK_ENV) MODE=shift MODE_SDC_FILE=$(SHIFT_SDC_FILE) REPORT=$(REPORTS)/clock_tree_shift.rpt \
-	  openroad -threads $(THREADS) -no_splash -no_init -exit scripts/clock_tree_check.tcl > $(LOGS)/clock_tree_shift.log 2>&1 \
-	  || { tail -20 $(LOGS)/clock_tree_shift.log; exit 1; }
-	cat $(REPORTS)/clock_tree_func.rpt $(REPORTS)/clock_tree_shift.rpt
+# Sign-off's extraction of the final layout, one SPEF a corner, already
+# scaled for that corner's capacitance
+SIGNOFF_PARASITICS = $(HOLD_SIGNOFF)/parasitics
+CLOCK_CORNERS      := slow:slow_1p08V_125C typical:typ_1p20V_25C fast:fast_1p32V_m40C
 
-# Trunk width and current, at the highest supply
+# Clock insertion, skew and slew on sign-off's extraction, one mode and one
+# corner a run. Every run reports before the target fails.
+check-clock: final
+	status=0; \
+	for mode in func shift; do \
+	  sdc=$(SDC_FILE); test $$mode = shift && sdc=$(SHIFT_SDC_FILE); \
+	  for entry in $(CLOCK_CORNERS); do \
+	    corner=$${entry%%:*}; spef=$(SIGNOFF_PARASITICS)/$${entry#*:}.spef; \
+	    case $$corner in slow) libs="$(SLOW_LIBS)";; typical) libs="$(TYPICAL_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
+	    log=$(LOGS)/clock_tree_$${mode}_$$corner.log; report=$(REPORTS)/clock_tree_$${mode}_$$corner.rpt; \
+	    rm -f $$report; \
+	    $(CHECK_ENV) SPEF_FILE=$$spef CORNER=$$corner CORNER_LIBS="$$libs" MODE=$$mode MODE_SDC_FILE=$$sdc \
+	      REPORT=$$report openroad -threads $(THREADS) -no_splash -no_init -exit scripts/clock_tree_check.tcl \
+	      > $$log 2>&1 || { status=1; grep -E "FAIL|ERROR|Error" $$log | tail -5; }; \
+	    test -s $$report && cat $$report || { echo "check-clock: FAIL no report for $$mode at $$corner"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+
+# Trunk width and current on sign-off's slow extraction, the largest
+# capacitance, at the highest supply of the libraries, as a bound
 check-trunk: final
-	python3 scripts/trunk_check.py --def $(BUILD)/6_final.def --spef $(BUILD)/6_final.spef \
-	  --tech-lef $(TECH_LEF) --liberty $(firstword $(FAST_LIBS)) --report $(REPORTS)/trunk_check.rpt
+	python3 scripts/trunk_check.py --def $(BUILD)/6_final.def --spef $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef \
+	  --tech-lef $(TECH_LEF) --liberty $(firstword $(SLOW_LIBS)) $(firstword $(FAST_LIBS)) \
+	  --report $(REPORTS)/trunk_check.rpt
 
 # Worst hold slack by path class at the fast corner, on the sign-off run's
 # extracted parasitics, one mode a run
@@ -681,10 +697,16 @@ shift-power: export SHIFT_VCD     = $(abspath $(SHIFT_WORK)/shift.vcd)
 shift-power: export SHIFT_WINDOWS = $(abspath $(SHIFT_WORK)/windows.txt)
 shift-power: export SUPPLY_VOLTS  := $(SUPPLY_VOLTS)
 
+# The power is also given on sign-off's extraction at the typical corner,
+# whose libraries and 1.2 V supply the analysis uses. That corner's
+# capacitance is not scaled, like the router's single extraction, so the two
+# differ by their extractors alone.
+SHIFT_SIGNOFF_SPEF = $(abspath $(SIGNOFF_PARASITICS))/typ_1p20V_25C.spef
+
 shift-power: shift-activity
 	python3 scripts/drop_report.py sources --config $(POWER_CONFIG) --def $(BUILD)/6_final.def \
 	  --supply $(SUPPLY_VOLTS) --out $(SHIFT_WORK)
-	rm -rf $(addprefix $(SHIFT_WORK)/,$(SHIFT_PATTERNS))
+	rm -rf $(addprefix $(SHIFT_WORK)/,$(SHIFT_PATTERNS) signoff_extraction)
 	rm -f $(foreach pattern,$(SHIFT_PATTERNS),$(REPORTS)/drop_shift_$(pattern).rpt $(REPORTS)/em_shift_$(pattern).rpt \
 	  $(REPORTS)/macro_pins_shift_$(pattern).rpt $(REPORTS)/clock_tree_power_shift_$(pattern).rpt)
 	$(call run_layout,scripts/shift_activity.tcl,$(SHIFT_WORK)/shift_activity.log)
@@ -709,13 +731,24 @@ shift-power: shift-activity
 	    --netlist $(BUILD)/6_final.v --title "Scan shift, $$pattern window, typical corner" \
 	    --report $(REPORTS)/clock_tree_power_shift_$$pattern.rpt || status=1; \
 	done; \
+	jobs=""; \
+	for pattern in $(SHIFT_PATTERNS); do \
+	  folder=$(abspath $(SHIFT_WORK))/signoff_extraction/$$pattern; \
+	  mkdir -p $$folder; \
+	  cp $(addprefix $(SHIFT_WORK)/$$pattern/,activity.tsv macro_access.tsv workload.txt) $$folder/ || status=1; \
+	  ( export SHIFT_WINDOW_FOLDER=$$folder SPEF_FILE=$(SHIFT_SIGNOFF_SPEF) SHIFT_POWER_ONLY=1; \
+	    $(call run_power_analysis,scripts/shift_power.tcl,2,$$folder/power.log) ) & \
+	  jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
 	exit $$status
 
 # The shift power's targets, judged apart from the analysis so that a miss
 # leaves the hand-off reports to be written
 check-shift-power: shift-power
 	python3 scripts/shift_power_check.py --reports $(REPORTS) --targets $(SHIFT_POWER_TARGETS) \
-	  --reference $(SHIFT_POWER_RELEASED) --reference-name "1.1, run 27" --report $(SHIFT_POWER_REPORT)
+	  --reference $(SHIFT_POWER_RELEASED) --reference-name "1.1, run 27" \
+	  --signoff-folder $(SHIFT_WORK)/signoff_extraction --report $(SHIFT_POWER_REPORT)
 
 # ----------------------------------------------------------------------------
 # Shift power by clock gate and register group
@@ -762,7 +795,7 @@ shift-budget:
 
 # Drop and current density of the step storm come from the whole sign-off
 # run's static analysis, those of scan shift from shift-power, and the
-# trunk's from the routed layout.
+# trunk's from the sign-off run's slow extraction, as check-trunk reads it.
 power-reports: shift-power
 	@mkdir -p $(HANDOFF)
 	status=0; \
@@ -775,9 +808,9 @@ power-reports: shift-power
 	for pattern in $(SHIFT_PATTERNS); do \
 	  cp $(REPORTS)/drop_shift_$$pattern.rpt $(REPORTS)/em_shift_$$pattern.rpt $(HANDOFF)/ || status=1; \
 	done; \
-	python3 scripts/trunk_check.py --def $(BUILD)/6_final.def --spef $(BUILD)/6_final.spef \
-	  --tech-lef $(TECH_LEF) --liberty $(firstword $(FAST_LIBS)) --report $(REPORTS)/trunk_check.rpt \
-	  --handoff $(HANDOFF)/clock_trunk.rpt || status=1; \
+	python3 scripts/trunk_check.py --def $(BUILD)/6_final.def --spef $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef \
+	  --tech-lef $(TECH_LEF) --liberty $(firstword $(SLOW_LIBS)) $(firstword $(FAST_LIBS)) \
+	  --report $(REPORTS)/trunk_check.rpt --handoff $(HANDOFF)/clock_trunk.rpt || status=1; \
 	ls -l $(HANDOFF); \
 	exit $$status
 

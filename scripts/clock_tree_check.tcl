@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_tree_check.tcl    Clock insertion and skew of the routed block
+# clock_tree_check.tcl    Clock insertion, skew and slew of the routed block
 # ============================================================================
 
 # Limits of the specification, in ns
@@ -10,17 +10,23 @@ set skew_limit      0.6
 # Views
 # ----------------------------------------------------------------------------
 
+if {![file readable $::env(SPEF_FILE)]} {
+    puts "clock_tree_check: FAIL no parasitics at $::env(SPEF_FILE)"
+    exit 1
+}
+
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
 }
-set corners [dict create slow $::env(SLOW_LIBS) typical $::env(TYPICAL_LIBS) fast $::env(FAST_LIBS)]
-define_corners {*}[dict keys $corners]
-dict for {corner libs} $corners {
-    foreach lib $libs {
-        read_liberty -corner $corner $lib
-    }
+
+# One corner a run, with the libraries and extraction of that corner alone,
+# as sign-off times it
+set corner $::env(CORNER)
+define_corners $corner
+foreach lib $::env(CORNER_LIBS) {
+    read_liberty -corner $corner $lib
 }
 read_def $::env(DEF_FILE)
 
@@ -28,8 +34,27 @@ read_def $::env(DEF_FILE)
 # port delays name a reference pin and every clock is propagated.
 set mode $::env(MODE)
 set ::clock_tree_built 1
+
+# The timer keeps the constraints' clock slew limits but has no query for
+# them, so each set_max_transition -clock_path is noted as it is read.
+set slew_limits {}
+rename set_max_transition constraint_max_transition
+proc set_max_transition {args} {
+    set values [lsearch -all -inline -not -glob $args -*]
+    if {"-clock_path" in $args && [llength $values] == 2} {
+        lassign $values limit clocks
+        foreach clock $clocks {
+            set name [get_name $clock]
+            if {![dict exists $::slew_limits $name] || $limit < [dict get $::slew_limits $name]} {
+                dict set ::slew_limits $name $limit
+            }
+        }
+    }
+    uplevel 1 [list constraint_max_transition {*}$args]
+}
 read_sdc $::env(MODE_SDC_FILE)
 read_spef $::env(SPEF_FILE)
+report_parasitic_annotation
 report_worst_slack -max
 
 # ============================================================================
@@ -76,48 +101,127 @@ proc arrival {pin corner clock} {
 # ============================================================================
 
 set report [open $::env(REPORT) w]
-puts $report [format "%-6s %-8s %-9s %6s %9s %9s %7s  %s" mode corner clock sinks earliest latest skew result]
+puts $report "parasitics $::env(SPEF_FILE)"
+puts $report [format "%-6s %-8s %-9s %6s %9s %9s %7s %9s  %s" mode corner clock sinks earliest latest skew "slew_ps" result]
 set faults 0
-foreach corner [dict keys $corners] {
-    foreach clock [all_clocks] {
-        set name [get_name $clock]
-        set times {}
-        set missing 0
-        foreach pin [sinks $clock] {
-            set time [arrival $pin $corner $name]
-            if {$time eq ""} {
-                # Registers that the clock reaches only through a deselected
-                # mux input belong to another clock in this mode.
-                if {[arrival $pin $corner *] eq ""} {
-                    incr missing
-                }
-            } else {
-                lappend times [list $time [get_full_name $pin]]
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set times {}
+    set missing 0
+    foreach pin [sinks $clock] {
+        set time [arrival $pin $corner $name]
+        if {$time eq ""} {
+            # Registers that the clock reaches only through a deselected
+            # mux input belong to another clock in this mode.
+            if {[arrival $pin $corner *] eq ""} {
+                incr missing
             }
-        }
-        if {![llength $times]} {
-            puts $report [format "%-6s %-8s %-9s %6d %9s %9s %7s  FAIL no arrivals" $mode $corner $name 0 - - -]
-            incr faults
-            continue
-        }
-        set times    [lsort -real -index 0 $times]
-        set earliest [lindex $times 0 0]
-        set latest   [lindex $times end 0]
-        set skew     [expr {$latest - $earliest}]
-        set result   pass
-        if {$latest > $insertion_limit || $skew > $skew_limit || $missing} {
-            set result FAIL
-            incr faults
-        }
-        puts $report [format "%-6s %-8s %-9s %6d %9.3f %9.3f %7.3f  %s" \
-                          $mode $corner $name [llength $times] $earliest $latest $skew $result]
-        if {$result ne "pass"} {
-            puts $report "       earliest [lindex $times 0 1], latest [lindex $times end 1]"
-            if {$missing} {
-                puts $report "       $missing sinks without an arrival"
-            }
+        } else {
+            lappend times [list $time [get_full_name $pin] [get_property $pin slew_max]]
         }
     }
+    if {![llength $times]} {
+        puts $report [format "%-6s %-8s %-9s %6d %9s %9s %7s %9s  FAIL no arrivals" $mode $corner $name 0 - - - -]
+        incr faults
+        continue
+    }
+    set times    [lsort -real -index 0 $times]
+    set earliest [lindex $times 0 0]
+    set latest   [lindex $times end 0]
+    set skew     [expr {$latest - $earliest}]
+    set slowest  [lindex [lsort -real -index 2 $times] end]
+    set result   pass
+    if {$latest > $insertion_limit || $skew > $skew_limit || $missing} {
+        set result FAIL
+        incr faults
+    }
+    puts $report [format "%-6s %-8s %-9s %6d %9.3f %9.3f %7.3f %9.1f  %s" \
+                      $mode $corner $name [llength $times] $earliest $latest $skew [expr {[lindex $slowest 2] * 1e3}] $result]
+    if {$result ne "pass"} {
+        puts $report "       earliest [lindex $times 0 1], latest [lindex $times end 1]"
+        if {$missing} {
+            puts $report "       $missing sinks without an arrival"
+        }
+    }
+}
+
+# ============================================================================
+# Slew
+# ============================================================================
+
+# Every pin of the tree: buffer, gate and mux pins as well as the sinks'
+# clock pins, each held to the tightest limit of the clocks that reach it.
+# The full list goes beside the report.
+proc pin_clocks {pin corner} {
+    set found {}
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+        set tag [[$paths next] tag]
+        if {[lindex $tag 1] eq $corner && [lindex $tag 3] ni $found} {
+            lappend found [lindex $tag 3]
+        }
+    }
+    $paths finish
+    return $found
+}
+
+set slews {}
+foreach pin [get_pins -hierarchical *] {
+    if {![sta::is_clock $pin]} {
+        continue
+    }
+    set limit ""
+    foreach clock [pin_clocks $pin $corner] {
+        if {[dict exists $slew_limits $clock]} {
+            set bound [dict get $slew_limits $clock]
+            set limit [expr {$limit eq "" ? $bound : min($limit, $bound)}]
+        }
+    }
+    lappend slews [list [get_property $pin slew_max] [get_full_name $pin] $limit]
+}
+set slews [lsort -real -decreasing -index 0 $slews]
+
+set table [open [file rootname $::env(REPORT)]_slews.tsv w]
+puts $table "pin\tslew_ps\tlimit_ps"
+set over {}
+foreach entry $slews {
+    lassign $entry slew pin limit
+    puts $table [format "%s\t%.1f\t%s" $pin [expr {$slew * 1e3}] [expr {$limit eq "" ? "-" : $limit * 1e3}]]
+    if {$limit ne "" && $slew > $limit} {
+        lappend over $entry
+    }
+}
+close $table
+
+if {![llength $slews]} {
+    puts $report [format "%-6s %-8s %-9s %6d  FAIL no clock tree pins" $mode $corner tree 0]
+    incr faults
+} else {
+    set result pass
+    if {[llength $over]} {
+        set result FAIL
+        incr faults
+    } elseif {![dict size $slew_limits]} {
+        set result unlimited
+    }
+    lassign [lindex $slews 0] worst pin
+    puts $report [format "%-6s %-8s %-9s %6d %9s %9s %7s %9.1f  %s" $mode $corner tree [llength $slews] - - - \
+                      [expr {$worst * 1e3}] $result]
+    puts $report "       slowest edge at $pin"
+    foreach entry [lrange $over 0 9] {
+        lassign $entry slew pin limit
+        puts $report [format "       %s %.1f ps, over %.1f ps" $pin [expr {$slew * 1e3}] [expr {$limit * 1e3}]]
+    }
+    if {[llength $over]} {
+        puts $report "       [llength $over] of [llength $slews] tree pins over their clock's slew limit"
+    }
+}
+if {[dict size $slew_limits]} {
+    dict for {clock limit} $slew_limits {
+        puts $report [format "clock slew limit of %s %.0f ps (constraints)" $clock [expr {$limit * 1e3}]]
+    }
+} else {
+    puts $report "the constraints set no clock slew limit (set_max_transition -clock_path), so slews are reported unjudged"
 }
 puts $report [format "insertion limit %.1f ns, skew limit %.1f ns" $insertion_limit $skew_limit]
 close $report
@@ -126,7 +230,7 @@ set text [read [set file [open $::env(REPORT)]]]
 close $file
 puts -nonewline $text
 if {$faults} {
-    puts "clock_tree_check: FAIL $faults clocks of mode $mode over a limit or unmeasured"
+    puts "clock_tree_check: FAIL $faults items of mode $mode at the $corner corner over a limit or unmeasured"
     exit 1
 }
-puts "clock_tree_check: mode $mode pass"
+puts "clock_tree_check: mode $mode, $corner corner pass"

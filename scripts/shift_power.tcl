@@ -20,7 +20,12 @@ read_def $::env(DEF_FILE)
 
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC_FILE)
+if {![file readable $::env(SPEF_FILE)]} {
+    puts "shift_power: FAIL no parasitics at $::env(SPEF_FILE)"
+    exit 1
+}
 read_spef $::env(SPEF_FILE)
+report_parasitic_annotation
 
 # ----------------------------------------------------------------------------
 # Activity
@@ -141,6 +146,12 @@ if {$found != [dict size $added]} {
 # ----------------------------------------------------------------------------
 # Drop and currents
 # ----------------------------------------------------------------------------
+
+# The comparison on sign-off's extraction needs the power alone, because the
+# grid's drop follows the instance powers and not the signal wires.
+if {[info exists ::env(SHIFT_POWER_ONLY)]} {
+    exit
+}
 
 set_pdnsim_net_voltage -net VDD -voltage $::env(SUPPLY_VOLTS)
 set_pdnsim_net_voltage -net VSS -voltage 0.0

@@ -4,6 +4,8 @@
 # ============================================================================
 
 import argparse
+import csv
+import json
 import re
 import sys
 
@@ -42,6 +44,19 @@ def read_held_pins(path):
     return rows
 
 
+def window_power(folder):
+    """Power in mW of one window's instance table, held to the timer's total."""
+    total = added = 0.0
+    with open("%s/instances.tsv" % folder) as stream:
+        for row in csv.DictReader(stream, delimiter="\t"):
+            total += float(row["total_w"])
+            added += float(row["added_w"])
+    reported = float(json.load(open("%s/power.json" % folder))["Total"]["total"])
+    if total <= 0 or abs(total - added - reported) > 1e-3 * total:
+        raise ValueError("%s/instances.tsv does not add up to its power report" % folder)
+    return 1e3 * total
+
+
 def pairs(values, option):
     table = {}
     for value in values:
@@ -59,6 +74,8 @@ def main():
     parser.add_argument("--targets", nargs="+", required=True, help="PATTERN=MW, the most each window may draw")
     parser.add_argument("--reference", nargs="+", default=[], help="PATTERN=MW of an earlier release, printed beside")
     parser.add_argument("--reference-name", default="reference")
+    parser.add_argument("--signoff-folder", help="window folders of the same analysis on sign-off's extraction, "
+                                                "reported beside the judged figure")
     parser.add_argument("--report", required=True)
     options = parser.parse_args()
 
@@ -67,21 +84,33 @@ def main():
     try:
         targets = pairs(options.targets, "--targets")
         reference = pairs(options.reference, "--reference")
-        header = "%-14s %12s %12s %12s %10s %10s" % ("Window", "Power", "Target", options.reference_name,
-                                                     "SRAMs", "Accesses")
+        header = "%-14s %12s %12s %12s %12s %8s %10s %10s" % (
+            "Window", "Power", "Target", options.reference_name, "Sign-off RC", "Change", "SRAMs", "Accesses")
         out += [header, "-" * len(header)]
         held = {}
         for pattern, target in targets.items():
             figures = read_drop_report("%s/drop_shift_%s.rpt" % (options.reports, pattern))
             held[pattern] = read_held_pins("%s/macro_pins_shift_%s.rpt" % (options.reports, pattern))
-            out.append("%-14s %9.2f mW %9.2f mW %12s %7.2f mW %10d" % (
+            beside = ("-", "-")
+            if options.signoff_folder:
+                try:
+                    power = window_power("%s/%s" % (options.signoff_folder, pattern))
+                    beside = ("%.2f mW" % power, "%+.1f%%" % (100 * (power / figures["power"] - 1)))
+                except (OSError, ValueError, KeyError) as error:
+                    faults.append("%s on sign-off's extraction: %s" % (pattern, error))
+            out.append("%-14s %9.2f mW %9.2f mW %12s %12s %8s %7.2f mW %10d" % (
                 pattern, figures["power"], target,
-                "%.2f mW" % reference[pattern] if pattern in reference else "-", figures["sram"],
-                figures["accesses"]))
+                "%.2f mW" % reference[pattern] if pattern in reference else "-", beside[0], beside[1],
+                figures["sram"], figures["accesses"]))
             if figures["power"] > target:
                 faults.append("%s: %.2f mW, above %.2f mW" % (pattern, figures["power"], target))
             if figures["accesses"]:
                 faults.append("%s: %d macro reads and writes in shift" % (pattern, figures["accesses"]))
+        out.append("")
+        out.append("Power is judged on the router's extraction, on which the targets were set.")
+        if options.signoff_folder:
+            out.append("The sign-off column is the same analysis on sign-off's typical extraction (%s)."
+                       % options.signoff_folder)
         out.append("")
         for pattern, rows in held.items():
             moving = sorted(name for name, values in rows.items() if any(values))

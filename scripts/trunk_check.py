@@ -150,7 +150,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
     parser.add_argument("--spef", required=True, help="parasitics of the routed DEF")
     parser.add_argument("--tech-lef", required=True)
-    parser.add_argument("--liberty", required=True, help="cell Liberty of the highest supply")
+    parser.add_argument("--liberty", nargs="+", required=True,
+                        help="cell Liberty views, of which the highest supply and largest pin capacitance count")
     parser.add_argument("--design", default="design.json", help="design description with the clock periods")
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--rule", default="clock_trunk", help="non-default rule of the trunk")
@@ -161,7 +162,16 @@ def main():
     layers, via_cuts = read_tech_lef(arguments.tech_lef)
     units, rule, nets, entry = read_def(arguments.def_file, arguments.rule, arguments.clock)
     masters = read_masters(arguments.def_file)
-    voltage, pin_caps = read_liberty(arguments.liberty)
+
+    # The highest supply with the largest capacitance bounds the current
+    # over every corner, though no one corner pairs them.
+    voltage = 0.0
+    pin_caps = {}
+    for path in arguments.liberty:
+        nominal, caps = read_liberty(path)
+        voltage = max(voltage, nominal)
+        for key, cap in caps.items():
+            pin_caps[key] = max(cap, pin_caps.get(key, 0.0))
     period = next(clock["period_ns"] for clock in json.load(open(arguments.design))["clocks"]
                   if clock["port"] == arguments.clock)
     frequency = 1e9 / period
@@ -237,6 +247,7 @@ def main():
         rows.append((name, ",".join(driven), capacitance, current, per_layer))
 
     lines.append("")
+    lines.append("parasitics %s" % arguments.spef)
     lines.append("current C x %.2f V x %.1f MHz against %.0f%% of %.0f%% of the LEF's DC limit; "
                  "width at least %.0f x least" % (voltage, frequency / 1e6, 100 * BAR, 100 * DERATE, WIDTH_FACTOR))
     for layer, width in sorted((rule or {}).items()):
