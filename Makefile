@@ -342,6 +342,30 @@ equivalence-release12: release12-source equivalence-final
 	test -s $(RELEASE12_NETLIST)
 	$(call run_equivalence,$$(cat $(RELEASE12_SOURCE)/files.txt),$(RELEASE12_NETLIST),$(RELEASE12_WORK)/check)
 
+# The placed netlist against release 1.3's RTL, rebuilt from its commit, with
+# scan_en low, and through equivalence-final the final one. Release 1.4 keeps
+# that RTL, and the proof holds it to it.
+RELEASE13_COMMIT  ?= 135577182de7d7787fd25bddf54cdae3c009609a
+RELEASE13_WORK    ?= $(BUILD)/release13
+RELEASE13_SOURCE  := $(RELEASE13_WORK)/source
+RELEASE13_NETLIST ?= $(BUILD)/3_place.v
+
+.PHONY: release13-source equivalence-release13
+
+release13-source:
+	@git cat-file -e $(RELEASE13_COMMIT)^{commit} 2>/dev/null || { \
+	  echo "release13-source: FAIL, release 1.3 (commit $(RELEASE13_COMMIT)) is not in this checkout's history; a full clone is needed"; \
+	  exit 1; }
+	rm -rf $(RELEASE13_SOURCE) && mkdir -p $(RELEASE13_SOURCE)
+	git archive -o $(RELEASE13_WORK)/release13.tar $(RELEASE13_COMMIT) design.json rtl
+	tar -xf $(RELEASE13_WORK)/release13.tar -C $(RELEASE13_SOURCE)
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1] + "/design.json")); \
+	  print("\n".join(sys.argv[1] + "/" + f for f in d["files"]))' $(RELEASE13_SOURCE) > $(RELEASE13_SOURCE)/files.txt
+
+equivalence-release13: release13-source equivalence-final
+	test -s $(RELEASE13_NETLIST)
+	$(call run_equivalence,$$(cat $(RELEASE13_SOURCE)/files.txt),$(RELEASE13_NETLIST),$(RELEASE13_WORK)/check)
+
 # ----------------------------------------------------------------------------
 # Layout checks of the project's own
 # ----------------------------------------------------------------------------
@@ -616,6 +640,7 @@ signoff-checks: check-home gds
 	$(MAKE) equivalence-final || status=1; \
 	$(MAKE) equivalence-release11 || status=1; \
 	$(MAKE) equivalence-release12 || status=1; \
+	$(MAKE) equivalence-release13 || status=1; \
 	$(MAKE) check-mutant-proofs || status=1; \
 	$(MAKE) -o shift-power check-shift-power || status=1; \
 	$(MAKE) shift-breakdown || status=1; \
