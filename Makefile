@@ -47,7 +47,7 @@ include tools/flow.mk
 .PHONY: synth floorplan place clones picture ci-flow equivalence check-floorplan ci clean-layout tool-versions FORCE signoff-checks \
         scan cts route eco final gds signoff check-clock check-trunk check-topmetal2 picture-routed \
         check-scan check-reset check-em check-hold check-die check-bank-reads check-sram-power check-home storm-breakdown \
-        eco-extractions check-eco-extractions stage-timing parasitics-table
+        eco-extractions check-eco-extractions stage-timing parasitics-table setup-attribution
 
 # ============================================================================
 # Content stamps
@@ -241,6 +241,24 @@ parasitics-table:
 	  --fast-spef $(PARASITICS_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
 	  --router-spef $(PARASITICS_ROUTER_SPEF) --platform-rc $(PLATFORM_DIR)/setRC.tcl \
 	  --tech-lef $(TECH_LEF) --table $(PARASITICS_TABLE) --layout-name "$(PARASITICS_LAYOUT)"
+
+# The 20 worst setup paths of a sign-off run at the slow corner in function
+# mode, stage by stage, with each operand stage and its hold, timed on the
+# run's own libraries and SPEF as sign-off times them; and the placed cell
+# area of a DEF by unit and cell class
+ATTRIBUTION_SIGNOFF ?= build/signoff/ple
+ATTRIBUTION_SDC     ?= $(SDC_FILE)
+ATTRIBUTION_DEF     ?= $(BUILD)/6_final.def
+
+setup-attribution:
+	@mkdir -p $(REPORTS)
+	LAYOUT_ODB=$(ATTRIBUTION_SIGNOFF)/layout/final.odb SPEF_FILE=$(ATTRIBUTION_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	  SDC_FILE=$(ATTRIBUTION_SDC) CORNER_LIBS="$$(grep -o '"[^"]*\.lib"' $(ATTRIBUTION_SIGNOFF)/timing/func/slow_1p08V_125C/sta.tcl | tr -d '"' | tr '\n' ' ')" \
+	  REPORT=$(REPORTS)/setup_attribution.rpt \
+	  openroad -threads $(THREADS) -no_splash -no_init -exit scripts/setup_attribution.tcl \
+	  > $(LOGS)/setup_attribution.log 2>&1 || { tail -20 $(LOGS)/setup_attribution.log; exit 1; }
+	python3 scripts/unit_area.py --def $(ATTRIBUTION_DEF) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
+	  --report $(REPORTS)/unit_area.rpt --table $(REPORTS)/unit_area.tsv
 
 # Any saved stage timed on this flow's estimates, such as an earlier run's
 # clock tree stage beside this one's (STAGE_DB, STAGE_NAME)
