@@ -36,6 +36,17 @@ proc area_sum {entries} {
     return $total
 }
 
+# Area that an abstract pin reaches. Per-layer values count the gates that
+# the pin's net reaches up to each layer, so the whole is the largest of
+# them, not their sum.
+proc area_reached {entries} {
+    set largest 0.0
+    foreach entry $entries {
+        set largest [expr {max($largest, [lindex $entry 0])}]
+    }
+    return $largest
+}
+
 set dump [open $work/abstract_readback.txt w]
 
 foreach layer [[$db getTech] getLayers] {
@@ -59,9 +70,9 @@ foreach mterm [$master getMTerms] {
     }
     set gate 0.0
     if {[$mterm hasDefaultAntennaModel]} {
-        set gate [area_sum [[$mterm getDefaultAntennaModel] getGateArea]]
+        set gate [area_reached [[$mterm getDefaultAntennaModel] getGateArea]]
     }
-    puts $dump [format "lef_antenna %s %.6f %.6f" $name $gate [area_sum [$mterm getDiffArea]]]
+    puts $dump [format "lef_antenna %s %.6f %.6f" $name $gate [area_reached [$mterm getDiffArea]]]
 }
 foreach box [$master getObstructions] {
     puts $dump "lef_obstruction [box_text $box]"
