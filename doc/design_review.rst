@@ -224,7 +224,7 @@ specification and the test or run that covers each.
                    of the 192 holds into their loads, so it       +0.45 ns with about +0.50 ns expected           (``scripts/setup_attribution.tcl``,
                    cannot show that +0.50 ns is reachable with                                                    none of run 39's 20 worst paths
                    every hold in place                                                                            through a merged hold); sign-off
-                                                                                                                  setup in run 43
+                                                                                                                  setup in run 44
    R29   serious   Keeping the hold cells instead of the nets     Applies only where the kept nets are the        the attribution (the kept nets
                    would fix each hold at its synthesized         cause. The attribution put the loss on the      are no longer than run 39's free
                    drive, as a kept cell cannot be resized        multiplier cone and on repair that stopped at   ones, and the worst path's
@@ -234,7 +234,7 @@ specification and the test or run that covers each.
                                                                   and is not taken                                the area cap)
    R30   serious   The ECO stage repaired on the router's         The ECO extracts with the LEF's cuts, its       ``reports/5_eco_extractions.rpt``
                    nominal extraction for all four scenes, with   margins are the bars plus the measured gaps,    and ``make check-eco-extractions``
-                   2 ohm cuts, and its slow setup and fast hold   and each mode and corner is timed on its own    in run 43; the sign-off run
+                   2 ohm cuts, and its slow setup and fast hold   and each mode and corner is timed on its own    in run 44; the sign-off run
                    were optimistic against sign-off's scaled      and on sign-off's extraction, each scaled
                    extraction                                     (section 11.2)
    R31   minor     Placement, the clone stage, scan stitching     Every stage takes the fitted per-layer, cut     ``doc/parasitics_table.rst``
@@ -242,13 +242,13 @@ specification and the test or run that covers each.
                    platform's values, and the cut values set the  each off by more than 10% set from the          41's extraction), included in
                    database's 2 ohm                               measured one (section 11.1)                     section 11.1
    R32   minor     Moving the shift power analysis to sign-off's  The targets are judged on the router's          ``make check-shift-power`` in run
-                   extraction would lower it with no change to    extraction, and sign-off's typical extraction   43, with both figures
+                   extraction would lower it with no change to    extraction, and sign-off's typical extraction   44, with both figures
                    the design                                     is reported beside it
-   R33   minor     The trunk check paired the fast library's      The trunk check takes sign-off's slow           ``make check-trunk`` in run 43
+   R33   minor     The trunk check paired the fast library's      The trunk check takes sign-off's slow           ``make check-trunk`` in run 44
                    1.32 V with the flow's capacitance, 12% under  extraction (x1.12) with the highest supply
                    sign-off's slow extraction                     voltage, as a bound
    R34   minor     The section on changes after release said a    Release 1.4 is laid out again from the same     ``make signoff`` on a clean
-                   change after release 1.3 is an ECO on the      RTL, because the flow's changes act at          checkout (run 43), with the
+                   change after release 1.3 is an ECO on the      RTL, because the flow's changes act at          checkout (run 44), with the
                    released database                              placement and the tree, and section 11.3 says   frozen check and the proofs
                                                                   so                                              against releases 1.1, 1.2 and
                                                                                                                   1.3's RTL

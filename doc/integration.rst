@@ -18,6 +18,18 @@ instances are configured through an 8-bit register ring that runs from chip to
 chip, from the east edge of one instance through the pads of both chips and
 the board to the west edge of the next (section 8).
 
+Release 1.4 is release 1.3's RTL, function and interface, laid out again
+with the flow's wire values fitted to sign-off's extraction and a setup
+margin kept in every timing repair. The ports, pins and their order, the
+outline, the core, the macro places, the supply taps, the trunk, the
+operand holds and the gate clones are unchanged, and the final netlist is
+proved equal to release 1.3's RTL with ``scan_en`` low. The placement, clock
+tree and routing are new, so every hand-off view is rebuilt (section 11),
+and a chip that integrated release 1.3 replaces every view with release
+1.4's from one rebuild and keeps its interface. The block's setup slack at
+the slow corner rises from +0.326 to +0.983 ns, and the port budgets of
+section 6 are unchanged.
+
 Release 1.3 is release 1.2's function and interface with two changes that
 lower the power of scan shift. Each lane's multiplier operands are held at 0
 while ``scan_en`` is high, and every clock gate whose registers are spread
@@ -45,10 +57,11 @@ is rebuilt (section 11), and the power figures have changed (section 3.4).
 Function, ports and registers are given in the Cardigan-PLE specification and
 the Cardigan-PLE interface specification. This document gives what the chip
 team needs to place, supply, clock, time and test the block. Measured figures
-of release 1.3 come from run 41, the whole sign-off run of commit 1355771 on
-a clean checkout, and those of release 1.2 from run 34, the whole sign-off
-run of commit 3e522f7. Where a table gives run 34's figures alone, release
-1.3's are in its hand-off reports. Release 1.1 (runs 25 and 27) was release 1.0.1 with its
+of release 1.4 come from run 44, the whole sign-off run of commit 40d0432 on
+a clean checkout, those of release 1.3 from run 41 (commit 1355771), and
+those of release 1.2 from run 34, the whole sign-off run of commit 3e522f7.
+Where a table gives run 34's figures alone, release 1.4's are in its
+hand-off reports. Release 1.1 (runs 25 and 27) was release 1.0.1 with its
 macro enables held in shift, made as an engineering change on release
 1.0.1's routed database (run 22, commit 021be6a), which in turn kept the
 routed layout of release 1.0 (run 20, commit 7119ced). Figures of those runs
@@ -63,13 +76,14 @@ the layout that release 1.2 replaces.
    Die                       3,704.4 x 926.1 um (3.43 mm2)             fixed at RTL freeze
    Layers used               Metal1 to TopMetal1                       specification, section 9
    SRAM macros               16                                        specification, section 4
-   Standard cells            47,705, 751,969 um2 without fill          run 41
+   Standard cells            46,664, 746,577 um2 without fill          run 44
    Core clock ``clk``        115 MHz (8.695 ns)                        specification, section 6
    Ring clock ``ring_clk``   25 MHz (40 ns), asynchronous              specification, section 6
    Supply                    VDD and VSS, 1.2 V typical                the kit's corners
-   Power, step storm         38.79 mW, typical (estimate)              run 41
-   Power, scan shift         29.60 mW alternating, 20.83 mW            run 41
+   Power, step storm         39.69 mW, typical (estimate)              run 44
+   Power, scan shift         29.70 mW alternating, 20.98 mW            run 44
                              pseudo-random, typical (estimate)
+   Setup slack, slow corner  +0.983 ns, function mode                  run 44
    ========================  ========================================  ==========================
 
 Release 1.1 had 45,564 standard cells (728,792 um2 without fill) and drew
@@ -79,7 +93,8 @@ and draws 21% less in the step storm. In scan shift it drew 1.09 and
 1.16 mW less than release 1.1, but missed its targets of 30.28 and 21.71 mW.
 Release 1.3 adds 102 clone gate cells and 192 hold gates, and in scan shift
 draws 29.60 and 20.83 mW, within both targets (section 12), and 38.79 mW in
-the step storm.
+the step storm. Release 1.4 draws 29.70 and 20.98 mW in scan shift and
+39.69 mW in the step storm.
 
 2. Outline and pins
 ===================
@@ -261,8 +276,8 @@ the storm the read and write energy of every access is added at the
 scheduled rates of the specification (section 9.3). In scan shift every
 clock edge of a macro in the simulation is priced for the state of its
 enables, in place of the views' clock pin figure that the analysis gives.
-The figures of release 1.3 (run 41) and release 1.2 (run 34) are listed
-below beside those of release 1.1 (run 25). They rest on the kit's typical-only SRAM views and are
+The figures of release 1.4 (run 44), release 1.3 (run 41) and release 1.2
+(run 34) are listed below beside those of release 1.1 (run 25). They rest on the kit's typical-only SRAM views and are
 estimates.
 
 .. table:: Supply figures of the block by workload (estimates)
@@ -271,12 +286,15 @@ estimates.
    Workload              Release  Power (mW)  SRAMs (mW)  Drop, VDD  Drop, VSS  Worst density of
                                                                                 derated
    ====================  =======  ==========  ==========  =========  =========  ==================
+   Step storm (func)     1.4      39.69       16.54       0.255%     0.259%     24.0% (Metal4)
    Step storm (func)     1.3      38.79       16.54       0.242%     0.246%     26.6% (Metal1)
    Step storm (func)     1.2      39.75       16.54       0.320%     0.319%     33.0% (Metal1)
    Step storm (func)     1.1      50.30       16.54       0.363%     0.354%     33.7% (Metal1)
+   Shift, alternating    1.4      29.70       0.01        0.278%     0.264%     40.6% (Metal1)
    Shift, alternating    1.3      29.60       0.01        0.277%     0.263%     32.9% (Metal1)
    Shift, alternating    1.2      31.09       0.01        0.290%     0.276%     30.7% (Metal1)
    Shift, alternating    1.1      32.18       1.90        0.292%     0.276%     31.5% (Metal1)
+   Shift, pseudo-random  1.4      20.98       0.01        0.196%     0.187%     28.8% (Metal1)
    Shift, pseudo-random  1.3      20.83       0.01        0.196%     0.186%     23.5% (Metal1)
    Shift, pseudo-random  1.2      22.23       0.01        0.204%     0.194%     22.6% (Metal1)
    Shift, pseudo-random  1.1      23.39       1.69        0.208%     0.196%     22.5% (Metal1)
@@ -443,6 +461,22 @@ the same figures on ``clk``.
    ring_clk    fast        241  0.700     0.736   0.036
    ==========  ========  =====  ========  ======  =====
 
+From release 1.4 the check reads sign-off's extraction, one corner a
+session. Its figures for function mode in run 44 are listed below (ns).
+
+.. table:: Clock insertion and skew, run 44, sign-off's extraction
+
+   ==========  ========  =====  ========  ======  =====
+   Clock       Corner    Sinks  Earliest  Latest  Skew
+   ==========  ========  =====  ========  ======  =====
+   clk         slow      5,675  1.873     2.287   0.414
+   clk         typical   5,675  1.232     1.506   0.274
+   clk         fast      5,675  0.869     1.069   0.201
+   ring_clk    slow        241  1.072     1.191   0.119
+   ring_clk    typical     241  0.667     0.753   0.086
+   ring_clk    fast        241  0.441     0.504   0.063
+   ==========  ========  =====  ========  ======  =====
+
 In release 1.1 (run 20) the same check read 1.679 to 2.111 ns on ``clk`` at
 the slow corner (skew 0.432 ns). In run 34 the registers on port paths lie
 within 0.130 ns of the mean arrival of their clock in every mode and corner,
@@ -453,7 +487,9 @@ The ``clk`` trunk, from the clock pin to the first branch, is drawn at 0.4 um
 on Metal2 to Metal5, twice the least width, apart from tapers at the pins. Its
 largest segment current in run 34 is 23.6 uA, 16.8% of the bar (70% of the
 derated limit) on a single Via4 cut, as the project's trunk check reports
-from the routed layout.
+from the routed layout. In run 44 the check reads sign-off's slow extraction
+with the 1.32 V supply, and the largest current is 23.2 uA, 16.6% of the
+bar.
 
 The port budgets of section 6 count from the mean arrival in this table.
 The timing models of section 11 carry the arrival in their arcs, so a chip
@@ -963,6 +999,18 @@ parasitics. From release 1.3 the SPEF is extracted by sign-off's extractor,
 each mode's SDC is resolved at each corner, and ``make handoff`` fails where
 a view's worst slack lies more than 10 ps from sign-off's or on the
 optimistic side.
+
+Release 1.4's views (run 44) are made in the same way from its new layout,
+and every read-back passes. With them the block times, as in sign-off, at
+0.983 and 0.228 ns setup and hold at the slow corner in function mode,
+14.174 and 0.331 ns in shift mode, 2.919 and 0.078 ns at the fast corner in
+function mode and 20.127 and 0.100 ns in shift mode, 0.00 ps from sign-off
+at all eight points. The timing models lie within 6.79 ps of the routed
+block's port timing (``ring_out_data[0]``, clock to output, slow). The
+abstract's ``test_mode`` pin now reaches five cells and carries its antenna
+gate area per layer (0.4069 um2 on Metal3 and 1.1297 um2 on Metal4), which
+the read-back compares by the largest entry. The clock trunk report is
+taken from sign-off's slow extraction at 1.32 V.
 
 The chip must time the block with these views: the SPEF of the corner, the
 SDC of the mode and corner, and extraction as sign-off extracts, with the

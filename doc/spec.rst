@@ -1099,6 +1099,30 @@ rest on the same views and analyses.
 The shift windows fall by 1.49 and 1.41 mW from release 1.2 (section 6.7),
 and the storm by 0.96 mW, mostly in the clock network (5.80 to 5.30 mW).
 
+The shift targets were set on the router's extraction of the layout, so
+they are judged there. The analysis also runs on sign-off's typical
+extraction, which reads about 3% less wire capacitance, and its figures are
+reported beside the judged ones. Switching power does not depend on the cut
+resistance. The results of release 1.4's final layout (run 44) are listed
+below.
+
+.. table:: Power targets against run 44
+
+   ===========================  ==========  ==========  ============  =============================
+   Workload                     Target      Run 44      Sign-off's    Result
+                                                        extraction
+   ===========================  ==========  ==========  ============  =============================
+   Step storm                   45.27 mW    39.69 mW    39.69 mW      met, macros 16.54 mW as before
+   Scan shift, alternating      30.28 mW    29.70 mW    29.49 mW      met by 0.58 mW
+   Scan shift, pseudo-random    21.71 mW    20.98 mW    20.83 mW      met by 0.73 mW
+   SRAM enables in shift        none        none        -             met, 14,892 shift cycles
+   ===========================  ==========  ==========  ============  =============================
+
+The storm is sign-off's own analysis on its extraction. It rises by
+0.90 mW from release 1.3, 0.53 mW of it in the clock network, and the shift
+windows by 0.10 and 0.15 mW, because the setup repairs of section 11.2 size
+cells up.
+
 10. Clock tree
 ==============
 
@@ -1137,6 +1161,14 @@ cells. ``clk`` arrives 1.688 to 2.118 ns after its pin at the slow corner
 skew of ``clk`` is 0.280 ns at the typical corner and 0.194 ns at the fast
 corner.
 
+Release 1.4 builds the tree in the same way over 158 gate cells, the 54
+gates and 104 clones, and the clock check reads sign-off's extraction one
+corner at a time. In run 44 ``clk`` arrives 1.873 to 2.287 ns after its pin
+at the slow corner (skew 0.414 ns), 1.232 to 1.506 ns at the typical corner
+(0.274 ns) and 0.869 to 1.069 ns at the fast corner (0.201 ns), and
+``ring_clk`` 1.072 to 1.191 ns at the slow corner (0.119 ns). The slew at
+the registers' clock pins is at most 58.0 ps at the typical corner.
+
 11. Sign-off
 ============
 
@@ -1164,6 +1196,51 @@ is still filled on Activ, GatPoly and Metal1 to TopMetal1, and the project's
 TopMetal2 check holds it to its layers, with no TopMetal2 shape of any
 datatype in the GDS.
 
+11.1 Parasitics of the layout flow
+----------------------------------
+
+The flow's stages estimate wires before routing and extract them after it.
+Release 1.4 sets both from sign-off's extraction. A least-squares fit of
+every routed net's total resistance and capacitance in sign-off's extraction
+of release 1.3's layout gives the values below, and every value more than
+10% from the platform's is set by the flow (``flow/parasitics.tcl``) in
+every stage. Cuts take the technology LEF's resistance, 20 ohm for Via1 to
+Via4, where the platform's values had set 2 ohm in the database, which the
+router's extraction then read. Before routing an estimate has no vias, so
+the wire resistance per um is each kind's routed total, vias included, over
+its routed length. Capacitance is scaled as sign-off scales it, by 1.12 in
+the slow scenes and the stages that time the slow corner alone, and by 0.88
+in the fast scenes.
+
+.. include:: parasitics_table.rst
+
+11.2 Setup margin and the ECO stage
+-----------------------------------
+
+Sign-off's bar for release 1.4 is a setup slack of at least +0.45 ns at the
+slow corner in function mode, with no negative slack in any mode or corner.
+Timing repair after the tree and on global routes keeps a setup margin of
+0.5 ns, the bar and 0.05 ns for the scatter between estimated and extracted
+wires, because a repair without a margin stops at zero slack on its own
+estimate. Hold is repaired to 0.1 ns at every stage.
+
+The ECO stage repairs on the router's extraction, which is nominal for all
+four scenes. Its margins are the bars plus the gaps measured between that
+extraction and sign-off's scaled one on release 1.4's layout (run 44). At
+the slow corner in function mode the ECO's setup reads 3 ps below
+sign-off's, so the setup margin is the bar and 0.05 ns, 0.5 ns. At the fast
+corner its hold reads 23 ps above sign-off's in function mode and 1 ps in
+shift mode, which the hold margin of 0.1 ns covers. After the repair the
+stage writes its extraction, and the layout is extracted again by sign-off's
+extractor with the LEF's cuts. Each mode and corner is timed on
+both, each scaled by 1.12 at slow and 0.88 at fast
+(``reports/5_eco_extractions.rpt``). ``make check-eco-extractions`` fails
+where sign-off's extraction gives less than +0.45 ns of setup or a negative
+hold at any mode and corner.
+
+11.3 Changes after release
+--------------------------
+
 Release 1.2 is rebuilt from the RTL, because clock gating by register group
 reaches every unit's clocking, which no change on a routed database can
 carry. Its configuration keeps a ``[frozen]`` table that holds ports, pins,
@@ -1182,12 +1259,22 @@ proofs runs on the placed netlist, and the final netlist is proved equal to
 the placed one register by register, with the clones taken as copies of
 their gates (``make equivalence-final``).
 
+Release 1.4 keeps release 1.3's RTL and is laid out again from it, because
+its changes to the flow's wire values and setup margin act at placement and
+the clock tree, which an ECO on release 1.3's routed database cannot carry.
+It keeps the ``[frozen]`` table against release 1.1's start file, and its
+final netlist is proved, with ``scan_en`` low, against release 1.3's RTL
+rebuilt from its commit (``make equivalence-release13``) as well as against
+releases 1.2 and 1.1.
+
 The flow's ECO stage (``flow/eco.tcl``) runs on every routed database. It
 makes the last setup, hold, slew and capacitance repairs on the extracted
 wires, reroutes only the nets that it touched, and reports every added,
 removed, resized and moved cell and rerouted net
-(``reports/5_eco_changes.rpt``). A change after release 1.3 is made in that
-stage on the released routed database. A functional change after release
+(``reports/5_eco_changes.rpt``). A change after release 1.4 that acts on
+the routed cells and wires alone is made in that stage on the released
+routed database. A change that acts at placement or the clock tree needs a
+new layout from the RTL, and the release says so. A functional change after release
 would be an ECO with its RTL and test changes as patches applied to a copy,
 and with a sign-off configuration of its own, holding the same limits and a
 ``[frozen]`` table against the released layout. Release 1.1's ECO script,

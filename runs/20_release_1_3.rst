@@ -248,7 +248,14 @@ The worst setup path runs in lane 2's multiplier, from ``coef[10]`` through
 its hold gate to ``partial_low[24]`` (+0.326 ns at the slow corner), where
 release 1.2's ran from lane 1's ``step[12]`` to ``partial_high[22]``
 (+0.527 ns). The layout of the trial with the same RTL kept +0.618 ns in the
-flow's timing, so most of the loss is placement, not the hold. The worst
+flow's timing. That figure was set beside sign-off's timing of another
+layout, and sign-off gave run 39's layout +0.524 ns, so it does not show
+where the loss lies. Release 1.4's record (``runs/21_release_1_4.rst``,
+section 2) attributes it: lane 2's multiplier cone was placed 605 um tall in
+a channel between two banks, with weak cells on long wires that repair left
+alone because the flow timed the path positive on its own extraction,
+0.19 ns above sign-off's. The kept operand nets and the holds are not its
+cause. The worst
 hold path runs from the ring bridge's ``acc_wdata[42]`` to a data pin of
 bank 2 (+0.076 ns at the fast corner). With the fill as grounded wires the
 slow setup falls by 0.074 ns in the flow's timing.
