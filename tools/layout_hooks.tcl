@@ -40,6 +40,14 @@ proc hook_repair_routed {rules setup_margin hold_margin drc_report} {
         -route_args [list -output_drc $drc_report]
 }
 
+# Has estimates on global routes foretell the router's extraction from its
+# rules (set_estimate_model forecast, set_extraction_rules_file). Layer
+# values set afterwards without -fitted would end this.
+proc hook_estimate_from_rules {rules} {
+    set_estimate_model forecast
+    set_extraction_rules_file $rules
+}
+
 # Runs the router's checker on the finished layout and returns its count of
 # markers (detailed_route -check_only).
 proc hook_count_route_markers {drc_report} {
