@@ -45,6 +45,7 @@ include tools/flow.mk
 .DEFAULT_GOAL := place
 
 .PHONY: synth floorplan place clones picture ci-flow equivalence check-floorplan ci clean-layout tool-versions FORCE signoff-checks \
+	estimate-compare \
         scan cts route eco final gds signoff check-clock check-trunk check-topmetal2 picture-routed \
         check-scan check-reset check-em check-hold check-die check-bank-reads check-sram-power check-home storm-breakdown \
         eco-extractions check-eco-extractions stage-timing parasitics-table setup-attribution
@@ -156,6 +157,20 @@ route: $(BUILD)/5_route.odb
 $(BUILD)/5_route.odb: $(STAMPS)/route
 	$(call run_layout,flow/route.tcl,$(LOGS)/5_route.log)
 	cat $(REPORTS)/5_route.rpt
+
+# The route stage's estimate after repair on global routes against the
+# router's extraction of the routed layout, worst slack at the slow corner in
+# function mode within 0.10 ns, with the 20 worst endpoints of either view
+estimate-compare: export ROUTED_DB     = $(abspath $(BUILD)/5_route.odb)
+estimate-compare: export ESTIMATE_SPEF = $(abspath $(BUILD)/5_2_estimate_func_slow.spef)
+estimate-compare: export ROUTER_RULES  = $(PLATFORM_DIR)/rcx_patterns.rules
+estimate-compare: export COMPARE_DIR   = $(abspath $(BUILD)/estimate_compare)
+
+estimate-compare: route
+	rm -rf $(BUILD)/estimate_compare && mkdir -p $(BUILD)/estimate_compare
+	$(call run_layout,scripts/estimate_compare.tcl,$(LOGS)/estimate_compare.log)
+	python3 scripts/estimate_compare.py --table $(BUILD)/estimate_compare/compare.tsv \
+	  --report $(REPORTS)/5_estimate_compare.rpt --limit 0.10
 
 # Setup, hold, slew and capacitance repairs on the extracted wires of the
 # routed layout, with only the changed nets routed again

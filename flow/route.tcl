@@ -11,6 +11,12 @@ source $::env(FLOW_DIR)/reports.tcl
 
 set reports $::env(REPORTS_DIR)
 
+# Estimates on global routes follow the router's extraction rules. The
+# layer values alone price the gcell length of short local nets, two to
+# five times their drawn capacitance, and read the worst slack about
+# 0.2 ns low against the extraction after detailed routing.
+hook_estimate_from_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
 # ============================================================================
 # Global route
 # ============================================================================
@@ -33,8 +39,12 @@ repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 
 detailed_placement
 check_placement -verbose
-global_route -start_incremental
-global_route -end_incremental
+
+# Route every net again rather than incrementally. An incremental update
+# reroutes each overflowed edge with the nets around it, and on this
+# floorplan that left about 5,000 local nets with detours that detailed
+# routing never draws, and the worst setup slack read 0.6 ns low.
+global_route -congestion_report_file $reports/5_congestion_repaired.rpt -verbose
 
 # ----------------------------------------------------------------------------
 # Antennas
@@ -44,7 +54,8 @@ repair_antennas $antenna_diode -ratio_margin $antenna_margin
 detailed_placement
 check_placement -verbose
 
-estimate_parasitics -global_routing
+# The estimate is kept for the comparison with the routed extraction
+estimate_parasitics -global_routing -spef_file $::env(RESULTS_DIR)/5_2_estimate.spef
 report_stage 5_2
 
 # ============================================================================
