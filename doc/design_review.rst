@@ -253,3 +253,50 @@ specification and the test or run that covers each.
                                                                   so                                              against releases 1.1, 1.2 and
                                                                                                                   1.3's RTL
    ====  ========  =============================================  ==============================================  ================================
+
+6. Release 1.5
+==============
+
+The plan of release 1.5's lane regions and the trace of the estimate after
+global routing (specification, sections 11.1 and 11.4) was reviewed against
+the requirements, the specification, release 1.3's and 1.4's records and
+the flow's scripts. The five findings are listed below, with the fix now in
+the specification and the test or run that covers each. Release 1.5 was not
+made, because the regions did not route.
+
+.. table:: Release 1.5 findings
+
+   ====  ========  =============================================  ==============================================  ================================
+   Id    Severity  Failing case                                   Fix                                             Covered by
+   ====  ========  =============================================  ==============================================  ================================
+   R35   serious   A region over each lane's column and its       Each block is sized from its members' area at   the trial placements (make lane-
+                   whole channel would keep every other cell      the placement density, centred under its        trial in CI, trial E7 of the run
+                   out, as the layout tool's regions do. The      column and 20 um clear of the trunk at W/4 and  record): the trunk, taps and
+                   tiles abut, so the regions would cover the     W/2. The column region holds the column's lane  every other cell legalize. Every
+                   channel from x = 480 to 3,259 um, where the    logic only, at the top of the column (section   trial then overflowed at global
+                   trunk buffers and taps stand, and leave the    11.4)                                           routing, so the regions are not
+                   logic outside the lanes 76% of the two strips                                                  released
+                   before repair
+   R36   serious   The scan swap rebuilds every flop under its    Groups are made after the scan swap from an     scripts/check_lanes.py in make
+                   own name, and the clone stage and repair make  assignment saved by instance name. New cells    lane-trial, seen to fail with
+                   new cells, none of which joins a group, and a  join their lane's groups before each            one flop taken out of its group
+                   check that reads the groups' member lists      legalization. The check rebuilds the            (tests/lanes)
+                   passes with them outside                       assignment by name and net and fails on a lane
+                                                                  cell in no group
+   R37   serious   A region over the whole column would have      The arrangement is stated: the column holds     the check, seen to fail with one
+                   passed run 41, whose lane 2 multiplier cone    the bank-side logic, and a compact block in     multiplier register moved into
+                   (37 x 605 um) lies inside the column           the channel under it holds the operand holds,   the column; the cone boxes of
+                                                                  the multiplier and the partial, product and     the trial (about 320 x 128.5 um
+                                                                  accumulator registers. The check fails on a     against 574 to 1,100 um wide in
+                                                                  multiplier or accumulator cell outside the      release 1.4)
+                                                                  block
+   R38   serious   The plan compared the estimate before repair   The cause is traced on one netlist, the routed  make estimate-compare (gap
+                   on global routes with the extraction after     one, estimated on its global routes against     -0.006 ns in run 46, -0.821 ns
+                   detailed routing, across a netlist change of   its extraction. The target compares the worst   on release 1.4's layout) and
+                   0.215 ns                                       slack after repair on global routes with the    the trace in the run record
+                                                                  extraction of the same layout, endpoint by
+                                                                  endpoint
+   R39   minor     The lane area was counted before the scan      Areas are those of the scan netlist, and a      the region table of section 11.4
+                   swap, and a region's utilization that counts   region's utilization counts every cell inside   and the check's report
+                   only its members is met by construction        it
+   ====  ========  =============================================  ==============================================  ================================

@@ -18,6 +18,16 @@ instances are configured through an 8-bit register ring that runs from chip to
 chip, from the east edge of one instance through the pads of both chips and
 the board to the west edge of the next (section 8).
 
+Release 1.4 is the current release. Release 1.5, which was to hold each
+lane's logic inside its own tile by placement regions, was not made,
+because every layout with the regions overflowed at global routing, and
+nothing in it reached a chip. The flow has since changed how it estimates
+the routed wires before detailed routing. The layout that the flow now
+builds (run 46) has release 1.4's RTL, ports, pins and their order,
+outline, core, macro places, supply taps and trunk, and its own placement,
+clock tree and routing. It is signed off but not released, so a chip keeps
+release 1.4's views.
+
 Release 1.4 is release 1.3's RTL, function and interface, laid out again
 with the flow's wire values fitted to sign-off's extraction and a setup
 margin kept in every timing repair. The ports, pins and their order, the

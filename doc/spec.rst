@@ -1214,6 +1214,21 @@ in the fast scenes.
 
 .. include:: parasitics_table.rst
 
+After global routing the estimate follows the router's extraction rules
+instead of these values, and the netlist is routed globally again in full
+after repair on global routes. On release 1.4's layout, with the per-layer
+values and an incremental update of the global routes, the estimate after
+repair read +0.159 ns at the slow corner in function mode, where the
+router's extraction of the same routed netlist read +0.980 ns. The
+incremental update rerouted the nets around each overflowed gcell edge and
+left about 5,000 short nets with detours that detailed routing never draws
+(0.6 ns of the gap), and the per-layer values priced short nets at two to
+five times their drawn capacitance (0.22 ns on a fresh global route). The
+estimate's rules are nominal at every corner, like the router's extraction.
+``make estimate-compare`` times the stage's estimate and the routed
+extraction of the same database and fails on a gap above 0.10 ns in the
+worst slack. The trace is in the run record of release 1.5's trials.
+
 11.2 Setup margin and the ECO stage
 -----------------------------------
 
@@ -1236,7 +1251,10 @@ extractor with the LEF's cuts. Each mode and corner is timed on
 both, each scaled by 1.12 at slow and 0.88 at fast
 (``reports/5_eco_extractions.rpt``). ``make check-eco-extractions`` fails
 where sign-off's extraction gives less than +0.45 ns of setup or a negative
-hold at any mode and corner.
+hold at any mode and corner. Since the route stage estimates from the
+router's extraction rules (section 11.1), the router's scaled extraction
+reads the slow setup 0.087 ns below sign-off's (run 46), so the ECO stage's
+setup margin is conservative by that much, and its fast hold 20 ps above.
 
 11.3 Changes after release
 --------------------------
@@ -1281,6 +1299,83 @@ and with a sign-off configuration of its own, holding the same limits and a
 patches and configuration are no longer in the tree. Release 1.1.1 is
 rebuilt by ``make signoff`` on a checkout of its commit a1500cc, which holds
 them.
+
+11.4 Lane regions
+-----------------
+
+Each lane tile is bank 2l, the column between the two banks' pin edges and
+bank 2l+1, with the channel under the whole tile. The intended arrangement
+holds the select logic and the coefficient and ring read registers in the
+column at the bank pins, and the operand holds, the multiplier and the
+``partial``, ``product`` and accumulator registers in a compact block in the
+channel under the column. Release 1.4's placement leaves the lane logic
+free. Its lane registers spread over 902 to 1,491 um across the die, and
+7,503 lane cells lie outside their tiles.
+
+``LANE_REGIONS=1`` builds the arrangement as placement regions. The
+floorplan saves each lane's cells by instance name after the scan swap
+(``2_lanes.tsv``). A cell belongs to lane l when every register and macro
+that its outputs reach through gates is lane l's, so logic shared between
+lanes, such as the ring readback and the step broadcast's repeaters,
+belongs to none. The block holds the registers ``operand_*``, ``partial_*``,
+``product``, ``acc*``, ``result*`` and ``overflow`` and the fan-in of their
+data pins back to the nearest registers or to the operand holds. It spans
+the channel (128.52 um) and is as wide as its members' area on the scan
+netlist at the placement density of 0.65 needs, centred on the column and
+20 um clear of the trunk buffers at W/4 and W/2. The column region stands
+at the top of the column, as tall as its members need at the same density,
+and the rows below it are left to shared logic. Every net from outside the
+lanes that loads several lanes gets a buffer in each lane's block, so that
+the far end of a broadcast does not pull a lane's registers out of its
+tile. Cells that a later step makes (repair buffers, clones, tree cells,
+diodes) join their lane's group before each legalization, the block when
+most of their loads lie there.
+
+The regions of the layout tool keep every cell that is not a member out of
+their boxes. The region boxes of the trial layout (trial E7 of the run
+record) are listed below, with each region's utilization at placement
+counting every cell inside it.
+
+.. table:: Lane regions of trial E7 at placement
+
+   ====  ===============  =============  ===============  ==========  ===========  ==========  ===========
+   Lane  Column x         Column y       Block x          Column      Column       Block       Block
+         (um)             (um)           (um)             members     utilization  members     utilization
+                                                          (um2)                    (um2)
+   ====  ===============  =============  ===============  ==========  ===========  ==========  ===========
+   0     681.12-746.88    362.88-922.32  536.16-891.84    23,912      0.795        29,713      0.658
+   1     1144.32-1210.08  362.88-922.32  1002.72-1351.20  23,852      0.782        29,105      0.667
+   2     1607.52-1673.28  359.10-922.32  1465.44-1815.84  23,985      0.773        29,250      0.664
+   3     2070.72-2136.96  366.66-922.32  1929.60-2277.60  23,850      0.766        29,043      0.662
+   4     2533.92-2600.16  362.88-922.32  2391.84-2742.24  24,055      0.762        29,255      0.664
+   5     2997.12-3063.36  362.88-922.32  2855.52-3205.44  23,972      0.774        29,210      0.660
+   ====  ===============  =============  ===============  ==========  ===========  ==========  ===========
+
+Members' areas are those of the scan netlist. Block boxes span y 3.78 to
+132.30 um. The utilization includes the repair buffers that joined each
+group at placement. Final figures do not exist, because no region layout
+routed.
+
+``scripts/check_lanes.py`` rebuilds the lane assignment from instance names
+and nets, never from the groups' member lists. It fails on a lane cell
+outside its tile, a multiplier or accumulator cell outside its block, a lane
+cell in no group or in another lane's group, a missing region or group, and
+any DEF statement that it cannot read. ``make lane-trial`` places the
+regions in a build folder of its own, in CI, runs the check on the placed
+layout, and runs it on three broken copies (one flop taken out of its
+group, one multiplier cell moved into the column, one garbled component
+line), each of which must fail.
+
+Every region trial left global routing with 19 to 50% of the die over
+capacity, against 0.2% for release 1.4, so the released layout keeps the
+free placement and ``make signoff`` builds without regions. The overflow
+lies mostly in vertical routing over the lower halves of the columns and
+over the banks beside them. The fence packs the column's lane logic at the
+top of the column at 0.65 and more, the blocks take 350 um of every
+tile's 463 um of channel, and the logic left outside the regions, together
+with the repair trees that join it to the lanes, then runs its nets up and
+down the columns and over the banks, where only Metal5 and TopMetal1 are
+free. The run record of release 1.5's trials gives each trial's figures.
 
 12. Risks
 =========
