@@ -417,6 +417,19 @@ little room there, and a column is 66 um wide between the banks' halos,
 where release 1.4 spreads the same logic over the whole column and the
 channel around it. A block at 0.50 would not clear the trunk.
 
+4.4 Receiver and PD columns
+---------------------------
+
+The receiver and PD columns got no regions, because their placement shows
+no spread that costs anything. In run 46 the receiver's registers lie
+between x = 0 and 610 um, by the step memories and the west pins, and its
+worst path is the step memory's read into ``step_read_data`` (+0.976 ns),
+with 10.6 um of wire after the macro pin in release 1.4. The PD pipeline's
+registers span x = 262 to 3,687 um, since its gains, state and result
+inputs come from the whole row, but its worst setup path has +1.055 ns,
+0.08 ns above the block's worst, and none of the trials' overflow lies in
+its column.
+
 5. Sign-off of run 46
 =====================
 
