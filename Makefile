@@ -40,16 +40,12 @@ space := $(empty) $(empty)
 
 SIGNOFF      ?= signoff
 
-# Lane regions are off in the released layout (specification, section 11.4)
-LANE_REGIONS ?= 0
-export LANE_REGIONS
-
 include tools/flow.mk
 
 .DEFAULT_GOAL := place
 
 .PHONY: synth floorplan place clones picture ci-flow equivalence check-floorplan ci clean-layout tool-versions FORCE signoff-checks \
-	check-lanes lane-trial lane-report estimate-compare \
+	estimate-compare \
         scan cts route eco final gds signoff check-clock check-trunk check-topmetal2 picture-routed \
         check-scan check-reset check-em check-hold check-die check-bank-reads check-sram-power check-home storm-breakdown \
         eco-extractions check-eco-extractions stage-timing parasitics-table setup-attribution
@@ -69,13 +65,13 @@ define stamp
 endef
 
 LAYOUT_VIEWS := $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIBS) flow/parasitics.tcl
-FLOW_COMMON  := flow/settings.tcl flow/libraries.tcl flow/lane_groups.tcl flow/macro_pins.tcl flow/checks.tcl tools/flow.mk
+FLOW_COMMON  := flow/settings.tcl flow/libraries.tcl flow/macro_pins.tcl flow/checks.tcl tools/flow.mk
 
 $(STAMPS)/synth: FORCE
 	$(call stamp,$@,$(RTL_FILES) $(SDC_FILE) $(SLOW_LIBS) $(TECH_LEF) tools/synth.tcl tools/synth_messages.sh tools/flow.mk,$(RTL_FILES) $(THREADS))
 
 $(STAMPS)/floorplan: $(BUILD)/1_synth.v FORCE
-	$(call stamp,$@,$< $(SDC_FILE) $(LAYOUT_VIEWS) $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/lane_regions.tcl flow/lane_fences.tcl flow/power_grid.tcl signoff/ple_outline_1_1.def,$(THREADS) $(LANE_REGIONS))
+	$(call stamp,$@,$< $(SDC_FILE) $(LAYOUT_VIEWS) $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/power_grid.tcl signoff/ple_outline_1_1.def,$(THREADS))
 
 $(STAMPS)/place: $(BUILD)/2_floorplan.odb FORCE
 	$(call stamp,$@,$< $(SDC_FILE) $(LAYOUT_VIEWS) $(FLOW_COMMON) flow/place.tcl,$(THREADS))
@@ -303,30 +299,6 @@ ci-flow: place
 check-floorplan: place
 	python3 scripts/check_floorplan.py --def $(BUILD)/3_place.def --floorplan-def $(BUILD)/2_floorplan.def \
 	  --settings flow/settings.tcl --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
-
-# Lane cells inside their tiles and the multiplier inside its channel block,
-# with the lane assignment rebuilt from names and nets. The check must pass
-# on the placed layout with lane regions, and fail on three broken copies.
-LANE_CHECK = python3 scripts/check_lanes.py --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
-
-check-lanes: place
-	$(LANE_CHECK) --def $(BUILD)/3_place.def --require-groups --report $(REPORTS)/3_lanes.rpt
-	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(MACRO_LEFS)" tests/lanes/run.sh $(BUILD)/3_place.def
-
-# The same placement with lane regions, in a folder of its own, from this
-# build's synthesized netlist
-LANE_BUILD := $(BUILD)_lanes
-
-lane-trial: synth
-	mkdir -p $(LANE_BUILD)
-	cp -p $(BUILD)/1_synth.v $(LANE_BUILD)/
-	rm -rf $(LANE_BUILD)/stamps && cp -rp $(STAMPS) $(LANE_BUILD)/stamps
-	$(MAKE) BUILD=$(LANE_BUILD) LANE_REGIONS=1 check-lanes
-
-# The lane check on this build's final layout, as a report. It fails on a
-# layout without lane regions.
-lane-report: final
-	$(LANE_CHECK) --def $(BUILD)/6_final.def --report $(REPORTS)/6_lanes.rpt
 
 # Every shape of the final layout and of its GDS inside the die
 check-die: gds
@@ -1143,7 +1115,6 @@ ci:
 	$(SIGNOFF) run signoff/ple.toml --only $(CI_CHECKS) --out build/signoff/ci
 	$(MAKE) check-bank-reads check-gates
 	$(MAKE) ci-flow check-floorplan equivalence
-	$(MAKE) lane-trial
 	$(SIGNOFF) run signoff/ple.toml --early $(BUILD)/3_place.def --out build/signoff/ci-early
 
 # ----------------------------------------------------------------------------

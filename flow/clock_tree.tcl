@@ -4,7 +4,6 @@
 
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/libraries.tcl
-source $::env(FLOW_DIR)/lane_groups.tcl
 read_db $::env(RESULTS_DIR)/3_scan.odb
 source $::env(FLOW_DIR)/scenes.tcl
 source $::env(FLOW_DIR)/reports.tcl
@@ -181,7 +180,6 @@ read_sdc -mode shift $::env(SHIFT_SDC_FILE)
 
 estimate_parasitics -placement
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
-join_lane_groups
 detailed_placement
 check_placement -verbose
 

@@ -4,7 +4,6 @@
 
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/libraries.tcl
-source $::env(FLOW_DIR)/lane_groups.tcl
 read_db $::env(RESULTS_DIR)/5_route.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/scenes.tcl
@@ -78,9 +77,6 @@ file delete -force $reports/5_eco_drc.rpt
 # add the gap to sign-off's scaled extraction measured at each corner. The
 # router then routes the changed nets alone.
 hook_repair_routed $rules $eco_setup_margin $eco_hold_margin $reports/5_eco_drc.rpt
-
-# Cells the repair made join their lane's groups, where its legalizer put them.
-join_lane_groups
 
 hook_extract_for_timing $rules
 report_stage 5_eco

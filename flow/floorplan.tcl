@@ -424,15 +424,6 @@ puts "pins: $moved signal pins at their released places"
 source $::env(FLOW_DIR)/scan_swap.tcl
 
 # ============================================================================
-# Lane regions
-# ============================================================================
-
-if {$lane_regions} {
-    source $::env(FLOW_DIR)/lane_regions.tcl
-    source $::env(FLOW_DIR)/lane_fences.tcl
-}
-
-# ============================================================================
 # Power grid
 # ============================================================================
 

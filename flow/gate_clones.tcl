@@ -4,7 +4,6 @@
 
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/libraries.tcl
-source $::env(FLOW_DIR)/lane_groups.tcl
 
 read_db $::env(RESULTS_DIR)/3_place.odb
 read_sdc $::env(SDC_FILE)
@@ -251,7 +250,6 @@ puts "clones: [llength $gates] gates, $clone_count clones, reach $gate_clone_rea
 # its wire has grown, so the nets are repaired before the rows are legalized.
 estimate_parasitics -placement
 repair_design
-join_lane_groups
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

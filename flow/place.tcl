@@ -4,7 +4,6 @@
 
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/libraries.tcl
-source $::env(FLOW_DIR)/lane_groups.tcl
 
 read_db $::env(RESULTS_DIR)/2_floorplan.odb
 read_sdc $::env(SDC_FILE)
@@ -46,7 +45,6 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 # the keep-outs and rows hold for every cell
 estimate_parasitics -placement
 repair_design
-join_lane_groups
 detailed_placement
 check_placement -verbose
 

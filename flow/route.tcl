@@ -4,7 +4,6 @@
 
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/libraries.tcl
-source $::env(FLOW_DIR)/lane_groups.tcl
 read_db $::env(RESULTS_DIR)/4_cts.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/scenes.tcl
@@ -38,7 +37,6 @@ report_stage 5_1
 repair_design
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 
-join_lane_groups
 detailed_placement
 check_placement -verbose
 
@@ -53,7 +51,6 @@ global_route -congestion_report_file $reports/5_congestion_repaired.rpt -verbose
 # ----------------------------------------------------------------------------
 
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
-join_lane_groups
 detailed_placement
 check_placement -verbose
 

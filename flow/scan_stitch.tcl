@@ -4,7 +4,6 @@
 
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/libraries.tcl
-source $::env(FLOW_DIR)/lane_groups.tcl
 
 read_db $::env(RESULTS_DIR)/3_clones.odb
 read_sdc $::env(SDC_FILE)
@@ -257,7 +256,6 @@ global_connect
 unset_case_analysis [get_ports $scan_enable_port]
 estimate_parasitics -placement
 repair_design
-join_lane_groups
 detailed_placement
 check_placement -verbose
 

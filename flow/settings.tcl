@@ -45,21 +45,6 @@ set receiver_pattern       {u_receiver.*}
 set lane_pattern           {u_feedforward.g_lane\[([0-9]+)\]\.}
 set pd_pattern             {u_pd.*}
 
-# Lane regions: a column region and a channel block for each lane. They are
-# off in the released layout, because the trials routed with overflow
-# (specification, section 11.4). LANE_REGIONS=1 builds them.
-set lane_regions           [expr {[info exists ::env(LANE_REGIONS)] && $::env(LANE_REGIONS)}]
-
-# Lane registers placed with the multiplier in the channel block under the
-# lane's column, named within the lane
-set lane_block_registers   {operand_* partial_* product* acc* result* overflow*}
-set lane_trunk_clearance   20.0
-set lane_column_regions    1
-set lane_column_density    0.65
-set lane_column_anchor     top
-set lane_shared_outputs    0
-set lane_entry_fanout      64
-
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
