@@ -46,7 +46,7 @@ include tools/flow.mk
 
 .PHONY: synth floorplan place clones picture ci-flow equivalence check-floorplan ci clean-layout tool-versions FORCE signoff-checks \
 	estimate-compare \
-        scan cts route eco final gds signoff check-clock check-trunk check-topmetal2 picture-routed \
+        scan cts route eco final gds signoff check-clock check-clock-cases clock-slew-table check-clock-slew-table check-trunk check-topmetal2 picture-routed \
         check-scan check-reset check-em check-hold check-die check-bank-reads check-sram-power check-home storm-breakdown \
         eco-extractions check-eco-extractions stage-timing parasitics-table setup-attribution
 
@@ -431,6 +431,40 @@ check-clock: final
 	done; \
 	exit $$status
 
+# The clock check fails with the limit set below the tree's slowest edge at
+# the slow corner, and with ring_clk's limit left out of the function mode
+# constraints
+CLOCK_CASE_LIMIT ?= 0.150
+
+check-clock-cases: final
+	$(CHECK_ENV) SPEF_FILE=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef CORNER=slow CORNER_LIBS="$(SLOW_LIBS)" \
+	  THREADS=$(THREADS) tests/clock_check/run.sh $(SDC_FILE) $(BUILD)/clock_check_cases $(CLOCK_CASE_LIMIT)
+
+# The tables from which the specification derives the clock slew limit, read
+# from the libraries. The committed copy in doc/ must equal a fresh one.
+CLOCK_SLEW_TABLE := $(REPORTS)/clock_slew_table.rst
+TREE_CELLS       := $(shell sed -n 's/^set cts_cells *{\(.*\)}/\1/p' flow/settings.tcl)
+
+clock-slew-table:
+	@mkdir -p $(REPORTS)
+	test -n "$(TREE_CELLS)"
+	python3 scripts/clock_slew_derivation.py --slow $(SLOW_LIBS) --typical $(TYPICAL_LIBS) --fast $(FAST_LIBS) \
+	  --tree-cells $(TREE_CELLS) --port-cells sg13g2_buf_2 --gate-cells sg13g2_slgcp_1 --mux-cells sg13g2_mux2_2 \
+	  --register-cells sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 \
+	  --macro RM_IHPSG13_1P_512x64_c2_bm_bist A_CLK --macro RM_IHPSG13_1P_64x64_c2_bm_bist A_CLK \
+	  --macro RM_IHPSG13_2P_512x32_c2_bm_bist A_CLK B_CLK --out $(CLOCK_SLEW_TABLE)
+
+check-clock-slew-table: clock-slew-table
+	diff -u doc/clock_slew_table.rst $(CLOCK_SLEW_TABLE)
+	derived=$$(sed -n 's/^Derived limit:.*, rounded down to a [0-9]* ps step, \([0-9]*\) ps\..*/\1/p' $(CLOCK_SLEW_TABLE)); \
+	test -n "$$derived" || { echo "check-clock-slew-table: FAIL no derived limit in $(CLOCK_SLEW_TABLE)"; exit 1; }; \
+	for sdc in $(SDC_FILE) $(SHIFT_SDC_FILE); do \
+	  set=$$(sed -n 's/^set clock_slew_limit *\([0-9.]*\).*/\1/p' $$sdc); \
+	  awk -v a="$$set" -v b="$$derived" 'BEGIN { exit !(a != "" && a * 1000 == b) }' \
+	    || { echo "check-clock-slew-table: FAIL $$sdc sets clock_slew_limit '$$set' ns, the derived limit is $$derived ps"; exit 1; }; \
+	done; \
+	echo "check-clock-slew-table: doc/clock_slew_table.rst is current and both modes' constraints set $$derived ps"
+
 # Trunk width and current on sign-off's slow extraction, the largest
 # capacitance, at the highest supply of the libraries, as a bound
 check-trunk: final
@@ -660,6 +694,8 @@ signoff-checks: check-home gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --record || status=1; \
 	$(MAKE) check-eco-extractions || status=1; \
 	$(MAKE) check-clock || status=1; \
+	$(MAKE) check-clock-cases || status=1; \
+	$(MAKE) estimate-compare || status=1; \
 	$(MAKE) check-trunk || status=1; \
 	$(MAKE) check-topmetal2 || status=1; \
 	$(MAKE) check-die || status=1; \
@@ -1114,6 +1150,7 @@ ci:
 	python3 model/ple_model.py --check tests/cases/*/
 	$(SIGNOFF) run signoff/ple.toml --only $(CI_CHECKS) --out build/signoff/ci
 	$(MAKE) check-bank-reads check-gates
+	$(MAKE) check-clock-slew-table
 	$(MAKE) ci-flow check-floorplan equivalence
 	$(SIGNOFF) run signoff/ple.toml --early $(BUILD)/3_place.def --out build/signoff/ci-early
 

@@ -17,6 +17,15 @@ set_clock_uncertainty -hold  0.05 [get_clocks clk]
 set_clock_uncertainty -setup 1.0  [get_clocks ring_clk]
 set_clock_uncertainty -hold  0.05 [get_clocks ring_clk]
 
+# Clock slew limit on every pin of both trees, from the clock ports to the
+# registers' and SRAMs' clock pins (specification, section 10.1). It is
+# sign-off's 150 ps at the registers' clock pins at the typical corner,
+# carried to the slow corner by the tree cells' slow-to-typical slew ratio;
+# the slow corner binds.
+set clock_slew_limit 0.230
+set_max_transition -clock_path $clock_slew_limit [get_clocks clk]
+set_max_transition -clock_path $clock_slew_limit [get_clocks ring_clk]
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late  -cell_delay 1.05

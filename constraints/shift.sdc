@@ -15,6 +15,11 @@ create_clock -name clk -period $shift_period [get_ports clk]
 set_clock_uncertainty -setup 0.3  [get_clocks clk]
 set_clock_uncertainty -hold  0.05 [get_clocks clk]
 
+# Clock slew limit on every pin of the tree, which clk drives in both domains
+# through the ring clock mux (specification, section 10.1)
+set clock_slew_limit 0.230
+set_max_transition -clock_path $clock_slew_limit [get_clocks clk]
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late  -cell_delay 1.05

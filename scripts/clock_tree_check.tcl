@@ -151,7 +151,8 @@ foreach clock [all_clocks] {
 
 # Every pin of the tree: buffer, gate and mux pins as well as the sinks'
 # clock pins, each held to the tightest limit of the clocks that reach it.
-# The full list goes beside the report.
+# A pin that a clock without a limit reaches fails, as does a mode whose
+# constraints set none. The full list goes beside the report.
 proc pin_clocks {pin corner} {
     set found {}
     set paths [[lindex [$pin vertices] 0] path_iterator rise max]
@@ -166,28 +167,48 @@ proc pin_clocks {pin corner} {
 }
 
 set slews {}
+set data_worst {0.0 -}
 foreach pin [get_pins -hierarchical *] {
     if {![sta::is_clock $pin]} {
+        # Data pins are reported, not judged: sign-off's electrical check
+        # holds them to the libraries' max_transition
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > [lindex $data_worst 0]} {
+            set data_worst [list $slew [get_full_name $pin]]
+        }
         continue
     }
+    set clocks [pin_clocks $pin $corner]
     set limit ""
-    foreach clock [pin_clocks $pin $corner] {
+    set unlimited {}
+    foreach clock $clocks {
         if {[dict exists $slew_limits $clock]} {
             set bound [dict get $slew_limits $clock]
             set limit [expr {$limit eq "" ? $bound : min($limit, $bound)}]
+        } else {
+            lappend unlimited $clock
         }
     }
-    lappend slews [list [get_property $pin slew_max] [get_full_name $pin] $limit]
+    if {![llength $clocks]} {
+        set unlimited {"no clock"}
+    }
+    lappend slews [list [get_property $pin slew_max] [get_full_name $pin] $limit $unlimited]
 }
 set slews [lsort -real -decreasing -index 0 $slews]
 
+# A pin is over where its slew exceeds the tightest limit of its clocks, and
+# unjudged where a clock that reaches it has no limit in the constraints
 set table [open [file rootname $::env(REPORT)]_slews.tsv w]
-puts $table "pin\tslew_ps\tlimit_ps"
+puts $table "pin\tslew_ps\tlimit_ps\tclocks_without_limit"
 set over {}
+set unjudged {}
 foreach entry $slews {
-    lassign $entry slew pin limit
-    puts $table [format "%s\t%.1f\t%s" $pin [expr {$slew * 1e3}] [expr {$limit eq "" ? "-" : $limit * 1e3}]]
-    if {$limit ne "" && $slew > $limit} {
+    lassign $entry slew pin limit unlimited
+    puts $table [format "%s\t%.1f\t%s\t%s" $pin [expr {$slew * 1e3}] [expr {$limit eq "" ? "-" : $limit * 1e3}] \
+                     [expr {[llength $unlimited] ? [join $unlimited ,] : "-"}]]
+    if {[llength $unlimited]} {
+        lappend unjudged $entry
+    } elseif {$slew > $limit} {
         lappend over $entry
     }
 }
@@ -198,16 +219,30 @@ if {![llength $slews]} {
     incr faults
 } else {
     set result pass
-    if {[llength $over]} {
+    if {[llength $over] || [llength $unjudged]} {
         set result FAIL
         incr faults
-    } elseif {![dict size $slew_limits]} {
-        set result unlimited
     }
     lassign [lindex $slews 0] worst pin
     puts $report [format "%-6s %-8s %-9s %6d %9s %9s %7s %9.1f  %s" $mode $corner tree [llength $slews] - - - \
                       [expr {$worst * 1e3}] $result]
     puts $report "       slowest edge at $pin"
+    # Least room to the limit among the judged pins
+    set least ""
+    foreach entry $slews {
+        lassign $entry slew name limit unlimited
+        if {![llength $unlimited]} {
+            set room [expr {$limit - $slew}]
+            if {$least eq "" || $room < [lindex $least 0]} {
+                set least [list $room $name $slew $limit]
+            }
+        }
+    }
+    if {$least ne ""} {
+        lassign $least room name slew limit
+        puts $report [format "       least room %.1f ps at %s, %.1f ps against %.1f ps" \
+                          [expr {$room * 1e3}] $name [expr {$slew * 1e3}] [expr {$limit * 1e3}]]
+    }
     foreach entry [lrange $over 0 9] {
         lassign $entry slew pin limit
         puts $report [format "       %s %.1f ps, over %.1f ps" $pin [expr {$slew * 1e3}] [expr {$limit * 1e3}]]
@@ -215,14 +250,24 @@ if {![llength $slews]} {
     if {[llength $over]} {
         puts $report "       [llength $over] of [llength $slews] tree pins over their clock's slew limit"
     }
+    foreach entry [lrange $unjudged 0 9] {
+        lassign $entry slew pin limit unlimited
+        puts $report [format "       %s %.1f ps, reached by %s without a clock slew limit" $pin [expr {$slew * 1e3}] \
+                          [join $unlimited ", "]]
+    }
+    if {[llength $unjudged]} {
+        puts $report "       [llength $unjudged] of [llength $slews] tree pins reached by a clock without a clock slew limit"
+    }
 }
 if {[dict size $slew_limits]} {
     dict for {clock limit} $slew_limits {
         puts $report [format "clock slew limit of %s %.0f ps (constraints)" $clock [expr {$limit * 1e3}]]
     }
 } else {
-    puts $report "the constraints set no clock slew limit (set_max_transition -clock_path), so slews are reported unjudged"
+    puts $report "the constraints set no clock slew limit (set_max_transition -clock_path)"
 }
+puts $report [format "data pins: slowest edge %.1f ps at %s (not judged here)" \
+                  [expr {[lindex $data_worst 0] * 1e3}] [lindex $data_worst 1]]
 puts $report [format "insertion limit %.1f ns, skew limit %.1f ns" $insertion_limit $skew_limit]
 close $report
 
