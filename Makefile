@@ -424,12 +424,16 @@ check-clock: final
 	    log=$(LOGS)/clock_tree_$${mode}_$$corner.log; report=$(REPORTS)/clock_tree_$${mode}_$$corner.rpt; \
 	    rm -f $$report; \
 	    $(CHECK_ENV) SPEF_FILE=$$spef CORNER=$$corner CORNER_LIBS="$$libs" MODE=$$mode MODE_SDC_FILE=$$sdc \
+	      CLOCK_SLEW_LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) \
 	      REPORT=$$report openroad -threads $(THREADS) -no_splash -no_init -exit scripts/clock_tree_check.tcl \
 	      > $$log 2>&1 || { status=1; grep -E "FAIL|ERROR|Error" $$log | tail -5; }; \
 	    test -s $$report && cat $$report || { echo "check-clock: FAIL no report for $$mode at $$corner"; status=1; }; \
 	  done; \
 	done; \
 	exit $$status
+
+# The clock slew limit that the specification derives, in ps
+CLOCK_SLEW_LIMIT_PS := $(shell sed -n 's/^Derived limit:.*, rounded down to a [0-9]* ps step, \([0-9]*\) ps\..*/\1/p' doc/clock_slew_table.rst)
 
 # The clock check fails with the limit set below the tree's slowest edge at
 # the slow corner, and with ring_clk's limit left out of the function mode
@@ -438,7 +442,8 @@ CLOCK_CASE_LIMIT ?= 0.150
 
 check-clock-cases: final
 	$(CHECK_ENV) SPEF_FILE=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef CORNER=slow CORNER_LIBS="$(SLOW_LIBS)" \
-	  THREADS=$(THREADS) tests/clock_check/run.sh $(SDC_FILE) $(BUILD)/clock_check_cases $(CLOCK_CASE_LIMIT)
+	  CLOCK_SLEW_LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) THREADS=$(THREADS) \
+	  tests/clock_check/run.sh $(SDC_FILE) $(BUILD)/clock_check_cases $(CLOCK_CASE_LIMIT)
 
 # The tables from which the specification derives the clock slew limit, read
 # from the libraries. The committed copy in doc/ must equal a fresh one.

@@ -262,41 +262,132 @@ global routing (specification, sections 11.1 and 11.4) was reviewed against
 the requirements, the specification, release 1.3's and 1.4's records and
 the flow's scripts. The five findings are listed below, with the fix now in
 the specification and the test or run that covers each. Release 1.5 was not
-made, because the regions did not route.
+made, because the regions did not route. The region option, its trial
+placement and the lane check left the flow with release 1.6, so the rows
+whose covering test was the lane check or the trial (R35 to R37 and R39)
+rest on the record of commit ac9fd3b, the last that holds them: its
+``make lane-trial`` and ``make lane-report`` rebuild them.
 
 .. table:: Release 1.5 findings
 
    ====  ========  =============================================  ==============================================  ================================
    Id    Severity  Failing case                                   Fix                                             Covered by
    ====  ========  =============================================  ==============================================  ================================
-   R35   serious   A region over each lane's column and its       Each block is sized from its members' area at   the trial placements (make lane-
-                   whole channel would keep every other cell      the placement density, centred under its        trial in CI, trial E7 of the run
-                   out, as the layout tool's regions do. The      column and 20 um clear of the trunk at W/4 and  record): the trunk, taps and
-                   tiles abut, so the regions would cover the     W/2. The column region holds the column's lane  every other cell legalize. Every
-                   channel from x = 480 to 3,259 um, where the    logic only, at the top of the column (section   trial then overflowed at global
-                   trunk buffers and taps stand, and leave the    11.4)                                           routing, so the regions are not
-                   logic outside the lanes 76% of the two strips                                                  released
-                   before repair
-   R36   serious   The scan swap rebuilds every flop under its    Groups are made after the scan swap from an     scripts/check_lanes.py in make
-                   own name, and the clone stage and repair make  assignment saved by instance name. New cells    lane-trial, seen to fail with
-                   new cells, none of which joins a group, and a  join their lane's groups before each            one flop taken out of its group
-                   check that reads the groups' member lists      legalization. The check rebuilds the            (tests/lanes)
-                   passes with them outside                       assignment by name and net and fails on a lane
+   R35   serious   A region over each lane's column and its       Each block is sized from its members' area at   rests on commit ac9fd3b's
+                   whole channel would keep every other cell      the placement density, centred under its        record: the trial placements
+                   out, as the layout tool's regions do. The      column and 20 um clear of the trunk at W/4 and  (make lane-trial, trial E7 of
+                   tiles abut, so the regions would cover the     W/2. The column region holds the column's lane  the trials' run record): the
+                   channel from x = 480 to 3,259 um, where the    logic only, at the top of the column (section   trunk, taps and every other cell
+                   trunk buffers and taps stand, and leave the    11.4 at commit ac9fd3b)                         legalize. Every trial then
+                   logic outside the lanes 76% of the two strips                                                  overflowed at global routing,
+                   before repair                                                                                  so the regions are not released
+   R36   serious   The scan swap rebuilds every flop under its    Groups are made after the scan swap from an     rests on commit ac9fd3b's
+                   own name, and the clone stage and repair make  assignment saved by instance name. New cells    record: scripts/check_lanes.py
+                   new cells, none of which joins a group, and a  join their lane's groups before each            in make lane-trial, seen to
+                   check that reads the groups' member lists      legalization. The check rebuilds the            fail with one flop taken out of
+                   passes with them outside                       assignment by name and net and fails on a lane  its group (tests/lanes)
                                                                   cell in no group
-   R37   serious   A region over the whole column would have      The arrangement is stated: the column holds     the check, seen to fail with one
-                   passed run 41, whose lane 2 multiplier cone    the bank-side logic, and a compact block in     multiplier register moved into
-                   (37 x 605 um) lies inside the column           the channel under it holds the operand holds,   the column; the cone boxes of
-                                                                  the multiplier and the partial, product and     the trial (about 320 x 128.5 um
-                                                                  accumulator registers. The check fails on a     against 574 to 1,100 um wide in
-                                                                  multiplier or accumulator cell outside the      release 1.4)
-                                                                  block
+   R37   serious   A region over the whole column would have      The arrangement is stated: the column holds     rests on commit ac9fd3b's
+                   passed run 41, whose lane 2 multiplier cone    the bank-side logic, and a compact block in     record: the check, seen to fail
+                   (37 x 605 um) lies inside the column           the channel under it holds the operand holds,   with one multiplier register
+                                                                  the multiplier and the partial, product and     moved into the column; the cone
+                                                                  accumulator registers. The check fails on a     boxes of the trial (about 320 x
+                                                                  multiplier or accumulator cell outside the      128.5 um against 574 to 1,100
+                                                                  block                                           um wide in release 1.4)
    R38   serious   The plan compared the estimate before repair   The cause is traced on one netlist, the routed  make estimate-compare (gap
                    on global routes with the extraction after     one, estimated on its global routes against     -0.006 ns in run 46, -0.821 ns
                    detailed routing, across a netlist change of   its extraction. The target compares the worst   on release 1.4's layout) and
                    0.215 ns                                       slack after repair on global routes with the    the trace in the run record
                                                                   extraction of the same layout, endpoint by
                                                                   endpoint
-   R39   minor     The lane area was counted before the scan      Areas are those of the scan netlist, and a      the region table of section 11.4
-                   swap, and a region's utilization that counts   region's utilization counts every cell inside   and the check's report
-                   only its members is met by construction        it
+   R39   minor     The lane area was counted before the scan      Areas are those of the scan netlist, and a      rests on commit ac9fd3b's
+                   swap, and a region's utilization that counts   region's utilization counts every cell inside   record: the region table of its
+                   only its members is met by construction        it                                              section 11.4 and the check's
+                                                                                                                  report
+   ====  ========  =============================================  ==============================================  ================================
+
+7. Release 1.6
+==============
+
+The plan of release 1.6 (a clock slew limit in the constraints, the current
+flow released and the region trial retired) was reviewed against the
+requirements, release 1.4's and 1.5's records, the constraints, the clock
+check, the flow's scripts and the Makefile. The six findings are listed
+below, with the fix now in the specification or the flow and the test or
+run that covers each.
+
+.. table:: Release 1.6 findings
+
+   ====  ========  =============================================  ==============================================  ================================
+   Id    Severity  Failing case                                   Fix                                             Covered by
+   ====  ========  =============================================  ==============================================  ================================
+   R40   serious   The released flow read the region option: the  The option leaves in full, in a change of its   commit d8d6a84: the synthesized
+                   procedure that joined new cells to lane        own (setting, floorplan branch, both region     netlist and the DEFs of the
+                   groups was called in seven places and tested   scripts, the procedure and its seven calls,     floorplan, placement, clone
+                   ``lane_regions``, the floorplan tested it,     the common inputs, the trial, the check and     stage, scan stitching and tree
+                   and its file was a common input of every       the picture script). The rows that the lane     byte-identical to run 46's, and
+                   stage, so removing the setting or the file     check covered rest on commit ac9fd3b's record   make ci passing
+                   alone would have stopped placement or the      (section 6; specification section 11.4)
+                   Makefile
+   R41   serious   Power bars carried over from release 1.5 sat   Run 46's tree is judged against the limit       the clock check on run 46's
+                   below run 46's own clock and shift figures,    first and kept, as it meets the limit with the  layout (190.6 ps at slow, 39.4
+                   so one added tree buffer would have blocked    stated margin of 10%. Storm and shift power     ps of room); the storm and shift
+                   the release                                    are held to release 1.4's and the               power checks in run 48
+                                                                  specification's bars (specification section
+                                                                  10.1)
+   R42   serious   Storm power, static drop and current density   The README's table marks every figure on the    the README's table and status
+                   rest on the SRAMs' typical-only views, and a   SRAM estimate as an estimate, and every         against runs 48 and 49
+                   README cut to open items would have dropped    standing limitation stays as a sentence that
+                   the notes that say so                          names its record or section
+   R43   minor     The clock check skipped a pin whose clock has  The check fails where any clock that reaches a  make check-clock-cases in make
+                   no limit, so with ``ring_clk``'s limit         tree pin has no limit, and is seen to fail      signoff (run 48), on run 46's
+                   forgotten the ring clock's port buffer and     with one clock's limit left out (specification  layout first: 355 of 9,049 tree
+                   the mux's ring input went unjudged             section 10.1)                                   pins reached by ring_clk without
+                                                                                                                  a limit
+   R44   minor     make estimate-compare was not among the        It joins the checks of make signoff             run 48
+                   checks of make signoff, so its target would
+                   not come from the release run
+   R45   minor     One SDC limit derived at slow binds every      No project check of 150 ps at typical is        the clock check's table at each
+                   corner, and wire-dominated trunk inputs,       added: sign-off holds the registers' clock      corner in run 48, and run 46's
+                   which scale by about 1.23 from slow to         pins there, and a tree cell's input at 190 ps   slow-to-typical ratios (1.21 at
+                   typical, could reach about 190 ps at typical   is within its characterization. The             the least, 1.31 at the trunk)
+                                                                  specification says which corner binds and what
+                                                                  the limit leaves at typical and fast (section
+                                                                  10.1)
+   ====  ========  =============================================  ==============================================  ================================
+
+A review of the implementation against the plan then found one serious
+fault and four minor ones, listed below with their fixes.
+
+.. table:: Release 1.6 implementation findings
+
+   ====  ========  =============================================  ==============================================  ================================
+   Id    Severity  Failing case                                   Fix                                             Covered by
+   ====  ========  =============================================  ==============================================  ================================
+   R46   serious   Sign-off's electrical check was taken to hold  The specification says that the electrical      make check-clock and make
+                   the clock slew limit from the constraints,     check does not hold the limit and that the      check-clock-cases in run 48; the
+                   but the open timer's slew check that it runs   project's clock check stands in for it, in      timer's own report on run 46 at
+                   applies a clock-path limit to ideal clocks     make signoff (section 10.1); the README lists   150 ps
+                   only: on run 46's propagated tree with the     it as open
+                   limit at 150 ps it lists no pin over, where
+                   the clock check finds 98
+   R47   minor     The table check compared only the              The clock check compares every clock's limit,   the clock check on run 46's
+                   constraints' clock_slew_limit variable, so a   read back from the constraints, with the        layout with ring_clk at 400 ps
+                   literal 400 ps on ring_clk's own line passed   derived value and fails on a difference         (fails)
+                   it and the clock check
+   R48   minor     The clock check took the names of any objects  The check reads the limits back from the        the clock check on run 46's
+                   in set_max_transition -clock_path as clocks,   constraints that the timer writes, edge by      layout with ring_clk's limit on
+                   so a limit on the clock port counted as the    edge, and counts a clock as limited only where  its port, and on its rise edge
+                   clock's, and a rise-only limit was applied to  both edges are                                  only (both fail, 355 pins
+                   both edges                                                                                     unlimited); with both clocks in
+                                                                                                                  one line it passes
+   R49   minor     The derivation read the SRAMs' clock pin       The derivation's table gives every clock pin's  make check-clock-slew-table in
+                   limit at slow only (595.2 ps), where it is     max_transition at each corner, and the          CI
+                   476.0 ps at typical and 380.0 ps at fast       specification states the least room, 150 ps at
+                                                                  fast
+   R50   minor     The median slow-to-typical ratio does not      The specification says so. Sign-off's clocks    sign-off's clocks check in run
+                   bound the registers' clock pins: 3,852 of run  check holds the registers' clock pins to 150    47
+                   46's 5,898 scale by less than 1.533, so a      ps at typical, and the builder's 10% margin
+                   register pin at the limit at slow could read   keeps them under 146 ps
+                   about 162 ps at typical
    ====  ========  =============================================  ==============================================  ================================

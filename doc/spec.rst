@@ -1169,6 +1169,107 @@ at the slow corner (skew 0.414 ns), 1.232 to 1.506 ns at the typical corner
 ``ring_clk`` 1.072 to 1.191 ns at the slow corner (0.119 ns). The slew at
 the registers' clock pins is at most 58.0 ps at the typical corner.
 
+10.1 Clock slew limit
+---------------------
+
+Both modes' constraints set ``set_max_transition -clock_path`` on every
+clock that they define: ``clk`` and ``ring_clk`` in function mode and
+``clk`` in shift mode, where the ring clock mux passes ``clk`` to the ring
+domain, so the one limit covers both trees there. It binds every pin of the
+trees: the clock ports' buffers, the trunk, the tree's buffers and
+inverters, the clock gates and their clones, the ring clock mux, and the
+clock pins of the registers and the SRAMs. The value is 230 ps, derived
+from the slow corner's library, not from the tree's measured slews, by
+``scripts/clock_slew_derivation.py`` (``make clock-slew-table``), whose
+tables follow. ``make check-clock-slew-table``, in CI, fails where the
+committed tables differ from a fresh derivation or where either mode's
+constraints set another value.
+
+* Characterization. The tree cells, the ring clock's port buffer, the clock
+  gate, the ring clock mux and the registers are characterized at the slow
+  corner for input slews of 18.6 to 2,507.4 ps, with the same
+  ``max_transition`` at every corner, and the SRAMs' clock pins for 8.0 to
+  595.2 ps. The SRAMs' clock pins allow 595.2, 476.0 and 380.0 ps at the
+  slow, typical and fast corner. A limit of 230 ps lies inside every range
+  and at least 150 ps below every pin's own limit at every corner.
+* Registers. At the slow corner, the scan flops' clock-to-output grows by
+  21.8 ps from 100 to 150 ps of clock slew, 41.2 ps to 200 ps and 58.2 ps
+  to 250 ps, about 51 ps at 230 ps, while their setup time falls by 30 to
+  40 ps over the same range. A path launched at 230 ps and captured at
+  100 ps of clock slew loses about 51 ps against one at 100 ps throughout;
+  one launched and captured at the same slew loses about 15 ps.
+* Sign-off's limit. Sign-off holds the registers' clock pins to 150 ps at
+  the typical corner. The tree cells' output slew is 1.538 times as large at
+  slow as at typical (the median over the tables' points with input and
+  typical output slew between 75 and 300 ps; 1.347 to 1.645 over those
+  points, 1.49 for the inverters and 1.57 for the buffers). 150 ps carried
+  to slow is 230.8 ps, rounded down to 230 ps.
+
+The median ratio does not bound every pin. The registers' clock pins of
+run 46 scale by 1.42 to 1.64 between slow and typical, and two thirds of
+them by less than 1.533, so a register pin at the limit at slow could read
+up to about 162 ps at typical. Sign-off's own clock check holds the
+registers' clock pins to 150 ps at typical, and the tree builder's margin
+below keeps such a pin under 146 ps.
+
+The slow corner binds, because every slew is largest there. The same
+230 ps corresponds to 149.5 ps at typical and 100.9 ps at fast on the tree
+cells, so at those corners the SDC limit leaves about 1.5 and 2.3 times the
+tree's own scaling as room. Wire-dominated edges scale by less between
+corners: over run 46's tree pins the slow-to-typical ratio falls to 1.21,
+and it is 1.31 at the inputs of the trunk buffers at W/4 and W/2. A pin at
+the limit at slow could therefore read up to about 190 ps at typical. No
+project check of 150 ps at typical is added for that case: sign-off already
+holds the registers' clock pins to 150 ps at typical, and a tree cell's
+input at 190 ps lies within its characterization.
+
+The clock check (``make check-clock``, section 11) reads each
+``set_max_transition -clock_path`` from the constraints and judges every
+pin of the trees against the tightest limit of the clocks that reach it,
+at each corner and mode on sign-off's extraction. It fails where a pin is
+over its limit, and where a clock that reaches a tree pin has no limit
+(with ``ring_clk``'s limit left out of function mode, the ring clock's
+port buffer, the mux's ring input and the ring domain's tree would
+otherwise go unjudged). ``make check-clock-cases``, in ``make signoff``,
+runs it at the slow corner in function mode with the limit set to 150 ps,
+below the tree's slowest edge, and with ``ring_clk``'s limit left out,
+and fails unless each case fails for its own reason. The check reads the
+limits back from the constraints that the timer writes, edge by edge, so a
+limit on the clock port instead of the clock, or on one edge only, leaves
+the clock unlimited, and it fails where a clock's limit differs from the
+230 ps derived here.
+
+Sign-off's electrical check reads the constraints' slew limits, but the
+open timer's slew check, which it runs, applies a clock-path limit only to
+an ideal clock. On run 46's routed layout with propagated clocks and the
+limit at 150 ps, that check lists no pin over, where the project's clock
+check finds 98. The electrical check therefore does not hold the clock
+slew limit, and the project's clock check stands in for it. A timer at the
+chip built on the same engine will not hold it from the hand-off
+constraints either.
+
+The tree builder is left as it is where the tree meets the limit at slow
+with a margin of 10% of the limit (23 ps), that is, where its slowest
+edge is at most 207 ps on sign-off's extraction. Run 46's tree, judged
+against the limit before any change, has its slowest edge at 190.6 ps at
+slow (a clone of the ring node's clock gate, at its clock input), 146.4 ps
+at typical and 117.0 ps at fast, in both modes, so the builder keeps its
+settings and no tree trial is needed.
+
+Data nets are bounded by the libraries' own ``max_transition`` at the slow
+corner, which the flow's repairs and sign-off's electrical check hold, and
+the constraints set no data-path limit. It is 2,507.4 ps at every standard
+cell input, the top of the cells' tables, and 595.2 ps at the SRAMs'
+clock, address, data, mask and enable inputs (1,000 ps at their BIST
+enable and delay inputs).
+In run 46 the slowest data edge at slow is 1,576.4 ps (a NAND2 input
+driven across a long net), and sign-off's least room to a data limit is
+252 ps, at an SRAM data input (342.7 ps against 595.2 ps). A tighter data
+limit would be a choice of the chip, which the hand-off constraints leave
+to it.
+
+.. include:: clock_slew_table.rst
+
 11. Sign-off
 ============
 
@@ -1179,7 +1280,8 @@ and ``ring_clk``. The testbench prints ``FIGURE frame_cycles N``,
 ``FIGURE storm_start_ns N`` and ``FIGURE storm_end_ns N`` in the step-storm
 run, and the power window covers the storm between those two figures.
 Utilization, skew, insertion, current density, trunk width and current,
-clock-pin slew where the SDC limits it, the TopMetal2 spacing rule, scan chains
+the clock slew at every tree pin against the constraints' limit (section
+10.1), the TopMetal2 spacing rule, scan chains
 and the four-state reset check are the project's own scripts. So are the
 clock gate check (``make check-gates``), which runs every test of the
 testbench and every reset case with each gate modelled open and fails where a
@@ -1227,7 +1329,7 @@ five times their drawn capacitance (0.22 ns on a fresh global route). The
 estimate's rules are nominal at every corner, like the router's extraction.
 ``make estimate-compare`` times the stage's estimate and the routed
 extraction of the same database and fails on a gap above 0.10 ns in the
-worst slack. The trace is in the run record of release 1.5's trials.
+worst slack; from release 1.6 it is one of the checks of ``make signoff``. The trace is in the run record of release 1.5's trials.
 
 11.2 Setup margin and the ECO stage
 -----------------------------------
@@ -1285,6 +1387,13 @@ final netlist is proved, with ``scan_en`` low, against release 1.3's RTL
 rebuilt from its commit (``make equivalence-release13``) as well as against
 releases 1.2 and 1.1.
 
+Release 1.6 keeps release 1.4's RTL and is laid out again from it by the
+current flow, because its constraints change: the clock slew limit of
+section 10.1 is read by every stage from synthesis on, and it moved the
+placement from its first timing-driven repair. It keeps the ``[frozen]``
+table against release 1.1's start file and the proofs against releases
+1.3, 1.2 and 1.1.
+
 The flow's ECO stage (``flow/eco.tcl``) runs on every routed database. It
 makes the last setup, hold, slew and capacitance repairs on the extracted
 wires, reroutes only the nets that it touched, and reports every added,
@@ -1300,82 +1409,35 @@ patches and configuration are no longer in the tree. Release 1.1.1 is
 rebuilt by ``make signoff`` on a checkout of its commit a1500cc, which holds
 them.
 
-11.4 Lane regions
------------------
+11.4 Standard cell placement
+----------------------------
 
-Each lane tile is bank 2l, the column between the two banks' pin edges and
-bank 2l+1, with the channel under the whole tile. The intended arrangement
-holds the select logic and the coefficient and ring read registers in the
-column at the bank pins, and the operand holds, the multiplier and the
-``partial``, ``product`` and accumulator registers in a compact block in the
-channel under the column. Release 1.4's placement leaves the lane logic
-free. Its lane registers spread over 902 to 1,491 um across the die, and
-7,503 lane cells lie outside their tiles.
+The floorplan places the macros and the pins by the data flow (sections 8.3
+and 8.4) and leaves the standard cells to the placer, which places them by
+timing and wire length with no regions or fences. Release 1.5 tried to hold
+each lane's logic in its own tile by placement regions, a column region
+between the lane's banks and a block in the channel under it, and every
+trial failed at global routing, with 19 to 50% of the die over capacity
+against 0.2% with free placement. The trials' assignment gives a lane
+53,100 um2 of cells on the scan netlist (about 23,900 um2 for the column
+and 29,200 um2 for the block), which at the placement density of 0.65 needs
+81,700 um2, 1.4 times the 59,400 um2 of its column between the banks
+(75.73 by 784.48 um). A fenced lane therefore packed its column at 0.76 to
+0.80 and took 348 to 356 um of its tile's 463 um of channel, and the logic
+left outside the regions, with the repair trees that join it to the lanes,
+ran its nets up and down the columns and over the banks beside them, where
+only Metal5 and TopMetal1 are free. The overflow lay in vertical routing
+along the lower columns and over the banks. Free placement spreads a lane's
+registers over 902 to 1,491 um, wider than its tile, and routes with 0.2%
+over capacity (release 1.4, run 44).
 
-``LANE_REGIONS=1`` builds the arrangement as placement regions. The
-floorplan saves each lane's cells by instance name after the scan swap
-(``2_lanes.tsv``). A cell belongs to lane l when every register and macro
-that its outputs reach through gates is lane l's, so logic shared between
-lanes, such as the ring readback and the step broadcast's repeaters,
-belongs to none. The block holds the registers ``operand_*``, ``partial_*``,
-``product``, ``acc*``, ``result*`` and ``overflow`` and the fan-in of their
-data pins back to the nearest registers or to the operand holds. It spans
-the channel (128.52 um) and is as wide as its members' area on the scan
-netlist at the placement density of 0.65 needs, centred on the column and
-20 um clear of the trunk buffers at W/4 and W/2. The column region stands
-at the top of the column, as tall as its members need at the same density,
-and the rows below it are left to shared logic. Every net from outside the
-lanes that loads several lanes gets a buffer in each lane's block, so that
-the far end of a broadcast does not pull a lane's registers out of its
-tile. Cells that a later step makes (repair buffers, clones, tree cells,
-diodes) join their lane's group before each legalization, the block when
-most of their loads lie there.
-
-The regions of the layout tool keep every cell that is not a member out of
-their boxes. The region boxes of the trial layout (trial E7 of the run
-record) are listed below, with each region's utilization at placement
-counting every cell inside it.
-
-.. table:: Lane regions of trial E7 at placement
-
-   ====  ===============  =============  ===============  ==========  ===========  ==========  ===========
-   Lane  Column x         Column y       Block x          Column      Column       Block       Block
-         (um)             (um)           (um)             members     utilization  members     utilization
-                                                          (um2)                    (um2)
-   ====  ===============  =============  ===============  ==========  ===========  ==========  ===========
-   0     681.12-746.88    362.88-922.32  536.16-891.84    23,912      0.795        29,713      0.658
-   1     1144.32-1210.08  362.88-922.32  1002.72-1351.20  23,852      0.782        29,105      0.667
-   2     1607.52-1673.28  359.10-922.32  1465.44-1815.84  23,985      0.773        29,250      0.664
-   3     2070.72-2136.96  366.66-922.32  1929.60-2277.60  23,850      0.766        29,043      0.662
-   4     2533.92-2600.16  362.88-922.32  2391.84-2742.24  24,055      0.762        29,255      0.664
-   5     2997.12-3063.36  362.88-922.32  2855.52-3205.44  23,972      0.774        29,210      0.660
-   ====  ===============  =============  ===============  ==========  ===========  ==========  ===========
-
-Members' areas are those of the scan netlist. Block boxes span y 3.78 to
-132.30 um. The utilization includes the repair buffers that joined each
-group at placement. Final figures do not exist, because no region layout
-routed.
-
-``scripts/check_lanes.py`` rebuilds the lane assignment from instance names
-and nets, never from the groups' member lists. It fails on a lane cell
-outside its tile, a multiplier or accumulator cell outside its block, a lane
-cell in no group or in another lane's group, a missing region or group, and
-any DEF statement that it cannot read. ``make lane-trial`` places the
-regions in a build folder of its own, in CI, runs the check on the placed
-layout, and runs it on three broken copies (one flop taken out of its
-group, one multiplier cell moved into the column, one garbled component
-line), each of which must fail.
-
-Every region trial left global routing with 19 to 50% of the die over
-capacity, against 0.2% for release 1.4, so the released layout keeps the
-free placement and ``make signoff`` builds without regions. The overflow
-lies mostly in vertical routing over the lower halves of the columns and
-over the banks beside them. The fence packs the column's lane logic at the
-top of the column at 0.65 and more, the blocks take 350 um of every
-tile's 463 um of channel, and the logic left outside the regions, together
-with the repair trees that join it to the lanes, then runs its nets up and
-down the columns and over the banks, where only Metal5 and TopMetal1 are
-free. The run record of release 1.5's trials gives each trial's figures.
+The region option, its trial placement and the lane containment check
+left the flow after the trials. Commit ac9fd3b, the last that holds them,
+describes the regions and the check in this section, and the run record of
+release 1.5's trials gives every trial's figures and pictures. A checkout
+of that commit rebuilds the trial placement with
+``make lane-trial`` and runs the check on a final layout with
+``make lane-report``.
 
 12. Risks
 =========

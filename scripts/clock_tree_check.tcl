@@ -35,24 +35,48 @@ read_def $::env(DEF_FILE)
 set mode $::env(MODE)
 set ::clock_tree_built 1
 
-# The timer keeps the constraints' clock slew limits but has no query for
-# them, so each set_max_transition -clock_path is noted as it is read.
-set slew_limits {}
-rename set_max_transition constraint_max_transition
-proc set_max_transition {args} {
-    set values [lsearch -all -inline -not -glob $args -*]
-    if {"-clock_path" in $args && [llength $values] == 2} {
-        lassign $values limit clocks
-        foreach clock $clocks {
-            set name [get_name $clock]
-            if {![dict exists $::slew_limits $name] || $limit < [dict get $::slew_limits $name]} {
-                dict set ::slew_limits $name $limit
+read_sdc $::env(MODE_SDC_FILE)
+
+# The timer has no query for clock slew limits, so they are read back from
+# the constraints that it writes, edge by edge. A clock counts as limited
+# only where both edges are.
+set written [file rootname $::env(REPORT)]_constraints.sdc
+write_sdc -no_timestamp -digits 6 $written
+set edge_limits {}
+set handle [open $written]
+foreach line [split [read $handle] \n] {
+    if {![regexp {^set_max_transition\s+(.*)$} $line -> rest] || ![string match "*-clock_path*" $rest]} {
+        continue
+    }
+    if {![regexp {(-?[0-9.]+(?:e-?[0-9]+)?)\s+\[get_clocks\s+\{([^\}]*)\}\]} $rest -> limit names]} {
+        puts "clock_tree_check: FAIL unread clock slew limit: $line"
+        exit 1
+    }
+    set edges {rise fall}
+    if {[string match "*-rise*" $rest]} {
+        set edges rise
+    } elseif {[string match "*-fall*" $rest]} {
+        set edges fall
+    }
+    foreach name $names {
+        foreach edge $edges {
+            set key [list $name $edge]
+            if {![dict exists $edge_limits $key] || $limit < [dict get $edge_limits $key]} {
+                dict set edge_limits $key $limit
             }
         }
     }
-    uplevel 1 [list constraint_max_transition {*}$args]
 }
-read_sdc $::env(MODE_SDC_FILE)
+close $handle
+set slew_limits {}
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    if {[dict exists $edge_limits [list $name rise]] && [dict exists $edge_limits [list $name fall]]} {
+        dict set slew_limits $name [expr {min([dict get $edge_limits [list $name rise]], \
+                                              [dict get $edge_limits [list $name fall]])}]
+    }
+}
+
 read_spef $::env(SPEF_FILE)
 report_parasitic_annotation
 report_worst_slack -max
@@ -259,9 +283,21 @@ if {![llength $slews]} {
         puts $report "       [llength $unjudged] of [llength $slews] tree pins reached by a clock without a clock slew limit"
     }
 }
+# Every clock's limit must be the specification's, as derived from the
+# libraries
+if {![info exists ::env(CLOCK_SLEW_LIMIT_PS)] || ![string is double -strict $::env(CLOCK_SLEW_LIMIT_PS)]} {
+    puts $report "FAIL no derived clock slew limit given (CLOCK_SLEW_LIMIT_PS)"
+    incr faults
+}
 if {[dict size $slew_limits]} {
     dict for {clock limit} $slew_limits {
-        puts $report [format "clock slew limit of %s %.0f ps (constraints)" $clock [expr {$limit * 1e3}]]
+        set result ""
+        if {[info exists ::env(CLOCK_SLEW_LIMIT_PS)] && [string is double -strict $::env(CLOCK_SLEW_LIMIT_PS)]
+            && abs($limit * 1e3 - $::env(CLOCK_SLEW_LIMIT_PS)) > 1e-3} {
+            set result [format ", FAIL: the specification derives %s ps" $::env(CLOCK_SLEW_LIMIT_PS)]
+            incr faults
+        }
+        puts $report [format "clock slew limit of %s %.0f ps (constraints)%s" $clock [expr {$limit * 1e3}] $result]
     }
 } else {
     puts $report "the constraints set no clock slew limit (set_max_transition -clock_path)"

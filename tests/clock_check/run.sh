@@ -2,19 +2,11 @@
 # ============================================================================
 # run.sh    Failing cases of the clock check
 # ============================================================================
-#
-# Runs the clock check on the final layout in function mode at the slow
-# corner with two broken copies of the function mode constraints, each of
-# which must fail for its own reason:
-#
-#   low     the clock slew limit set below the tree's slowest edge
-#   noring  ring_clk's clock slew limit left out
-#
-# Usage: run.sh FUNC_SDC WORK_DIR LIMIT_NS, with the clock check's
-# environment (TECH_LEF, SC_LEF, MACRO_LEFS, DEF_FILE, SPEF_FILE, CORNER,
-# CORNER_LIBS) set. LIMIT_NS is the low case's limit. A case that passes, a
-# copy that the edit left unchanged, or a report without the expected
-# reason fails the run.
+
+# Each broken copy of the function mode constraints must fail the check at
+# the slow corner for its own reason. A copy that the edit left unchanged, a
+# case that passes or one that fails for another reason fails the run.
+# Arguments: the constraints, a work folder and the low case's limit in ns.
 
 set -u
 sdc=$1
