@@ -12,8 +12,16 @@
 
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it.
 # Left to itself, it builds a tree that has gates on it from buffers alone.
-proc hook_build_clock_trees {cluster_size max_skew cells} {
-    clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew -apply_ndr none -buf_list $cells
+# It aims the leaves at -max_slew on the registers' clock pins, and without
+# it takes the aim from set_max_transition -clock_path, up to twice its own
+# pace from the libraries (LPN-0154 gives the aim). An empty register_slew
+# leaves the aim to the builder.
+proc hook_build_clock_trees {cluster_size max_skew cells {register_slew ""}} {
+    set aim {}
+    if {$register_slew ne ""} {
+        set aim [list -max_slew $register_slew]
+    }
+    clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew -apply_ndr none -buf_list $cells {*}$aim
 }
 
 # Keeps nets to one routing layer (set_net_routing), pins aside.
