@@ -136,7 +136,7 @@ hook_keep_to_layer $trunk_nets $trunk_layer
 
 # The trunk is kept as it stands, and the builder balances the branches
 # behind the clock gates and the ring clock mux against the rest.
-hook_build_clock_trees $cts_cluster_size $cts_max_skew $cts_cells
+hook_build_clock_trees $cts_cluster_size $cts_max_skew $cts_cells $cts_register_slew
 
 # A gate or mux that drives ten registers or fewer can be left without a
 # tree, which sign-off counts as an unbuilt clock, so it gets a buffer.
