@@ -332,23 +332,23 @@ run that covers each.
    R41   serious   Power bars carried over from release 1.5 sat   Run 46's tree is judged against the limit       the clock check on run 46's
                    below run 46's own clock and shift figures,    first and kept, as it meets the limit with the  layout (190.6 ps at slow, 39.4
                    so one added tree buffer would have blocked    stated margin of 10%. Storm and shift power     ps of room); the storm and shift
-                   the release                                    are held to release 1.4's and the               power checks in run 48
+                   the release                                    are held to release 1.4's and the               power checks in run 50
                                                                   specification's bars (specification section
-                                                                  10.1)
+                                                                  10.1). Finding R51 keeps the tree's aim
    R42   serious   Storm power, static drop and current density   The README's table marks every figure on the    the README's table and status
-                   rest on the SRAMs' typical-only views, and a   SRAM estimate as an estimate, and every         against runs 48 and 49
+                   rest on the SRAMs' typical-only views, and a   SRAM estimate as an estimate, and every         against runs 50 and 51
                    README cut to open items would have dropped    standing limitation stays as a sentence that
                    the notes that say so                          names its record or section
    R43   minor     The clock check skipped a pin whose clock has  The check fails where any clock that reaches a  make check-clock-cases in make
-                   no limit, so with ``ring_clk``'s limit         tree pin has no limit, and is seen to fail      signoff (run 48), on run 46's
-                   forgotten the ring clock's port buffer and     with one clock's limit left out (specification  layout first: 355 of 9,049 tree
-                   the mux's ring input went unjudged             section 10.1)                                   pins reached by ring_clk without
-                                                                                                                  a limit
-   R44   minor     make estimate-compare was not among the        It joins the checks of make signoff             run 48
+                   no limit, so with ``ring_clk``'s limit         tree pin has no limit, and is seen to fail      signoff (runs 48 and 50), on run
+                   forgotten the ring clock's port buffer and     with one clock's limit left out (specification  46's layout first: 355 of 9,049
+                   the mux's ring input went unjudged             section 10.1)                                   tree pins reached by ring_clk
+                                                                                                                  without a limit
+   R44   minor     make estimate-compare was not among the        It joins the checks of make signoff             runs 48 and 50
                    checks of make signoff, so its target would
                    not come from the release run
    R45   minor     One SDC limit derived at slow binds every      No project check of 150 ps at typical is        the clock check's table at each
-                   corner, and wire-dominated trunk inputs,       added: sign-off holds the registers' clock      corner in run 48, and run 46's
+                   corner, and wire-dominated trunk inputs,       added: sign-off holds the registers' clock      corner in run 50, and run 46's
                    which scale by about 1.23 from slow to         pins there, and a tree cell's input at 190 ps   slow-to-typical ratios (1.21 at
                    typical, could reach about 190 ps at typical   is within its characterization. The             the least, 1.31 at the trunk)
                                                                   specification says which corner binds and what
@@ -365,12 +365,12 @@ fault and four minor ones, listed below with their fixes.
    Id    Severity  Failing case                                   Fix                                             Covered by
    ====  ========  =============================================  ==============================================  ================================
    R46   serious   Sign-off's electrical check was taken to hold  The specification says that the electrical      make check-clock and make
-                   the clock slew limit from the constraints,     check does not hold the limit and that the      check-clock-cases in run 48; the
-                   but the open timer's slew check that it runs   project's clock check stands in for it, in      timer's own report on run 46 at
-                   applies a clock-path limit to ideal clocks     make signoff (section 10.1); the README lists   150 ps
-                   only: on run 46's propagated tree with the     it as open
-                   limit at 150 ps it lists no pin over, where
-                   the clock check finds 98
+                   the clock slew limit from the constraints,     check does not hold the limit and that the      check-clock-cases in runs 48 and
+                   but the open timer's slew check that it runs   project's clock check stands in for it, in      50; the timer's own report on
+                   applies a clock-path limit to ideal clocks     make signoff (section 10.1); the README lists   run 46 at 150 ps; sign-off's
+                   only: on run 46's propagated tree with the     it as open                                      electrical check at 150 ps on
+                   limit at 150 ps it lists no pin over, where                                                    run 48's layout (run 49, passes
+                   the clock check finds 98                                                                       with 186 tree pins over)
    R47   minor     The table check compared only the              The clock check compares every clock's limit,   the clock check on run 46's
                    constraints' clock_slew_limit variable, so a   read back from the constraints, with the        layout with ring_clk at 400 ps
                    literal 400 ps on ring_clk's own line passed   derived value and fails on a difference         (fails)
@@ -385,9 +385,26 @@ fault and four minor ones, listed below with their fixes.
                    limit at slow only (595.2 ps), where it is     max_transition at each corner, and the          CI
                    476.0 ps at typical and 380.0 ps at fast       specification states the least room, 150 ps at
                                                                   fast
-   R50   minor     The median slow-to-typical ratio does not      The specification says so. Sign-off's clocks    sign-off's clocks check in run
-                   bound the registers' clock pins: 3,852 of run  check holds the registers' clock pins to 150    47
+   R50   minor     The median slow-to-typical ratio does not      The specification says so. Sign-off's clocks    sign-off's clocks check in runs
+                   bound the registers' clock pins: 3,852 of run  check holds the registers' clock pins to 150    48 and 50
                    46's 5,898 scale by less than 1.533, so a      ps at typical, and the builder's 10% margin
                    register pin at the limit at slow could read   keeps them under 146 ps
                    about 162 ps at typical
+   ====  ========  =============================================  ==============================================  ================================
+
+Run 48, the first layout with the limit, showed one more fault.
+
+.. table:: Release 1.6 finding from run 48
+
+   ====  ========  =============================================  ==============================================  ================================
+   Id    Severity  Failing case                                   Fix                                             Covered by
+   ====  ========  =============================================  ==============================================  ================================
+   R51   serious   The tree builder takes its aim on the          The flow gives the builder its own pace, 83.6   tree-only trials on run 48's
+                   registers' clock pins from a clock-path limit  ps, as an explicit aim (specification section   placement (1,323, 1,457 and
+                   where the constraints set one, so the 230 ps   10.1)                                           1,490 cells); the clock check in
+                   limit doubled it to 167.2 ps. Run 48's tree                                                    run 50
+                   had 78 cells fewer than run 46's and its
+                   slowest edge at 218.2 ps at slow, 5% under
+                   the limit where the specification asks for
+                   10%
    ====  ========  =============================================  ==============================================  ================================

@@ -18,15 +18,23 @@ instances are configured through an 8-bit register ring that runs from chip to
 chip, from the east edge of one instance through the pads of both chips and
 the board to the west edge of the next (section 8).
 
-Release 1.4 is the current release. Release 1.5, which was to hold each
-lane's logic inside its own tile by placement regions, was not made,
-because every layout with the regions overflowed at global routing, and
-nothing in it reached a chip. The flow has since changed how it estimates
-the routed wires before detailed routing. The layout that the flow now
-builds (run 46) has release 1.4's RTL, ports, pins and their order,
-outline, core, macro places, supply taps and trunk, and its own placement,
-clock tree and routing. It is signed off but not released, so a chip keeps
-release 1.4's views.
+Release 1.6 is the current release. It is release 1.4's RTL (release
+1.3's), function and interface, laid out again by the current flow. For the
+chip it changes the constraints: both modes' SDC set a clock slew limit of
+230 ps on every clock that they define (section 5.3). The ports, pins and
+their order, the outline, the core, the macro places, the supply taps, the
+trunk, the operand holds and the gate clones are unchanged, and the final
+netlist is proved equal to release 1.3's RTL with ``scan_en`` low. The
+placement, clock tree and routing are new, so every hand-off view is
+rebuilt (section 11), and a chip that integrated release 1.4 replaces every
+view with release 1.6's from one rebuild and keeps its interface. The
+block's setup slack at the slow corner is +0.987 ns (release 1.4:
++0.983 ns), its hold slack at the fast corner +0.061 ns (+0.078 ns), and
+the port budgets of section 6 are unchanged. The step storm draws 39.49 mW
+and scan shift 30.08 and 21.25 mW (release 1.4: 39.69, 29.70 and
+20.98 mW). Release 1.5, which was to hold each lane's logic inside its own
+tile by placement regions, was not made, because every layout with the
+regions overflowed at global routing, and nothing in it reached a chip.
 
 Release 1.4 is release 1.3's RTL, function and interface, laid out again
 with the flow's wire values fitted to sign-off's extraction and a setup
@@ -67,11 +75,12 @@ is rebuilt (section 11), and the power figures have changed (section 3.4).
 Function, ports and registers are given in the Cardigan-PLE specification and
 the Cardigan-PLE interface specification. This document gives what the chip
 team needs to place, supply, clock, time and test the block. Measured figures
-of release 1.4 come from run 44, the whole sign-off run of commit 40d0432 on
-a clean checkout, those of release 1.3 from run 41 (commit 1355771), and
-those of release 1.2 from run 34, the whole sign-off run of commit 3e522f7.
-Where a table gives run 34's figures alone, release 1.4's are in its
-hand-off reports. Release 1.1 (runs 25 and 27) was release 1.0.1 with its
+of release 1.6 come from run 50, the whole sign-off run of commit 01c1d44 on
+a clean checkout, those of release 1.4 from run 44 (commit 40d0432), those
+of release 1.3 from run 41 (commit 1355771), and those of release 1.2 from
+run 34, the whole sign-off run of commit 3e522f7. Where a table gives an
+earlier release's figures alone, release 1.6's are in its hand-off
+reports. Release 1.1 (runs 25 and 27) was release 1.0.1 with its
 macro enables held in shift, made as an engineering change on release
 1.0.1's routed database (run 22, commit 021be6a), which in turn kept the
 routed layout of release 1.0 (run 20, commit 7119ced). Figures of those runs
@@ -86,14 +95,14 @@ the layout that release 1.2 replaces.
    Die                       3,704.4 x 926.1 um (3.43 mm2)             fixed at RTL freeze
    Layers used               Metal1 to TopMetal1                       specification, section 9
    SRAM macros               16                                        specification, section 4
-   Standard cells            46,664, 746,577 um2 without fill          run 44
+   Standard cells            46,604, 746,255 um2 without fill          run 50
    Core clock ``clk``        115 MHz (8.695 ns)                        specification, section 6
    Ring clock ``ring_clk``   25 MHz (40 ns), asynchronous              specification, section 6
    Supply                    VDD and VSS, 1.2 V typical                the kit's corners
-   Power, step storm         39.69 mW, typical (estimate)              run 44
-   Power, scan shift         29.70 mW alternating, 20.98 mW            run 44
+   Power, step storm         39.49 mW, typical (estimate)              run 50
+   Power, scan shift         30.08 mW alternating, 21.25 mW            run 50
                              pseudo-random, typical (estimate)
-   Setup slack, slow corner  +0.983 ns, function mode                  run 44
+   Setup slack, slow corner  +0.987 ns, function mode                  run 50
    ========================  ========================================  ==========================
 
 Release 1.1 had 45,564 standard cells (728,792 um2 without fill) and drew
@@ -104,7 +113,8 @@ and draws 21% less in the step storm. In scan shift it drew 1.09 and
 Release 1.3 adds 102 clone gate cells and 192 hold gates, and in scan shift
 draws 29.60 and 20.83 mW, within both targets (section 12), and 38.79 mW in
 the step storm. Release 1.4 draws 29.70 and 20.98 mW in scan shift and
-39.69 mW in the step storm.
+39.69 mW in the step storm, and release 1.6 30.08 and 21.25 mW and
+39.49 mW.
 
 2. Outline and pins
 ===================
@@ -286,8 +296,9 @@ the storm the read and write energy of every access is added at the
 scheduled rates of the specification (section 9.3). In scan shift every
 clock edge of a macro in the simulation is priced for the state of its
 enables, in place of the views' clock pin figure that the analysis gives.
-The figures of release 1.4 (run 44), release 1.3 (run 41) and release 1.2
-(run 34) are listed below beside those of release 1.1 (run 25). They rest on the kit's typical-only SRAM views and are
+The figures of release 1.6 (run 50), release 1.4 (run 44), release 1.3
+(run 41) and release 1.2 (run 34) are listed below beside those of release
+1.1 (run 25). They rest on the kit's typical-only SRAM views and are
 estimates.
 
 .. table:: Supply figures of the block by workload (estimates)
@@ -296,14 +307,17 @@ estimates.
    Workload              Release  Power (mW)  SRAMs (mW)  Drop, VDD  Drop, VSS  Worst density of
                                                                                 derated
    ====================  =======  ==========  ==========  =========  =========  ==================
+   Step storm (func)     1.6      39.49       16.54       0.315%     0.249%     33.3% (Metal1)
    Step storm (func)     1.4      39.69       16.54       0.255%     0.259%     24.0% (Metal4)
    Step storm (func)     1.3      38.79       16.54       0.242%     0.246%     26.6% (Metal1)
    Step storm (func)     1.2      39.75       16.54       0.320%     0.319%     33.0% (Metal1)
    Step storm (func)     1.1      50.30       16.54       0.363%     0.354%     33.7% (Metal1)
+   Shift, alternating    1.6      30.08       0.01        0.279%     0.262%     33.9% (Metal1)
    Shift, alternating    1.4      29.70       0.01        0.278%     0.264%     40.6% (Metal1)
    Shift, alternating    1.3      29.60       0.01        0.277%     0.263%     32.9% (Metal1)
    Shift, alternating    1.2      31.09       0.01        0.290%     0.276%     30.7% (Metal1)
    Shift, alternating    1.1      32.18       1.90        0.292%     0.276%     31.5% (Metal1)
+   Shift, pseudo-random  1.6      21.25       0.01        0.198%     0.187%     24.1% (Metal1)
    Shift, pseudo-random  1.4      20.98       0.01        0.196%     0.187%     28.8% (Metal1)
    Shift, pseudo-random  1.3      20.83       0.01        0.196%     0.186%     23.5% (Metal1)
    Shift, pseudo-random  1.2      22.23       0.01        0.204%     0.194%     22.6% (Metal1)
@@ -487,6 +501,21 @@ session. Its figures for function mode in run 44 are listed below (ns).
    ring_clk    fast        241  0.441     0.504   0.063
    ==========  ========  =====  ========  ======  =====
 
+Release 1.6's figures, from run 50 in the same way, are listed below (ns).
+
+.. table:: Clock insertion and skew, run 50 (release 1.6), sign-off's extraction
+
+   ==========  ========  =====  ========  ======  =====
+   Clock       Corner    Sinks  Earliest  Latest  Skew
+   ==========  ========  =====  ========  ======  =====
+   clk         slow      5,675  1.905     2.281   0.376
+   clk         typical   5,675  1.236     1.484   0.248
+   clk         fast      5,675  0.849     1.038   0.190
+   ring_clk    slow      241    1.113     1.205   0.092
+   ring_clk    typical   241    0.701     0.781   0.080
+   ring_clk    fast      241    0.472     0.537   0.065
+   ==========  ========  =====  ========  ======  =====
+
 In release 1.1 (run 20) the same check read 1.679 to 2.111 ns on ``clk`` at
 the slow corner (skew 0.432 ns). In run 34 the registers on port paths lie
 within 0.130 ns of the mean arrival of their clock in every mode and corner,
@@ -499,12 +528,54 @@ largest segment current in run 34 is 23.6 uA, 16.8% of the bar (70% of the
 derated limit) on a single Via4 cut, as the project's trunk check reports
 from the routed layout. In run 44 the check reads sign-off's slow extraction
 with the 1.32 V supply, and the largest current is 23.2 uA, 16.6% of the
-bar.
+bar. In run 50 (release 1.6) it is 23.1 uA, 16.5% of the bar.
 
 The port budgets of section 6 count from the mean arrival in this table.
 The timing models of section 11 carry the arrival in their arcs, so a chip
 timed with them needs no separate latency. A chip that balances its own
 clock tree against the block should aim its registers at the mean arrival.
+
+5.3 Clock slew limit
+--------------------
+
+From release 1.6 both modes' constraints set a clock slew limit on every
+clock that they define::
+
+    set_max_transition -clock_path 0.230 [get_clocks clk]
+    set_max_transition -clock_path 0.230 [get_clocks ring_clk]
+
+Shift mode sets it on ``clk`` alone, which drives both domains there. The
+limit is sign-off's 150 ps at the registers' clock pins at the typical
+corner, carried to the slow corner by the tree cells' slow-to-typical slew
+ratio, and it binds at the slow corner (specification, section 10.1). The
+hand-off SDC files carry it. The open timer's slew check applies a
+clock-path limit to ideal clocks only, so a chip that times the block with
+propagated clocks in a timer built on it must check the tree's slews
+against the limit by other means. The block's own clock check does so for
+every tree pin at each mode and corner. Its figures for release 1.6 are
+listed below (ps).
+
+.. table:: Slowest clock tree edge against the 230 ps limit, run 50, sign-off's extraction
+
+   =====  =======  =========  ============  =====  ============================================
+   Mode   Corner   Tree pins  Slowest edge  Room   Pin
+   =====  =======  =========  ============  =====  ============================================
+   func   slow     9,219      169.4         60.6   a buffer below the PD pipeline's clock gate
+   func   typical  9,219      133.4         96.6   the ring node's gate clone, clock input
+   func   fast     9,219      109.1         120.9  the same
+   shift  slow     9,216      169.4         60.6   as in function mode
+   shift  typical  9,216      133.4         96.6   as in function mode
+   shift  fast     9,216      109.1         120.9  as in function mode
+   =====  =======  =========  ============  =====  ============================================
+
+The registers' clock pins read at most 77.7 ps at slow and 50.6 ps at
+typical. The tree builder aims at its own pace, not at the limit, so a
+chip's tree built to the same limit may have slower edges than the block's.
+
+The constraints set no data-path slew limit. The libraries' own
+``max_transition`` bounds the data nets (2,507.4 ps at every standard cell
+input at the slow corner, 595.2 ps at the SRAMs' inputs), and the chip may
+set a tighter one in its own constraints.
 
 6. Port budgets
 ===============
@@ -1021,6 +1092,15 @@ abstract's ``test_mode`` pin now reaches five cells and carries its antenna
 gate area per layer (0.4069 um2 on Metal3 and 1.1297 um2 on Metal4), which
 the read-back compares by the largest entry. The clock trunk report is
 taken from sign-off's slow extraction at 1.32 V.
+
+Release 1.6's views (run 50) are made in the same way from its new layout,
+with the constraints' clock slew limit in every SDC, and every read-back
+passes. With them the block times, as in sign-off, at 0.987 and 0.251 ns
+setup and hold at the slow corner in function mode, 14.900 and 0.354 ns in
+shift mode, 2.869 and 0.061 ns at the fast corner in function mode and
+20.419 and 0.100 ns in shift mode, 0.00 ps from sign-off at all eight
+points. The timing models lie within 5.80 ps of the routed block's port
+timing (``ring_out_data[2]``, clock to output, slow).
 
 The chip must time the block with these views: the SPEF of the corner, the
 SDC of the mode and corner, and extraction as sign-off extracts, with the

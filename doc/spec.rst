@@ -1243,18 +1243,50 @@ Sign-off's electrical check reads the constraints' slew limits, but the
 open timer's slew check, which it runs, applies a clock-path limit only to
 an ideal clock. On run 46's routed layout with propagated clocks and the
 limit at 150 ps, that check lists no pin over, where the project's clock
-check finds 98. The electrical check therefore does not hold the clock
-slew limit, and the project's clock check stands in for it. A timer at the
-chip built on the same engine will not hold it from the hand-off
-constraints either.
+check finds 98. Run 49 tried it again with the sign-off command's version
+1.6d on run 48's layout: with the limit at 150 ps in both modes' copies of
+the constraints, whose effective SDC carries the 150 ps, every slew item of
+the electrical check passed with no pin over, where the clock check finds
+186 of 8,886 tree pins over 150 ps at slow. The electrical check therefore
+does not hold the clock slew limit, and the project's clock check stands in
+for it. A timer at the chip built on the same engine will not hold it from
+the hand-off constraints either.
 
-The tree builder is left as it is where the tree meets the limit at slow
-with a margin of 10% of the limit (23 ps), that is, where its slowest
-edge is at most 207 ps on sign-off's extraction. Run 46's tree, judged
-against the limit before any change, has its slowest edge at 190.6 ps at
-slow (a clone of the ring node's clock gate, at its clock input), 146.4 ps
-at typical and 117.0 ps at fast, in both modes, so the builder keeps its
-settings and no tree trial is needed.
+The tree builder must leave a margin of 10% of the limit (23 ps) at slow,
+that is, a slowest tree edge of at most 207 ps on sign-off's extraction.
+Run 46's tree, judged against the limit before any change, has its slowest
+edge at 190.6 ps at slow (a clone of the ring node's clock gate, at its
+clock input), 146.4 ps at typical and 117.0 ps at fast, in both modes.
+
+The limit in the constraints changes the builder's own aim, though. The
+builder aims the leaves at a slew on the registers' clock pins, which it
+takes from a clock-path limit where the constraints set one, up to twice
+its own pace from the libraries: with the limit it aimed at 167.2 ps where
+run 46's tree was built to 83.6 ps. Run 48, the first layout with the
+limit, had 1,323 tree cells against run 46's 1,401, and its slowest edge at
+218.2 ps at slow (a leaf buffer's input), 11.8 ps or 5% under the limit. The
+flow therefore gives the builder its own pace, 83.6 ps, as an explicit aim,
+so that the constraints' limit no longer sets it. Tree-only trials on run
+48's placement show the cost:
+
+.. table:: Tree-only trials on run 48's placement (tree stage, slow corner, placement estimates)
+
+   ===================================  =====  =================  ========  ===========  ===========
+   Builder's aim                        Tree   Largest slew at a  Skew      Setup (ns)   Clock power
+                                        cells  register (ps)      (ps)                   (mW)
+   ===================================  =====  =================  ========  ===========  ===========
+   167.2 ps, from the limit (run 48)    1,323  135.0              357.3     +1.048       8.26
+   83.6 ps, no limit in the             1,457  96.6               285.6     +0.917       9.06
+   constraints
+   83.6 ps, set by the flow, with the   1,490  79.9               281.8     +0.986       9.52
+   limit
+   ===================================  =====  =================  ========  ===========  ===========
+
+The clock power is the timer's, with every clock net toggling once a cycle
+at 115 MHz, and serves only to compare the trees. With the flow's aim, run
+50's tree has 1,496 buffers and inverters, against release 1.4's 1,407, and
+its slowest edge at 169.4 ps at slow (60.6 ps or 26% of room), 133.4 ps at
+typical and 109.1 ps at fast, in both modes.
 
 Data nets are bounded by the libraries' own ``max_transition`` at the slow
 corner, which the flow's repairs and sign-off's electrical check hold, and
@@ -1262,11 +1294,11 @@ the constraints set no data-path limit. It is 2,507.4 ps at every standard
 cell input, the top of the cells' tables, and 595.2 ps at the SRAMs'
 clock, address, data, mask and enable inputs (1,000 ps at their BIST
 enable and delay inputs).
-In run 46 the slowest data edge at slow is 1,576.4 ps (a NAND2 input
-driven across a long net), and sign-off's least room to a data limit is
-252 ps, at an SRAM data input (342.7 ps against 595.2 ps). A tighter data
-limit would be a choice of the chip, which the hand-off constraints leave
-to it.
+In run 50 the slowest data edge at slow is 1,626.0 ps (a NAND3 input driven
+across a long net), and sign-off's least room to a data limit is 223.3 ps,
+at an SRAM bit-mask input (371.9 ps against 595.2 ps).
+A tighter data limit would be a choice of the chip, which the hand-off
+constraints leave to it.
 
 .. include:: clock_slew_table.rst
 
@@ -1355,8 +1387,9 @@ both, each scaled by 1.12 at slow and 0.88 at fast
 where sign-off's extraction gives less than +0.45 ns of setup or a negative
 hold at any mode and corner. Since the route stage estimates from the
 router's extraction rules (section 11.1), the router's scaled extraction
-reads the slow setup 0.087 ns below sign-off's (run 46), so the ECO stage's
-setup margin is conservative by that much, and its fast hold 20 ps above.
+reads the slow setup 0.087 ns (run 46) and 0.115 ns (run 50) below
+sign-off's, so the ECO stage's setup margin is conservative by that much,
+and its fast hold 17 ps above.
 
 11.3 Changes after release
 --------------------------
@@ -1390,7 +1423,9 @@ releases 1.2 and 1.1.
 Release 1.6 keeps release 1.4's RTL and is laid out again from it by the
 current flow, because its constraints change: the clock slew limit of
 section 10.1 is read by every stage from synthesis on, and it moved the
-placement from its first timing-driven repair. It keeps the ``[frozen]``
+placement from its first timing-driven repair. Its tree builder aims at its
+own pace on the registers' clock pins, since the limit would otherwise set
+that aim (section 10.1). It keeps the ``[frozen]``
 table against release 1.1's start file and the proofs against releases
 1.3, 1.2 and 1.1.
 
