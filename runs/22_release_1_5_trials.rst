@@ -25,6 +25,14 @@ section 11.4) with their containment check (section 3), and every trial
 overflowed at global routing (section 4). Release 1.5 was therefore not
 made, and release 1.4 (commit 40d0432, run 44) stays the current release.
 
+The region option, its trial placement, the lane check and the picture
+script left the flow in the work for release 1.6 (commit d8d6a84). Commit
+ac9fd3b, the last that holds them, rebuilds them: on a checkout of it, ``make
+lane-trial`` places the regions of trial E7 in ``build/ple_lanes`` and runs
+the lane check and its three failing copies, and ``make lane-report`` runs
+the check on the build's final layout. The commands named below are those
+of that commit.
+
 Run 46 is ``make signoff`` on a clean checkout of commit be32307 with
 ``HOME`` set at 8 threads. It builds release 1.4's design with the fixed
 estimate and without regions. The trials were built from the working tree
@@ -372,9 +380,10 @@ release 1.4, so the regions hold what they were meant to hold.
 4.3 Cause
 ---------
 
-The pictures below are drawn by ``scripts/lane_picture.py`` from the tree
-stage's DEF and the first global route's congestion report, of release 1.4
-(run 44) and of trial E7. Column members are blue, block members red,
+The pictures below are drawn by ``scripts/lane_picture.py`` of commit
+ac9fd3b (the script has since left the tree) from the tree stage's DEF
+and the first global route's congestion report, of release 1.4 (run 44)
+and of trial E7. Column members are blue, block members red,
 other lane cells orange and the rest grey, regions are outlined in green and
 macros in light grey, and every gcell edge over capacity is magenta.
 
@@ -515,9 +524,10 @@ their tiles, so run 46 is not a release.
 
 * The lanes are still not held by the floorplan. Release 1.5's targets for
   lane containment, and with them release 1.5, are not met: every region
-  trial overflowed at global routing. The check and the trial layout stay
-  in CI (``make lane-trial``), and ``make lane-report`` runs the check on a
-  build's final layout, where it fails on release 1.4's.
+  trial overflowed at global routing. The check and the trial layout
+  stayed in CI (``make lane-trial``) until commit d8d6a84 retired them, and
+  ``make lane-report`` at commit ac9fd3b runs the check on a build's final
+  layout, where it fails on release 1.4's.
 * The parasitics table of section 11.1 now shows sign-off's extraction of
   run 46. The per-layer values act before global routing only, and the
   clock tree's wires still take the signal fit's capacitance.
