@@ -575,8 +575,8 @@ from run 48's to run 50's tree and its repairs on the same placement.
 Against run 48, the aim costs 167 tree cells, 0.87 mW in the storm's clock
 network and 0.51 and 0.52 mW in the shift windows' (3.05 to 3.56 mW
 alternating), which is the whole rise of the shift power (+0.49 and
-+0.52 mW), in
-line with the tree trial's 1.26 mW on every clock net toggling each cycle.
++0.52 mW), in line with the tree trial's 1.26 mW on every clock net
+toggling each cycle.
 Against release 1.4 the storm falls by 0.20 mW and the alternating shift
 window rises by 0.38 mW, within its target by 0.20 mW. The storm's drop
 rises from 0.259% to 0.315% and its worst current density from 24.0% to
@@ -591,8 +591,8 @@ windows' worst density falls from 40.6% to 33.9%. Every target of release
 =======
 
 * Mutant 96 survives the design's own bench, which the release run counts
-  alone; a test of the ring node's served reads in the design's own bench
-  would catch it, and none was added in this release.
+  alone; the ring bridge's reset bench catches it, and the design's own
+  bench was not given a test for it in this release.
 * Sign-off's electrical check does not judge ``set_max_transition
   -clock_path`` on a propagated tree (run 49, version 1.6d), so the clock
   slew limit is held by the project's clock check alone, and
@@ -604,8 +604,9 @@ windows' worst density falls from 40.6% to 33.9%. Every target of release
   rules) is not shown by these runs.
 * The tree builder's aim is a fixed 83.6 ps, its own pace from the
   libraries of this tool version. A change of the libraries or the tool
-  that changes that pace would need the setting to follow it; the clock
-  check's 10% margin would then show a loosened tree, as it did in run 48.
+  that changes that pace would need the setting to follow it; the tree's
+  room at slow, which the clock check reports, would then show a loosened
+  tree, as it did in run 48.
 * The tree still reads the limit beyond the aim: with the limit and the
   same aim it had 33 cells more than without the limit on the same
   placement (section 3.3), which was not traced further.
