@@ -47,7 +47,7 @@ include tools/flow.mk
 .PHONY: synth floorplan place clones picture ci-flow equivalence check-floorplan ci clean-layout tool-versions FORCE signoff-checks \
 	estimate-compare \
         scan cts route eco final gds signoff check-clock check-clock-cases clock-slew-table check-clock-slew-table check-trunk check-topmetal2 picture-routed \
-        check-scan check-reset check-em check-hold check-die check-bank-reads check-sram-power check-home storm-breakdown \
+        check-scan check-reset check-em check-hold check-exception-cover check-exception-cover-cases check-die check-bank-reads check-sram-power check-home storm-breakdown \
         eco-extractions check-eco-extractions stage-timing parasitics-table setup-attribution
 
 # ============================================================================
@@ -477,6 +477,40 @@ check-trunk: final
 	  --tech-lef $(TECH_LEF) --liberty $(firstword $(SLOW_LIBS)) $(firstword $(FAST_LIBS)) \
 	  --report $(REPORTS)/trunk_check.rpt
 
+# Endpoints that each function mode exception covers on the final layout,
+# against the endpoint class that its written reason describes
+COVER_DEF         ?= $(BUILD)/6_final.def
+COVER_CONSTRAINTS ?= $(SDC_FILE)
+COVER_CLASSES     ?= constraints/exception_endpoints.tsv
+COVER_WORK        ?= $(BUILD)/exception_cover
+COVER_REPORT      ?= $(REPORTS)/exception_cover.rpt
+
+check-exception-cover: export DEF_FILE    = $(abspath $(COVER_DEF))
+check-exception-cover: export COVER_SDC   = $(abspath $(COVER_CONSTRAINTS))
+check-exception-cover: export COVER_TABLE = $(abspath $(COVER_WORK))/cover.tsv
+check-exception-cover: export COVER_LINES = $(abspath $(COVER_WORK))/lines.tsv
+
+check-exception-cover: $(if $(filter $(BUILD)/6_final.def,$(COVER_DEF)),final)
+	rm -rf $(COVER_WORK) && mkdir -p $(COVER_WORK)
+	$(call run_layout,scripts/exception_cover.tcl,$(LOGS)/exception_cover.log)
+	python3 scripts/exception_cover.py --table $(COVER_WORK)/cover.tsv --lines $(COVER_WORK)/lines.tsv \
+	  --classes $(COVER_CLASSES) --mode func --report $(COVER_REPORT)
+
+# The cover check seen to fail on release 1.6's constraints, whose four
+# exceptions between the clocks also covered the scan links
+COVER_FAULT_COMMIT ?= 01c1d44
+
+check-exception-cover-cases: $(if $(filter $(BUILD)/6_final.def,$(COVER_DEF)),final)
+	mkdir -p $(COVER_WORK)_cases
+	git show $(COVER_FAULT_COMMIT):constraints/func.sdc > $(COVER_WORK)_cases/func.sdc
+	if $(MAKE) --no-print-directory check-exception-cover COVER_CONSTRAINTS=$(COVER_WORK)_cases/func.sdc \
+	    COVER_WORK=$(COVER_WORK)_cases/run COVER_REPORT=$(COVER_WORK)_cases/exception_cover.rpt \
+	    > $(COVER_WORK)_cases/run.log 2>&1; then \
+	  echo "check-exception-cover-cases: FAIL, the check passed on the constraints of $(COVER_FAULT_COMMIT)"; exit 1; fi
+	grep -q "FAULT: exception 1 at line [0-9]* covers [1-9][0-9]* endpoints outside \*/D" $(COVER_WORK)_cases/run.log \
+	  || { tail -5 $(COVER_WORK)_cases/run.log; echo "check-exception-cover-cases: FAIL, not failed on the scan links"; exit 1; }
+	echo "check-exception-cover-cases: PASS, the check fails on the constraints of $(COVER_FAULT_COMMIT) at the scan links"
+
 # Worst hold slack by path class at the fast corner, on the sign-off run's
 # extracted parasitics, one mode a run
 HOLD_SIGNOFF ?= build/signoff/ple
@@ -706,6 +740,8 @@ signoff-checks: check-home gds
 	$(MAKE) check-die || status=1; \
 	$(MAKE) check-em || status=1; \
 	$(MAKE) check-hold || status=1; \
+	$(MAKE) check-exception-cover || status=1; \
+	$(MAKE) check-exception-cover-cases || status=1; \
 	$(MAKE) check-enable-timing || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) check-scan || status=1; \

@@ -33,26 +33,6 @@ set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
 # ----------------------------------------------------------------------------
-# Between clk and ring_clk
-# ----------------------------------------------------------------------------
-
-# The clocks are asynchronous. Every path from clk into the ring domain ends on
-# a synchronizer's first stage or on data held until a synchronized toggle
-# qualifies it, so its delay is bounded to one core period.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-
-# Paths from the ring domain into clk are bounded the same way, because they
-# end on the bridge's synchronizers and on its held request data.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-
-# A hold check between asynchronous clocks has no fixed edge to compare, so it
-# is dropped on the synchronized crossings from clk.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-
-# Hold is dropped on the crossings from ring_clk for the same reason.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-
-# ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
 
@@ -115,6 +95,84 @@ set_input_delay  {*}$ring_outside -min 0.0  [get_ports {ring_in_data[*] ring_in_
 # Ring output, east
 set_output_delay {*}$ring_outside -max 16.0 [get_ports {ring_out_data[*] ring_out_frame}]
 set_output_delay {*}$ring_outside -min 0.0  [get_ports {ring_out_data[*] ring_out_frame}]
+
+# ----------------------------------------------------------------------------
+# Between clk and ring_clk
+# ----------------------------------------------------------------------------
+
+# The scan chains mix both domains (specification, section 6), so a scan
+# flop's scan input can be driven from the other clock. Scan flops replace
+# the registers after the floorplan, so the functional crossings are held to
+# the registers' data inputs only once they stand, and the scan links get
+# exceptions of their own.
+set scan_inputs [get_pins -quiet -hierarchical */SCD]
+
+if {[llength $scan_inputs]} {
+
+    # Registers by domain. The registers that clk reaches through the ring
+    # clock mux include the ring domain's whatever test_mode holds, so they
+    # are taken out.
+    set ring_registers [all_registers -clock ring_clk -edge_triggered]
+    set core_registers {}
+    foreach register [all_registers -clock clk -edge_triggered] {
+        if {$register ni $ring_registers} {
+            lappend core_registers $register
+        }
+    }
+    set ring_data [get_pins -of_objects $ring_registers -filter "name == D"]
+    set ring_scan [get_pins -of_objects $ring_registers -filter "name == SCD"]
+    set core_data [get_pins -of_objects $core_registers -filter "name == D"]
+    set core_scan [get_pins -of_objects $core_registers -filter "name == SCD"]
+
+    # The clocks are asynchronous. Every functional path from clk into the
+    # ring domain ends on a synchronizer's first stage or on data held until a
+    # synchronized toggle qualifies it, so its delay is bounded to one core
+    # period.
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to $ring_data
+
+    # Functional paths from the ring domain into clk are bounded the same way,
+    # because they end on the bridge's synchronizers and on its held request
+    # data.
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to $core_data
+
+    # A hold check between asynchronous clocks has no fixed edge to compare,
+    # so it is dropped on the synchronized crossings from clk.
+    set_false_path -hold -from [get_clocks clk] -to $ring_data
+
+    # Hold is dropped on the functional crossings from ring_clk for the same
+    # reason.
+    set_false_path -hold -from [get_clocks ring_clk] -to $core_data
+
+    # In function mode scan_en holds every scan flop on its functional input,
+    # so a scan link from clk into the ring domain carries no data. It keeps
+    # the crossings' bound of one core period, and is timed in shift mode,
+    # where clk drives both domains.
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to $ring_scan
+
+    # Scan links from the ring domain into clk are bounded the same way.
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to $core_scan
+
+    # The scan links from clk have no hold check in function mode.
+    set_false_path -hold -from [get_clocks clk] -to $ring_scan
+
+    # The scan links from ring_clk have no hold check in function mode.
+    set_false_path -hold -from [get_clocks ring_clk] -to $core_scan
+
+} else {
+
+    # Before the scan flops, as in synthesis, every path between the clocks
+    # is a functional crossing, bounded to one core period as above.
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+
+    # Functional crossings from ring_clk, bounded as above before the scan flops
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+
+    # No hold check on the crossings from clk, as above
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+    # No hold check on the crossings from ring_clk, as above
+    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+}
 
 # ----------------------------------------------------------------------------
 # Resets
