@@ -48,7 +48,7 @@ include tools/flow.mk
 	estimate-compare \
         scan cts route eco final gds signoff check-clock check-clock-cases clock-slew-table check-clock-slew-table check-trunk check-topmetal2 picture-routed \
         check-scan check-reset check-em check-hold check-exception-cover check-exception-cover-cases check-die check-bank-reads check-sram-power check-home storm-breakdown \
-        eco-extractions check-eco-extractions stage-timing parasitics-table setup-attribution
+        eco-extractions check-eco-extractions stage-timing parasitics-table setup-attribution placer-trace placer-trace-one
 
 # ============================================================================
 # Content stamps
@@ -256,6 +256,37 @@ parasitics-table:
 	  --fast-spef $(PARASITICS_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
 	  --router-spef $(PARASITICS_ROUTER_SPEF) --platform-rc $(PLATFORM_DIR)/setRC.tcl \
 	  --tech-lef $(TECH_LEF) --table $(PARASITICS_TABLE) --layout-name "$(PARASITICS_LAYOUT)"
+
+# The placer's first repair with and without the constraints' clock slew
+# limit, on the floorplan: a repair outside the placer, plain and with
+# margins, and a timing-driven placement with no repair kept, each compared
+# between the two sets
+TRACE_FLOORPLAN ?= $(BUILD)/2_floorplan.odb
+TRACE_WORK      ?= $(BUILD)/placer_trace
+
+placer-trace:
+	rm -rf $(TRACE_WORK) && mkdir -p $(TRACE_WORK)
+	cp $(SDC_FILE) $(TRACE_WORK)/with_limit.sdc
+	grep -v "set_max_transition -clock_path" $(SDC_FILE) > $(TRACE_WORK)/without_limit.sdc
+	for step in repair placer; do \
+	  for set in with_limit without_limit; do \
+	    $(MAKE) --no-print-directory placer-trace-one TRACE_STEP=$$step \
+	      TRACE_SDC=$(TRACE_WORK)/$$set.sdc TRACE_OUT=$(TRACE_WORK)/$$step.$$set || exit 1; \
+	  done; \
+	done
+	for file in repair.%.before.rpt repair.%.after.rpt repair.%.timing.rpt repair.%.plain.tsv repair.%.margins.tsv placer.%.places.tsv; do \
+	  if cmp -s $(TRACE_WORK)/$$(echo $$file | sed s/%/with_limit/) $(TRACE_WORK)/$$(echo $$file | sed s/%/without_limit/); \
+	  then echo "placer-trace: $$file equal with and without the limit"; \
+	  else echo "placer-trace: $$file differs with and without the limit"; fi; \
+	done
+
+placer-trace-one: export TRACE_DB   = $(abspath $(TRACE_FLOORPLAN))
+placer-trace-one: export TRACE_SDC  := $(abspath $(TRACE_SDC))
+placer-trace-one: export TRACE_STEP := $(TRACE_STEP)
+placer-trace-one: export TRACE_OUT  := $(abspath $(TRACE_OUT))
+
+placer-trace-one:
+	$(call run_layout,scripts/clock_limit_repair_trace.tcl,$(TRACE_OUT).log)
 
 # The 20 worst setup paths of a sign-off run at the slow corner in function
 # mode, stage by stage, with each operand stage and its hold, timed on the
