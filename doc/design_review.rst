@@ -408,3 +408,23 @@ Run 48, the first layout with the limit, showed one more fault.
                    the limit where the specification asks for
                    10%
    ====  ========  =============================================  ==============================================  ================================
+
+The exception cover traced for release 1.6.1 showed one more fault, and the
+test for mutant 96 met a limit of sign-off's design check.
+
+.. table:: Release 1.6.1 findings
+
+   ====  ========  =============================================  ==============================================  ================================
+   Id    Severity  Failing case                                   Fix                                             Covered by
+   ====  ========  =============================================  ==============================================  ================================
+   R52   serious   The four exceptions between the clocks were    The functional exceptions name the capturing    make check-exception-cover and
+                   given from clock to clock, so they also        domain's data inputs, and the scan links have   make check-exception-cover-cases
+                   covered the scan links between the domains,    exceptions with a reason of their own and the   in make signoff (fails on
+                   which their reasons do not describe: 52 scan   same bound (specification section 11.5)         release 1.6's constraints); runs
+                   inputs each on run 50's layout and 43 on run                                                   54 and 56
+                   46's, which is why the excepted endpoints
+                   rose from 532 to 568
+   R53   minor     Mutant 96 survived the design's own            The test runs as the last phase of ring_reset,  sign-off's mutants check in runs
+                   testbench, and sign-off's design check allows  with every earlier check unchanged              55 and 57
+                   twelve runs, which release 1.6 already has
+   ====  ========  =============================================  ==============================================  ================================

@@ -18,7 +18,17 @@ instances are configured through an 8-bit register ring that runs from chip to
 chip, from the east edge of one instance through the pads of both chips and
 the board to the west edge of the next (section 8).
 
-Release 1.6 is the current release. It is release 1.4's RTL (release
+Release 1.6.1 is the current release. It is release 1.6's RTL, function,
+interface and layout: every hand-off view but the function mode SDC files
+equals release 1.6's. For the chip it changes the function mode
+constraints. The exceptions between ``clk`` and ``ring_clk`` now name the
+endpoints that their reasons describe, the data inputs of the capturing
+domain's registers, and the scan links between the domains have exceptions
+of their own, with the same bound (section 5.4). No path's bound changes,
+so a chip that integrated release 1.6 replaces only its function mode SDC
+files.
+
+Release 1.6 is release 1.4's RTL (release
 1.3's), function and interface, laid out again by the current flow. For the
 chip it changes the constraints: both modes' SDC set a clock slew limit of
 230 ps on every clock that they define (section 5.3). The ports, pins and
@@ -438,9 +448,10 @@ the chip's drivers must be at least that strong.
                setup uncertainty 1.0 ns, hold 0.05 ns       takes clk
    ==========  ===========================================  ===========================
 
-The two clocks need no phase relation. Every path between them ends on a
-two-stage synchronizer or on data that a synchronized toggle qualifies, and
-is bounded to one core period inside the block.
+The two clocks need no phase relation. Every functional path between them
+ends on a two-stage synchronizer or on data that a synchronized toggle
+qualifies, and is bounded to one core period inside the block. The scan
+links between the domains are bounded the same way (section 5.4).
 
 5.2 Insertion delay at the ports
 --------------------------------
@@ -576,6 +587,45 @@ The constraints set no data-path slew limit. The libraries' own
 ``max_transition`` bounds the data nets (2,507.4 ps at every standard cell
 input at the slow corner, 595.2 ps at the SRAMs' inputs), and the chip may
 set a tighter one in its own constraints.
+
+5.4 Timing exceptions
+---------------------
+
+The function mode constraints hold ten exceptions on paths, listed below
+with the endpoints that each covers on the final layout of run 56. Shift
+mode holds none, since ``clk`` alone drives every register there. Both modes
+set ``test_mode`` and ``scan_en`` by case analysis (0 in function mode, 1
+in shift).
+
+.. table:: Function mode exceptions, run 56
+
+   =============================================  ============================================  =========
+   Exception                                      Paths                                         Endpoints
+   =============================================  ============================================  =========
+   ``set_max_delay 8.695 -ignore_clock_latency``  ``clk`` to the ``D`` inputs of the ring       85
+                                                  domain's registers
+   the same                                       ``ring_clk`` to the ``D`` inputs of the core  85
+                                                  domain's registers
+   ``set_false_path -hold``                       the same two sets                             85 and 85
+   ``set_max_delay 8.695 -ignore_clock_latency``  ``clk`` to the ``SCD`` inputs of the ring     52
+                                                  domain's registers (scan links)
+   the same                                       ``ring_clk`` to the ``SCD`` inputs of the     52
+                                                  core domain's registers (scan links)
+   ``set_false_path -hold``                       the same two sets                             52 and 52
+   ``set_max_delay 8.695 -ignore_clock_latency``  ``rst_n`` and ``ring_rst_n`` to the reset     10
+                                                  synchronizers' clear pins
+   ``set_false_path -hold``                       the same                                      10
+   =============================================  ============================================  =========
+
+The hand-off SDC files give each exception's endpoints as a list of pins,
+resolved on the final netlist, so the function mode files grew from about
+105 kB to 1.8 MB. A chip that times the block flat with its
+own constraints must except the same paths. The functional crossings (85
+each way) follow from the RTL and stay the same from layout to layout. The
+scan links follow the chains' order, which is stitched by location after
+placement, so their number changes with the layout: 43 each way in run 46,
+52 in runs 50 and 56. In release 1.6 the first four exceptions were given
+from clock to clock and covered both kinds, 137 endpoints each.
 
 6. Port budgets
 ===============

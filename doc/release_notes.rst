@@ -198,3 +198,25 @@ check and showed the loosened tree. The record, with the removal, the limit's
 derivation, the tree trials, the clock check's worst pins, the estimate's
 miss in run 48 and the comparison with release 1.4 and run 46, is
 ``runs/23_release_1_6.rst``.
+
+Release 1.6.1
+=============
+
+Release 1.6.1 is commit 35671a1. It keeps release 1.6's RTL, flow and
+layout, and its final DEF equals run 50's byte for byte. The testbench's
+``ring_reset`` run ends with a new phase, a ring reset while a state memory
+read is held behind the commit and a register write in the first ring cycle
+after it, which catches mutant 96 in the testbench that a release counts;
+it is a phase and not a run of its own because sign-off's design check
+allows twelve runs. The endpoints of every exception were listed on run 46's
+and run 50's layouts, and the 36 that run 50 added were scan links between
+the clock domains, which the four clock-to-clock exceptions covered without
+their reasons describing them. Those exceptions now name the data inputs,
+the scan links have exceptions of their own with the same bound (commit
+71cbeca), and ``make check-exception-cover`` holds every exception's cover
+to its reason. The placer's changed first repair was traced to the repair
+that the placer keeps. ``make signoff`` on a clean checkout of commit
+35671a1 (run 56) ended SIGNOFF PASS with every project check passing, and
+the run with the release bars (run 57) passed with the control mutants at
+90.0%. The pending list keeps the ``tool:`` row of the electrical check.
+The record is ``runs/24_release_1_6_1.rst``.

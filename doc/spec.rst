@@ -1429,6 +1429,12 @@ that aim (section 10.1). It keeps the ``[frozen]``
 table against release 1.1's start file and the proofs against releases
 1.3, 1.2 and 1.1.
 
+Release 1.6.1 keeps release 1.6's RTL, flow and layout. Its function mode
+constraints hold the exceptions between the clocks to the data inputs and
+give the scan links exceptions of their own (section 11.5). Every path keeps
+the bound that it had, and the layout that the flow builds from them equals
+release 1.6's byte for byte, from the synthesized netlist to the final DEF.
+
 The flow's ECO stage (``flow/eco.tcl``) runs on every routed database. It
 makes the last setup, hold, slew and capacitance repairs on the extracted
 wires, reroutes only the nets that it touched, and reports every added,
@@ -1473,6 +1479,146 @@ release 1.5's trials gives every trial's figures and pictures. A checkout
 of that commit rebuilds the trial placement with
 ``make lane-trial`` and runs the check on a final layout with
 ``make lane-report``.
+
+11.5 Timing exceptions
+----------------------
+
+The constraints hold the exceptions listed below, each with its written
+reason above it. The two clocks of function mode are asynchronous, and every
+functional path between them ends on a synchronizer's first stage or on data
+that a synchronized toggle qualifies (section 5). Each such path is bounded
+to one core period (8.695 ns) from the launching register's clock pin, and
+has no hold check. The scan chains mix both domains (section 6), so in
+function mode a scan flop's scan input can also be driven from the other
+clock. With ``scan_en`` held at 0 such a scan link carries no data, and it
+is bounded the same way by exceptions of its own. The scan links are timed
+as ordinary paths of ``clk`` in scan shift mode. The reset inputs reach only
+the clear pins of the reset synchronizers.
+
+The crossing exceptions name the data inputs (``D``) or the scan inputs
+(``SCD``) of the capturing domain's registers, so that the scan links, whose
+number follows the chains' order and so the placement, are counted apart
+from the functional crossings, whose number follows the RTL. Synthesis reads
+the constraints before the scan flops exist, when every path between the
+clocks is functional, and takes the same four functional exceptions from
+clock to clock. The endpoint counts are those of the final layout of run 56
+(``make check-exception-cover``), which also fails where an exception covers
+an endpoint outside the class of pins that its reason describes.
+
+.. table:: Timing exceptions and their cover, run 56
+
+   ===  =====  ==============================================  ==================================  =========
+   No.  Mode   Exception                                       Written reason                      Endpoints
+   ===  =====  ==============================================  ==================================  =========
+   1    func   ``set_max_delay 8.695 -ignore_clock_latency``   functional crossing, ends on a      85
+               from ``clk`` to the ring domain's ``D`` inputs  synchronizer or on qualified data
+   2    func   the same from ``ring_clk`` to the core          the same, into the bridge's         85
+               domain's ``D`` inputs                           synchronizers and held request
+   3    func   ``set_false_path -hold`` as 1                   no fixed edge between the clocks    85
+                                                               for a hold check
+   4    func   ``set_false_path -hold`` as 2                   the same                            85
+   5    func   ``set_max_delay 8.695 -ignore_clock_latency``   scan link, carries no data with     52
+               from ``clk`` to the ring domain's ``SCD``       ``scan_en`` at 0, timed in shift
+               inputs
+   6    func   the same from ``ring_clk`` to the core          the same                            52
+               domain's ``SCD`` inputs
+   7    func   ``set_false_path -hold`` as 5                   no hold check on a scan link        52
+   8    func   ``set_false_path -hold`` as 6                   the same                            52
+   9    func   ``set_max_delay 8.695 -ignore_clock_latency``   asynchronous assertion, reaches     10
+               from ``rst_n`` and ``ring_rst_n``               only the synchronizers' clears
+   10   func   ``set_false_path -hold`` from the same ports    release resolved by the second      10
+                                                               synchronizer stage
+   11   func   ``set_case_analysis 0`` on ``test_mode``        test mode off, the ring clock mux   -
+                                                               passes ``ring_clk``
+   12   func   ``set_case_analysis 0`` on ``scan_en``          scan shift off, scan flops take     -
+                                                               functional data
+   13   shift  ``set_case_analysis 1`` on ``test_mode``        the ring domain shifts on ``clk``,  -
+                                                               resets held inactive
+   14   shift  ``set_case_analysis 1`` on ``scan_en``          every scan flop takes its scan      -
+                                                               input, every gate held open
+   ===  =====  ==============================================  ==================================  =========
+
+The exceptions cover 568 endpoints in all, counted once for each exception.
+Release 1.6 gave exceptions 1 to 4 from clock to clock, so each of them
+also covered the scan links of its direction: 128 endpoints each on run 46's
+layout and 137 on run 50's, of which 85 were data inputs in both. Run 50's
+placement changed the chains' order, and with it the number of scan links
+between the domains from 43 to 52 each way (run record of release 1.6.1).
+
+11.6 Make targets
+-----------------
+
+The flow is run through the Makefile. Its main targets are listed below.
+
+.. table:: Main make targets
+
+   ===============================  ===============================================================
+   Target                           Result
+   ===============================  ===============================================================
+   ``synth``                        ``build/ple/1_synth.v`` and the cell count
+   ``place``                        ``build/ple/3_place.odb``, ``.def`` and ``.v``
+   ``clones``                       the clock gates split by region of their registers, with
+                                    ``reports/3_gate_clones.rpt``
+   ``eco``                          the last repairs on the routed database, with
+                                    ``reports/5_eco_changes.rpt``
+   ``gds``                          the routed, filled and merged ``build/ple/6_final.gds``
+   ``signoff``                      every stage rebuilt where its inputs changed, the sign-off
+                                    command with ``--record``, every project check and the
+                                    hand-off views
+   ``handoff``                      the hand-off views and their read-back checks, the trial
+                                    top on the abstract, the drop, current density and trunk
+                                    reports, in ``build/ple/handoff``
+   ``check-gates``                  every clock gate's group held while it is closed, over every
+                                    testbench run and reset case
+   ``check-scan``                   the scan chains flushed on the final netlist, with every macro
+                                    input, every held multiplier operand and every gate and clone
+                                    watched in shift
+   ``check-shift-power``            scan shift power, drop and current density in two windows
+   ``shift-breakdown``              the shift power of the clock network by gate and of the
+                                    combinational cells by register group, unit and lane stage
+   ``equivalence-final``            the final netlist proved equal to the placed one, register by
+                                    register
+   ``equivalence-release11``        the placed netlist, and through ``equivalence-final`` the final
+                                    one, proved equal to release 1.1's RTL
+   ``equivalence-release12``        the same against release 1.2's RTL
+   ``equivalence-release13``        the same against release 1.3's RTL
+   ``eco-extractions``              the ECO stage's result timed at each mode and corner on the
+                                    router's extraction and on sign-off's
+   ``parasitics-table``             the flow's wire and via values against a fit of a sign-off
+                                    run's extraction
+   ``setup-attribution``            a sign-off run's 20 worst setup paths taken apart by stage,
+                                    and the placed area by unit and cell class
+   ``stage-timing``                 any saved stage timed on this flow's estimates
+   ``estimate-compare``             the estimate after repair on global routes against the routed
+                                    extraction of the same layout, the 20 worst endpoints of each
+   ``check-clock``                  clock insertion, skew and the slew of every tree pin against
+                                    the constraints' limit, at each mode and corner on sign-off's
+                                    extraction
+   ``check-clock-cases``            the clock check seen to fail with the limit below the tree's
+                                    slowest edge and with one clock's limit left out
+   ``clock-slew-table``             the tables that derive the clock slew limit from the libraries
+   ``check-exception-cover``        the endpoints of every function mode exception against the
+                                    class of pins that its reason describes
+   ``check-exception-cover-cases``  the cover check seen to fail on release 1.6's constraints
+   ``placer-trace``                 the placer's first repair and a timing-driven placement with
+                                    and without the clock slew limit, compared
+   ``handoff-compare``              sign-off's worst setup and hold paths followed through the
+                                    hand-off views point by point
+   ``check-mutant-proofs``          the proofs that four surviving mutants change no port
+   ``gate-table``                   each group's storm saving from release 1.1's storm run
+   ``shift-budget``                 the added gates' shift cost against the held nets
+   ``fill-timing``                  setup and hold with the GDS fill as grounded wires
+   ``check-sram-power``             the storm's SRAM accesses against the configured macro power
+   ``storm-breakdown``              the sign-off run's storm power by group, unit and instance
+   ``check-floorplan``              the placed layout against the floorplan and scan targets
+   ``equivalence``                  the placed netlist proved equal to the RTL, and the netlist
+                                    with the clones equal to the placed one
+   ``ci``                           every landing check
+   ===============================  ===============================================================
+
+``gate-table`` and ``shift-budget`` read release 1.1's build and sign-off
+run, which a checkout of commit a1500cc rebuilds, through the variables that
+their Makefile section names.
 
 12. Risks
 =========
