@@ -6,7 +6,7 @@ ple,cell_area_um2,746255
 ple,core_area_um2,3.40154e+06
 ple,die_area_um2,3.43064e+06
 ple,excepted_endpoints,568
-ple,exceptions,10
+ple,exceptions,14
 ple,hold_slack_ns,0.061066
 ple,max_delays_ns,8.695
 ple,period_ns,8.695
