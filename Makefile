@@ -1217,14 +1217,16 @@ handoff: handoff-trial-top
 
 CI_CHECKS    ?= lock,design,bench,coverage,mutants
 
+# The early sign-off run judges the constraints on the stitched placement,
+# because the scan link exceptions match paths only once the chains stand.
 ci:
 	python3 model/ple_model.py --self-test
 	python3 model/ple_model.py --check tests/cases/*/
 	$(SIGNOFF) run signoff/ple.toml --only $(CI_CHECKS) --out build/signoff/ci
 	$(MAKE) check-bank-reads check-gates
 	$(MAKE) check-clock-slew-table
-	$(MAKE) ci-flow check-floorplan equivalence
-	$(SIGNOFF) run signoff/ple.toml --early $(BUILD)/3_place.def --out build/signoff/ci-early
+	$(MAKE) ci-flow check-floorplan equivalence scan
+	$(SIGNOFF) run signoff/ple.toml --early $(BUILD)/3_scan.def --out build/signoff/ci-early
 
 # ----------------------------------------------------------------------------
 # Proofs that surviving mutants cannot change the ports
