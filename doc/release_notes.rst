@@ -219,4 +219,6 @@ that the placer keeps. ``make signoff`` on a clean checkout of commit
 35671a1 (run 56) ended SIGNOFF PASS with every project check passing, and
 the run with the release bars (run 57) passed with the control mutants at
 90.0%. The pending list keeps the ``tool:`` row of the electrical check.
-The record is ``runs/24_release_1_6_1.rst``.
+The landing check's early sign-off run moved after the release commit from
+the placed layout to the stitched one, where the scan link exceptions match
+paths; the Makefile is no input of the layout. The record is ``runs/24_release_1_6_1.rst``.

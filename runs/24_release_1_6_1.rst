@@ -362,6 +362,16 @@ The clock gate check counts 13 runs, the twelve of the testbench and the
 ring bridge's reset bench, and checks more closed edges than before
 because ``ring_reset`` runs longer.
 
+The landing check on a clean clone of the documents' commit then failed in
+its early sign-off run, which judged the constraints on the placed layout
+before scan stitching: the four scan link exceptions match no path there,
+and sign-off's exceptions check fails an exception that matches no path in
+any mode. CI's early run now judges the stitched placement, where every
+exception matches paths (commit 089fd7b). The Makefile is no
+input of the layout's stages, so ``make signoff`` builds the same layout at
+that commit as at 35671a1. An early run on run 56's ``3_scan.def`` passed
+the constrained, exceptions and sdc checks.
+
 Both runs noted that nothing fails under the pending row
 ``ple:electrical:clock_slew``, as in runs 50 and 51. Run 49's finding still
 stands for signoff 1.6d, the version that ran, so the row stays: with the
@@ -382,6 +392,8 @@ over it, where the clock check does.
 * The scan links' count under exceptions 5 to 8 changes with each layout, so
   the record of excepted endpoints can move without a change of the
   constraints. The functional counts stay.
+* Commit 35671a1 alone fails the landing check's early run (section 5); the
+  commit that lands moves that run to the stitched placement.
 * The open timer warns that it finds no common period of the two clocks
   since the exceptions became pin lists. The warning changes no path.
 * The estimate's scatter (release 1.6's record, section 5), the tree's cells
