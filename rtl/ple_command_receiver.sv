@@ -272,8 +272,9 @@ module ple_command_receiver
         fill_buffer <= chosen_buffer;
         last_filled <= chosen_buffer;
       end
-      if (frame_good & ~(current_buffer ? full[0] : full[1])) begin
-        full_first <= current_buffer;
+      // The other buffer, when full, holds the older frame
+      if (frame_good) begin
+        full_first <= (current_buffer ? full[0] : full[1]) ? ~current_buffer : current_buffer;
       end
     end
   end
