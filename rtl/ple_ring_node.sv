@@ -290,7 +290,7 @@ module ple_ring_node
               node_number <= ring_in_data;
               addressed   <= 1'b1;
             end else begin
-              addressed <= (ring_in_data == node_number) || (is_write && ring_in_data == NODE_ALL);
+              addressed <= (ring_in_data == NODE_ALL) ? is_write : (ring_in_data == node_number);
             end
           end
           BYTE_SPACE: begin
