@@ -97,13 +97,18 @@ module ple_sequencer
 
   logic [11:0] tick_count;
   logic [11:0] since_tick;
+  logic        count_zero;
   logic        tick_now;
+  logic        start_now;
   logic        align_load;
+  logic [12:0] align_sum;
   logic [11:0] align_value;
 
-  assign tick_now = core_ready
-                  & (tick_count == 12'd0)
-                  & (since_tick == 12'(TICK_CYCLES));
+  // Every count 0 after the clear's first cycle, with or without a tick
+  assign count_zero = core_ready
+                    & (tick_count == 12'd0)
+                    & (since_tick != 12'd0);
+  assign tick_now   = count_zero & (since_tick == 12'(TICK_CYCLES));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -123,7 +128,10 @@ module ple_sequencer
         tick_count <= tick_count + 12'd1;
       end
 
-      if (tick_now) begin
+      // A product that starts at a count 0 without a tick restarts the count
+      // too, so that it ends before the PT-th tick after its start even when
+      // another alignment follows.
+      if (tick_now | start_now) begin
         since_tick <= 12'd1;
       end else if (core_ready & (since_tick != 12'(TICK_CYCLES))) begin
         since_tick <= since_tick + 12'd1;
@@ -136,6 +144,8 @@ module ple_sequencer
   // ==========================================================================
 
   logic       index_restart;
+  logic       align_late;
+  logic [1:0] restart_phase;
   logic [1:0] tick_phase;
   logic [1:0] phase_now;
   logic       waiting;
@@ -146,11 +156,23 @@ module ple_sequencer
   logic       finished_buffer;
   logic [1:0] ticks_running;
   logic       product_overrun;
-  logic       start_now;
   logic       apply_now;
 
-  assign phase_now = (index_restart | (tick_phase == 2'(PT - 1))) ? 2'd0 : tick_phase + 2'd1;
-  assign start_now = tick_now & ~product_running & waiting & (phase_now == 2'd0);
+  // The index counts count 0s, so nodes that differ only in whether a count 0
+  // ticks keep the same eligible counts. A node that loaded its count after
+  // the common count 0 starts at index 1.
+  assign restart_phase = (align_late & (PT > 1)) ? 2'd1 : 2'd0;
+  assign phase_now     = index_restart ? restart_phase
+                       : (tick_phase == 2'(PT - 1)) ? 2'd0
+                       : tick_phase + 2'd1;
+
+  // A count 0 without a tick has no commit, so results still to apply hold
+  // off the next product there.
+  assign start_now = count_zero
+                   & ~product_running
+                   & (tick_now | ~product_finished)
+                   & waiting
+                   & (phase_now == 2'd0);
   assign apply_now = tick_now & product_finished;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -180,6 +202,7 @@ module ple_sequencer
   always_ff @(posedge schedule_clk or negedge rst_n) begin
     if (!rst_n) begin
       index_restart    <= 1'b1;
+      align_late       <= 1'b0;
       tick_phase       <= '0;
       product_running  <= 1'b0;
       product_finished <= 1'b0;
@@ -191,11 +214,12 @@ module ple_sequencer
     end else begin
       if (align_load) begin
         index_restart <= 1'b1;
-      end else if (tick_now) begin
+        align_late    <= (align_sum > 13'(TICK_CYCLES));
+      end else if (count_zero) begin
         index_restart <= 1'b0;
       end
 
-      if (tick_now) begin
+      if (count_zero) begin
         tick_phase <= phase_now;
       end
 
@@ -227,12 +251,10 @@ module ple_sequencer
   logic [11:0] hop_reduced;
   logic [11:0] align_written;
   logic [11:0] align_reduced;
-  logic        align_pending;
   logic [3:0]  status;
   logic [3:0]  status_events;
   logic [15:0] frame_count;
   logic [63:0] register_read_data;
-  logic [12:0] align_sum;
 
   typedef enum logic [2:0] {
     TARGET_REFUSE,
@@ -442,12 +464,10 @@ module ple_sequencer
   // Alignment pulses and status
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      align_pending <= 1'b0;
       align_load    <= 1'b0;
       status        <= '0;
     end else begin
-      align_load    <= align_pending;
-      align_pending <= register_write & (register_number == REG_ALIGN);
+      align_load    <= register_write & (register_number == REG_ALIGN);
       if (register_write & (register_number == REG_STATUS)) begin
         status <= (status & ~register_wdata[3:0]) | status_events;
       end else begin
@@ -525,7 +545,7 @@ module ple_sequencer
 
   // Clear, product schedule and frame count
   assign schedule_enable = clear_active
-                         | tick_now
+                         | count_zero
                          | align_load
                          | product_done
                          | commit_done
