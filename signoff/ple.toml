@@ -117,19 +117,19 @@ plusargs = ["+test=bridge_reset"]
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["func"]
-reason = "both resets assert asynchronously and are released by a two-stage reset synchronizer in every domain that they clear"
+reason = "each reset asserts asynchronously in its own domain only and is released there by a two-stage reset synchronizer; the other domain sees it only as a level through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring_node.req_toggle", "u_ring_bridge.ack_level", "u_ring_bridge.settle[2]", "u_sequencer.core_ready"]
-reason = "request and acknowledge toggles and the settled and ready levels each pass a two-stage synchronizer"
+from   = ["u_ring_node.req_toggle", "u_ring_bridge.u_ring_half_reset.stage2", "u_ring_bridge.ack_level", "u_ring_bridge.settle[2]", "u_sequencer.core_ready"]
+reason = "request and acknowledge toggles, the ring half's reset and the settled and ready levels each pass a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_node.req_write", "u_ring_node.req_space", "u_ring_node.req_addr", "u_ring_node.word"]
-reason = "the ring node holds the request fields from its toggle to the acknowledge, and the core loads them only on a request edge out of its synchronizer"
+reason = "the ring node holds the request fields from its toggle to the acknowledge, the core loads them only on a request edge out of its synchronizer, and it runs the access only if they are unchanged one cycle later"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_bridge.rdata_hold", "u_ring_bridge.refused_hold"]
-reason = "the core half holds read data and refusal from before its acknowledge toggle, and the ring node takes them only on the synchronized acknowledge"
+reason = "the core half holds read data and refusal from before its acknowledge toggle; the ring node takes the data only on the synchronized acknowledge, and the refusal through a ring register that loads only while the synchronized acknowledge differs from the request"
