@@ -47,7 +47,7 @@ include tools/flow.mk
 .PHONY: synth floorplan place clones picture ci-flow equivalence check-floorplan ci clean-layout tool-versions FORCE signoff-checks \
 	estimate-compare \
         scan cts route eco final gds signoff check-clock check-clock-cases clock-slew-table check-clock-slew-table check-trunk check-topmetal2 picture-routed \
-        check-scan check-reset check-em check-hold check-exception-cover check-exception-cover-cases check-die check-bank-reads check-sram-power check-home storm-breakdown \
+        check-scan check-reset check-bridge-crossing check-em check-hold check-exception-cover check-exception-cover-cases check-die check-bank-reads check-sram-power check-home storm-breakdown \
         eco-extractions check-eco-extractions stage-timing parasitics-table setup-attribution placer-trace placer-trace-one
 
 # ============================================================================
@@ -615,6 +615,25 @@ check-reset:
 	cat $(RESET_REPORT)
 	grep -q '^reset: PASS' $(RESET_REPORT)
 
+BRIDGE_CROSSING_WORK   ?= $(BUILD)/bridge_crossing
+BRIDGE_CROSSING_REPORT ?= $(REPORTS)/bridge_crossing.rpt
+BRIDGE_CROSSING_RTL     = $(filter %/ple_pkg.sv %/ple_sync.sv %/ple_reset_sync.sv %/ple_clock_gate.sv \
+                            %/ple_clock_mux.sv %/ple_ring_node.sv %/ple_ring_bridge.sv,$(RTL_FILES))
+
+# Ring node and bridge through hundreds of core, ring and joint resets at
+# random points of a transfer. A net that one domain samples from the bridge
+# must change only at that domain's clock edge or in its own reset, and every
+# access must run once at most, as requested, and end as the interface
+# specification, section 3, gives. The bench writes FAIL rather than an error,
+# so that the report keeps the counts of a failing run.
+check-bridge-crossing:
+	@mkdir -p $(BRIDGE_CROSSING_WORK) $(dir $(BRIDGE_CROSSING_REPORT))
+	$(call run_rtl_simulation,ple_bridge_crossing_tb,$(BRIDGE_CROSSING_RTL) tb/ple_tb_pkg.sv \
+	  tests/ple_bridge_crossing_tb.sv $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v,$(BRIDGE_CROSSING_WORK)/crossing.log)
+	sed -n '/^net  /,$$p' $(BRIDGE_CROSSING_WORK)/crossing.log > $(BRIDGE_CROSSING_REPORT)
+	cat $(BRIDGE_CROSSING_REPORT)
+	tail -1 $(BRIDGE_CROSSING_REPORT) | grep -q '^bridge_crossing: PASS'
+
 # ----------------------------------------------------------------------------
 # Registers held behind closed clock gates
 # ----------------------------------------------------------------------------
@@ -777,6 +796,7 @@ signoff-checks: check-home gds
 	$(MAKE) handoff || status=1; \
 	$(MAKE) check-scan || status=1; \
 	$(MAKE) check-reset || status=1; \
+	$(MAKE) check-bridge-crossing || status=1; \
 	$(MAKE) check-gates || status=1; \
 	$(MAKE) equivalence-final || status=1; \
 	$(MAKE) equivalence-release11 || status=1; \

@@ -1570,6 +1570,10 @@ The flow is run through the Makefile. Its main targets are listed below.
                                     reports, in ``build/ple/handoff``
    ``check-gates``                  every clock gate's group held while it is closed, over every
                                     testbench run and reset case
+   ``check-bridge-crossing``        the ring node and bridge through core, ring and joint resets
+                                    in mid-traffic, every net that one clock domain takes from
+                                    the bridge changing only at that domain's edge or in its own
+                                    reset, and every access run once at most, as requested
    ``check-scan``                   the scan chains flushed on the final netlist, with every macro
                                     input, every held multiplier operand and every gate and clone
                                     watched in shift
