@@ -808,6 +808,7 @@ signoff-checks: check-home gds
 	$(MAKE) check-sram-power || status=1; \
 	$(MAKE) storm-breakdown || status=1; \
 	$(MAKE) fill-timing || status=1; \
+	$(MAKE) check-fill-timing-cases || status=1; \
 	exit $$status
 
 # Magic, which the LVS check runs, crashes at start-up where HOME is unset
@@ -1301,13 +1302,18 @@ FILL_TIMING_WORK    ?= $(BUILD)/fill_timing
 FILL_TIMING_CORNERS := slow fast
 FILL_TIMING_RUNS    := $(addprefix fill-timing-,$(FILL_TIMING_CORNERS))
 
-.PHONY: fill-timing $(FILL_TIMING_RUNS)
+.PHONY: fill-timing check-fill-timing-cases $(FILL_TIMING_RUNS)
 
 # The final DEF holds none of the GDS fill. Its metal fill is added to a
 # fresh copy of the layout as wires of a grounded net, and both modes are
 # timed with and without it on the kit's extraction, one corner a session.
+# A negative setup or hold slack with the fill, or a row missing from the
+# corners' reports, fails the target.
 fill-timing: $(FILL_TIMING_RUNS)
-	cat $(foreach corner,$(FILL_TIMING_CORNERS),$(FILL_TIMING_WORK)/$(corner).txt)
+	@mkdir -p $(REPORTS)
+	python3 scripts/fill_timing_check.py --corners $(FILL_TIMING_CORNERS) \
+	  --reports $(foreach corner,$(FILL_TIMING_CORNERS),$(FILL_TIMING_WORK)/$(corner).txt) \
+	  --report $(REPORTS)/fill_timing.rpt
 
 $(FILL_TIMING_RUNS): export FILL_CORNER = $(lastword $(subst -, ,$@))
 $(FILL_TIMING_RUNS): export FILL_TIMING_WORK := $(abspath $(FILL_TIMING_WORK))
@@ -1323,6 +1329,26 @@ $(FILL_TIMING_RUNS): $(FILL_TIMING_WORK)/fill_shapes.txt
 $(FILL_TIMING_WORK)/fill_shapes.txt: $(BUILD)/6_final.gds scripts/fill_shapes.py
 	@mkdir -p $(FILL_TIMING_WORK)
 	python3 scripts/fill_shapes.py --gds $< --layer-map $(LAYER_MAP) --out $@
+
+# The judge seen to fail on the reports in tests/cases, each of which must
+# give its own exit status and fault line. It needs no layout.
+FILL_CASES_WORK ?= $(BUILD)/fill_timing_cases
+
+# $(1): case, $(2): exit status, $(3): line that the judge must print
+define fill_timing_case
+	python3 scripts/fill_timing_check.py --corners $(FILL_TIMING_CORNERS) \
+	  --reports tests/cases/fill_timing_$(1).txt > $(FILL_CASES_WORK)/$(1).log 2>&1; \
+	status=$$?; grep -E '^(ERROR|FAIL|fill_timing_check:)' $(FILL_CASES_WORK)/$(1).log; \
+	if [ $$status -ne $(2) ] || ! grep -qxF '$(3)' $(FILL_CASES_WORK)/$(1).log; then \
+	  echo "check-fill-timing-cases: FAIL, case $(1) gave exit $$status, and $(2) with '$(3)' was expected"; exit 1; fi
+endef
+
+check-fill-timing-cases:
+	rm -rf $(FILL_CASES_WORK) && mkdir -p $(FILL_CASES_WORK)
+	$(call fill_timing_case,negative_setup,3,FAIL slow func setup: -0.042 ns with the fill$(comma) 0.052 ns without)
+	$(call fill_timing_case,negative_hold,3,FAIL fast shift hold: -0.002 ns with the fill$(comma) 0.002 ns without)
+	$(call fill_timing_case,missing_row,1,ERROR no row for slow shift hold)
+	echo "check-fill-timing-cases: PASS, the judge fails on a negative setup and hold slack with the fill and on a missing row"
 
 # ============================================================================
 # Scan enable to macro enable timing

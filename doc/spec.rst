@@ -1611,7 +1611,10 @@ The flow is run through the Makefile. Its main targets are listed below.
    ``check-mutant-proofs``          the proofs that four surviving mutants change no port
    ``gate-table``                   each group's storm saving from release 1.1's storm run
    ``shift-budget``                 the added gates' shift cost against the held nets
-   ``fill-timing``                  setup and hold with the GDS fill as grounded wires
+   ``fill-timing``                  setup and hold with the GDS fill as grounded wires, failed on
+                                    a negative slack with the fill in either mode at either corner
+   ``check-fill-timing-cases``      the fill timing judge seen to fail on a negative setup and a
+                                    negative hold slack with the fill and on a missing row
    ``check-sram-power``             the storm's SRAM accesses against the configured macro power
    ``storm-breakdown``              the sign-off run's storm power by group, unit and instance
    ``check-floorplan``              the placed layout against the floorplan and scan targets
