@@ -1261,6 +1261,7 @@ MUTANT_PROOFS      ?= ple_sequencer_rules \
                       ple_pd_gains_use \
                       ple_lane_bank_write \
                       ple_bridge_alive \
+                      ple_bridge_refusal \
                       ple_overrun_bound
 MUTANT_PROOF_WORK  ?= $(BUILD)/mutant_proofs
 MUTANT_PROOF_LIMIT ?= 600

@@ -41,6 +41,14 @@ module ple_bridge_alive (
     assume (!scan_en);
   end
 
+  // The sequencer holds core_ready low from the core reset to the end of the
+  // memory clear, long after the core half has settled.
+  always_comb begin
+    if (!u_bridge.alive) begin
+      assume (!core_ready);
+    end
+  end
+
   logic        ring_ack_toggle;
   logic        ring_ack_refused;
   logic [63:0] ring_ack_rdata;

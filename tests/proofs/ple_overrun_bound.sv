@@ -587,8 +587,11 @@ module ple_overrun_bound
       if (tick) begin
         assert (u_sequencer.since_tick == 12'd1);
       end
+      // A product can start at a count 0 in the cycle after a tick, where an
+      // alignment loaded 0, and that start restarts the count
       if (sense_tick) begin
-        assert (u_sequencer.since_tick == 12'd2);
+        assert ((u_sequencer.since_tick == 12'd2) | ((u_sequencer.since_tick == 12'd1) & product_start));
+        assert (!tick);
       end
       if (apply) begin
         assert (u_sequencer.since_tick == 12'd1);
