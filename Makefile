@@ -355,6 +355,10 @@ equivalence-final: equivalence final
 # Equivalence with release 1.1
 # ----------------------------------------------------------------------------
 
+# The proofs against the RTL of releases 1.1, 1.2 and 1.3 held up to release
+# 1.6.1. Release 1.7 changes the function on purpose, so they no longer apply
+# and make signoff no longer runs them.
+
 # The placed netlist against release 1.1's RTL with scan_en held low, and
 # through equivalence-final the final one. That RTL is rebuilt from the history, at the
 # release's commit with its own ECO 1 patch. Release 1.1 loads its registers
@@ -799,9 +803,6 @@ signoff-checks: check-home gds
 	$(MAKE) check-bridge-crossing || status=1; \
 	$(MAKE) check-gates || status=1; \
 	$(MAKE) equivalence-final || status=1; \
-	$(MAKE) equivalence-release11 || status=1; \
-	$(MAKE) equivalence-release12 || status=1; \
-	$(MAKE) equivalence-release13 || status=1; \
 	$(MAKE) check-mutant-proofs || status=1; \
 	$(MAKE) -o shift-power check-shift-power || status=1; \
 	$(MAKE) shift-breakdown || status=1; \
