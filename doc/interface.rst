@@ -81,23 +81,26 @@ beat in bits ``16j+15`` to ``16j``.
 3. Resets
 =========
 
-Both resets are asynchronous in assertion. Each leaves through a two-stage
-synchronizer in its own clock domain, so the logic behind it leaves reset at the
-second edge of its clock after the reset input rises. In test mode
-(``test_mode`` = 1) both internal resets are held inactive.
+Both resets are asynchronous in assertion, and each clears only its own clock
+domain, including its half of the ring bridge. Each leaves through a two-stage
+synchronizer in its own clock domain, so the logic behind it is still in reset
+at the second edge of its clock after the reset input rises, and acts from the
+third. The other domain sees a reset only as a level through a two-stage
+synchronizer of its own clock, so no net that it samples changes between its
+edges. In test mode (``test_mode`` = 1) both internal resets are held inactive.
 
 .. table:: Reset lengths
 
-   ============  ==================================  ====================
+   ============  ==================================  ===================================
    Reset         Minimum low time                    Clears
-   ============  ==================================  ====================
-   rst_n         3 clk cycles (26.1 ns)              core domain, both bridge halves
-   ring_rst_n    3 ring_clk cycles (120 ns)          ring domain, both bridge halves
-   ============  ==================================  ====================
+   ============  ==================================  ===================================
+   rst_n         3 clk cycles (26.1 ns)              core domain and bridge's core half
+   ring_rst_n    3 ring_clk cycles (120 ns)          ring domain and bridge's ring half
+   ============  ==================================  ===================================
 
-Both halves of the ring bridge are reset by either reset. Every register of the
-block is reset asynchronously, so a reset of the minimum length clears every
-pipeline and handshake in both domains.
+Every register of the block is reset asynchronously, except the bridge's read
+data register, which is loaded before every answer that uses it. A reset of the
+minimum length therefore clears every pipeline and handshake in its domain.
 
 3.1 Core reset alone
 --------------------
@@ -109,6 +112,14 @@ While ``rst_n`` is low and until the core is ready:
 * Samples on ``sense_valid`` are discarded.
 * Every ring access to a core space (section 7.6) is refused.
 * The ring keeps forwarding bytes, and ring-local registers keep their values.
+
+An access that the core has not answered when ``rst_n`` falls ends refused and
+counts once in ``refused_count``. A read returns no data, and its status byte
+has the refused bit. The status byte of a write reports only the refusals known
+when it passes, so a write whose last word the core had not answered can
+return done and still count once in ``refused_count``. An access that the core
+answered before ``rst_n`` fell ends with that answer. A read never returns the
+data of another access.
 
 After the internal core reset ends, the memory clear writes zero to every word of
 all 16 macros, one address per cycle for 512 cycles. The core is ready
@@ -122,12 +133,12 @@ product, the coefficients, gains and state.
 3.2 Ring reset alone
 --------------------
 
-The ring node and both bridge halves are reset. The node number becomes 0 and
+The ring node and the bridge's ring half are reset. The node number becomes 0 and
 the ring-local counters clear. ``ring_out_frame`` is low during the reset. After
 the reset ends, the node forwards frame low and zero data, and acts on nothing,
-until it has sampled ``ring_in_frame`` low once. It then forwards and acts
-normally from the next packet. A packet that was cut by the reset appears
-downstream as a packet cut short (section 7.5).
+until it has sampled ``ring_in_frame`` low once. It forwards each byte sampled
+after that one, and acts from the next packet. A packet that was cut by the
+reset appears downstream as a packet cut short (section 7.5).
 
 The core keeps running: frames, products, the loop and the core registers are
 unaffected. A ring access that the core had started before the reset completes
@@ -150,18 +161,22 @@ A frame is the sequence of beats up to and including the beat with
 ``cmd_last`` = 1. Beat ``b`` (0 to 167) carries the steps of actuators
 ``4b`` to ``4b+3`` as 16-bit signed values. A frame is good when it has exactly
 168 beats. Any other frame is malformed: it is discarded, its buffer is freed,
-and ``status.frame_error`` is set. Beats after the 168th of a frame are accepted
-and dropped.
+and ``status.frame_error`` is set. Its beats, up to the 168th, stay in the buffer
+until they are overwritten. Beats after the 168th of a frame are dropped as they
+are taken (section 4.2).
 
 4.2 Back-pressure
 -----------------
 
 ``cmd_ready`` is high when the core is ready, ``frame_enable`` is set, and a
-step buffer is free or the frame in progress is being filled. It falls after the
-168th beat of a frame when no other buffer is free. A frame in progress stalls
-while ``frame_enable`` is clear and continues when it is set again.
-``cmd_valid`` may be held high while ``cmd_ready`` is low, and a beat is taken
-only at an edge where both are high.
+step buffer is free or the frame in progress holds fewer than 168 beats. It
+falls after the 168th beat of a frame, whether or not it is the last, when no
+other buffer is free. Later beats of that frame wait for a free buffer. While
+the frame in progress holds 167 beats and no other buffer is free, ``cmd_ready``
+is low for one cycle after each edge at which it is high and no beat is taken. A
+frame in progress stalls while ``frame_enable`` is clear and continues when it
+is set again. ``cmd_valid`` may be held high while ``cmd_ready`` is low, and a
+beat is taken only at an edge where both are high.
 
 4.3 Step buffers
 ----------------
@@ -183,11 +198,19 @@ of its frame has read the own steps (section 5.5).
 The sequencer counts core cycles in ``tick_count`` from 0 to 2,299. The count
 starts at 0 in the first cycle after the memory clear. A tick happens at a cycle
 in which ``tick_count`` is 0 and at least 2,300 cycles have passed since the
-previous tick, or since the end of the clear. So the first tick comes 2,300
+previous tick, or since the end of the clear, or since a product started at a
+count 0 without a tick (section 5.3). So the first tick comes 2,300
 cycles after the clear, and then every 2,300 cycles. ``sense_tick`` is high for
 exactly one cycle at each tick. The edge at which ``sense_tick`` is sampled high
-is the tick edge ``T`` of that tick. Ticks are numbered by ``tick_index``, which
-is 0 at the first tick after the clear or after an alignment.
+is the tick edge ``T`` of that tick, the third edge after the edge at which
+``tick_count`` becomes 0.
+
+A cycle in which ``tick_count`` is 0 is a count 0, whether or not a tick
+happens in it, except the first cycle after the clear. ``tick_index`` numbers
+the count 0s. It is 0 at the first tick after the clear, rises by one at every
+count 0, and restarts after an alignment (section 5.2). A tick has the index of
+its count 0, and edge ``T`` of a count 0 without a tick is the edge at which
+its tick would have been sampled.
 
 5.2 Alignment
 -------------
@@ -201,32 +224,52 @@ loaded value. Because a tick also needs 2,300 cycles since the previous one,
 the tick in progress is never cut short: when the loaded phase would bring
 count 0 sooner, that count 0 passes without a tick, and the next tick comes at
 the following count 0. Two ticks are therefore always 2,300 to 4,599 cycles
-apart. The first tick after an alignment has ``tick_index`` 0.
+apart.
+
+After an alignment, the node's first count 0 has ``tick_index`` 0, or 1 when
+``(C mod 2300) + (H mod 2300)`` is more than 2,300. In that case the node has
+loaded its count after the count 0 that the nodes of a broadcast alignment
+share (below), and its first count 0 is the next shared one.
 
 A broadcast write (node 255) of ``align`` aligns every node. The host sets each
 node's ``hop_offset`` to the node's ring delay in core cycles, so that all
 nodes reach count 0 in the same core cycle to within the synchronizer
-uncertainty of 2 clk cycles.
+uncertainty of 2 clk cycles. Every node that took the alignment then gives each
+shared count 0 the same ``tick_index``, whether or not it ticks there, so a
+frame that the nodes hold by the same count 0 applies at the same tick at every
+node. This holds except in two cases:
+
+* A node whose first count 0 after the alignment passes without a tick while
+  the results of an earlier product still wait to apply starts no product
+  there (section 5.3). Its next product starts ``PT`` count 0s later than at a
+  node that ticked there.
+* A node that loads its count after the first shared count 0 acts on that
+  count 0, if it has one there, with its index from before the alignment. The
+  host avoids this by writing ``C`` so that ``(C mod 2300) + (H mod 2300)``
+  is at most 2,300 at every node.
 
 5.3 Product
 -----------
 
 A product multiplies the node's 36 rows of the stiffness matrix by a frame's 672
-steps. It starts at a tick where all of these hold:
+steps. It starts at a count 0 (section 5.1) where all of these hold:
 
 * a full frame waits. A frame whose last beat was accepted at or before edge
-  ``T - 8`` waits at tick ``T``. One whose last beat was accepted at ``T - 7`` to
-  ``T`` may start at ``T`` or at the next eligible tick; either order is allowed.
+  ``T - 8`` waits at the count 0 of edge ``T``. One whose last beat was
+  accepted at ``T - 7`` to ``T`` may start there or at the next eligible
+  count 0; either order is allowed.
 * no product runs.
+* at a count 0 without a tick, no results of an earlier product wait to apply,
+  because only a tick commits them.
 * ``tick_index`` is a multiple of ``PT``.
 
 Of two full frames the older one starts first. The product ends within
 ``PRODUCT_CYCLES`` + 32 cycles, plus up to 72 cycles while a PD pass holds the
-state memory, so before the tick ``PT`` ticks later. The
-results apply at the first tick after the product ends, which is tick ``T_s`` +
-``PT`` for a product that starts at ``T_s``. At that tick the next product can
-start, so a frame is accepted every ``FRAME_CYCLES`` cycles when frames are
-offered back to back.
+state memory, so before the tick ``PT`` ticks later. The results apply at the
+first tick after the product ends, which is tick ``T_s`` + ``PT`` for a product
+that starts at ``T_s`` when no alignment comes between. At that tick the next
+product can start, so a frame is accepted every ``FRAME_CYCLES`` cycles when
+frames are offered back to back.
 
 The frame-to-apply latency, from the edge that accepts a frame's last beat to
 its apply tick, lies between ``PT`` x 2,300 and 2 x ``PT`` x 2,300 + 8 cycles
@@ -259,7 +302,9 @@ window opens. For local actuator ``i`` (0 to 35), with actuator base ``B``:
 
 ``step[B + i]`` is read from the applied frame's own buffer, which is then
 freed, and ``frame_count`` increments. The commit ends within 250 cycles of the
-tick edge.
+tick edge. The host writes ``actuator_base`` only while no frame is held, because
+a commit that meets the write can use the old base for some actuators and the new
+one for the rest.
 
 6. Sensor and force streams
 ===========================
@@ -334,7 +379,8 @@ word is always 8 bytes.
    ==========  ======  =============================================================  ===========
 
 A packet acts on the node whose number equals ``node``, or on every node when
-``node`` is 255. A read addressed to 255 acts on no node. An enumerate packet
+``node`` is 255. A read addressed to 255 acts on no node, not even one whose
+number is 255. An enumerate packet
 acts on every node: the node takes ``number`` as its node number and forwards
 ``number + 1`` (mod 256) in its place. Bytes of unknown opcodes, and bytes past
 the status byte, are forwarded unchanged.
@@ -356,7 +402,8 @@ the ring-local space act at once. Writes to a core space go through the bridge,
 which holds one access at a time: a word that completes while the bridge is busy
 is refused and skipped, and the address still advances. A burst of words at the
 full ring rate (one word every 8 ring cycles) is never refused for a busy bridge
-while the core is ready and serves each access within 12 clk cycles.
+while the core is ready and serves each access within 12 clk cycles, except in
+the gains memory at the close of a sample window (section 9).
 
 7.3 Reads
 ---------
@@ -369,11 +416,11 @@ and discards the data when it comes. A read of a ring-local register returns
 the value at some edge between the one that samples ``addr[7:0]`` and the one
 that forwards byte 20.
 
-A word crosses the bridge quickly: the core sees the request 2 to 5 clk cycles
-after the ring edge that samples the word's last byte, and the node sees the
-acknowledge 2 to 3 ring cycles after the core answers. A read is therefore
-always served when the core answers within 22 clk cycles, and a full-rate burst
-is never refused when it answers within 17.
+A word crosses the bridge quickly: the core starts the access 3 to 6 clk
+cycles after the ring edge that samples the word's last byte, and the node sees
+the acknowledge 2 to 3 ring cycles after the core answers. A read is therefore
+always served when the core answers within 21 clk cycles, and a full-rate burst
+is never refused when it answers within 16.
 
 7.4 Refusals
 ------------
@@ -398,8 +445,10 @@ cycle as a write that clears ``refused_count`` leaves the count at 1.
 When ``ring_in_frame`` falls before the status byte, the packet is cut short. A
 partly received word is discarded, the words before it stand, and
 ``packet_errors`` increments at every node that the packet passes, addressed or
-not, for the three known opcodes. The next byte with the frame high starts a new
-packet.
+not, for the three known opcodes. An enumerate packet cut after its number byte
+has set the node number. A read cut before byte 13 returns nothing, and counts
+as refused only if it was refused at ``addr[7:0]``. The next byte with the frame
+high starts a new packet.
 
 7.6 Spaces and addresses
 ------------------------
@@ -421,12 +470,14 @@ the bridge.
    =====  ==================  ==========  ======================================  =========
 
 A coefficient address is valid when bits 15 and 14 are 0, ``row`` is 35 or less
-and ``word`` is 167 or less. A coefficient burst advances ``word`` and then
-``row``: word 167 of row ``r`` is followed by word 0 of row ``r + 1``. In the
-other spaces a burst advances the address by one. A burst that runs past the
-last valid address refuses the words beyond it. Word ``w`` of row ``r`` holds
-``coef[r][4w + j]`` in bits ``16j+15`` to ``16j``. A step buffer word is the 64
-bits of one beat, with the high macro in bits 63 to 32.
+and ``word`` is 167 or less. In a coefficient burst, word 167 of row ``r`` is
+followed by word 0 of row ``r + 1``. From any other word the address counts up
+by one, so a burst that starts at word 168 to 255 refuses those words and goes
+on at word 0 of the next row. In the other spaces a burst advances the address
+by one. A burst that runs past the last valid address refuses the words beyond
+it. Word ``w`` of row ``r`` holds ``coef[r][4w + j]`` in bits ``16j+15`` to
+``16j``. A step buffer word is the 64 bits of one beat, with the high macro in
+bits 63 to 32.
 
 8. Registers and memories
 =========================
@@ -473,6 +524,9 @@ The core registers are reset by the core reset alone.
                                        [2] product_overrun, [3] acc_overflow
    6    frame_count     RO      0      [15:0] frames applied, wrapping
    ===  ==============  ======  =====  ===============================================
+
+``frame_enable`` gates only ``cmd_ready`` and ``loop_enable`` only the forces.
+Frames already taken start, run and apply while either is clear.
 
 Status bits are sticky, and a write of 1 clears a bit. A status event in the
 same cycle as the clearing write sets the bit again. ``product_overrun`` is set
@@ -538,7 +592,9 @@ outcome for the lower-priority request is given in each case.
    Macro              Order, highest first                                   Outcome for the lower request
    =================  =====================================================  ===========================================
    coefficient bank   clear, lane read, ring access                          ring access waits for a free cycle
-   gains memory       clear, PD read, ring access                            ring access waits
+   gains memory       clear, PD read, ring access                            ring access waits, up to 36 cycles at the
+                                                                             close of a window with fewer than 9 beats,
+                                                                             where a burst word or a read can be refused
    state memory       clear, PD read and write, commit, result write,        each waits; a ring read that misses its
                       ring read                                              byte 13 is refused
    step buffer A      clear, receiver write                                  receiver is stalled by ``cmd_ready``
