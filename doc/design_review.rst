@@ -36,9 +36,9 @@ The first-round findings are listed in the table below.
    R4    serious   Core reset during a coefficient burst: the     Accesses the core cannot take are refused and   test=core_reset
                    ring cannot stall, so waiting accesses could   marked; core_ready readable; host retries
                    not be built                                   (interface 7.4)
-   R5    serious   Ring reset alone after the core acknowledged   Both bridge halves reset by either reset, no    test=reset_lengths
-                   a write repeated it; core reset alone          request until both are out of reset
-                   replayed the last access                       (specification 5)
+   R5    serious   Ring reset alone after the core acknowledged   Both toggles copy the request until the core    test=reset_lengths
+                   a write repeated it; core reset alone          half is armed, and no request is taken until
+                   replayed the last access                       both halves are out of reset (specification 5)
    R6    serious   First tick inside the 512-cycle clear, while   Tick counter starts after the clear             test=core_reset
                    samples cannot be refused                      (interface 5.1)
    R7    serious   Half the banks idle for long stretches, not    Words of a row alternate between the lane's     test=step_storm (power window);
@@ -427,4 +427,32 @@ test for mutant 96 met a limit of sign-off's design check.
    R53   minor     Mutant 96 survived the design's own            The test runs as the last phase of ring_reset,  sign-off's mutants check in runs
                    testbench, and sign-off's design check allows  with every earlier check unchanged              55 and 57
                    twelve runs, which release 1.6 already has
+   ====  ========  =============================================  ==============================================  ================================
+
+Tests at the ports of release 1.6.1 at 4, 6 and 12 lanes, and a reading of
+its bridge, constraints and sign-off scripts, found five more faults, which
+release 1.7 mends.
+
+.. table:: Release 1.7 findings
+
+   ====  ========  =============================================  ==============================================  ================================
+   Id    Severity  Failing case                                   Fix                                             Covered by
+   ====  ========  =============================================  ==============================================  ================================
+   R54   serious   Frames f0 and f1 full, an alignment            The receiver records the older buffer at every  test=alignment, phase
+                   stretches the tick, f0 applies and f2 fills    completed frame, the other one when it is full  frame_order
+                   its buffer: the product ran on f2 before f1    (interface 5.3)
+   R55   serious   One broadcast alignment, node X ticks at the   tick_index counts every count 0, ticked or      test=alignment, phases
+                   new count 0 and node Y passes it: Y applied    not, and starts at 1 where the load came after  two_nodes and late_load
+                   every frame a tick after X until the next      the shared count 0; a product can start at a
+                   alignment                                      count 0 without a tick (interface 5.1 to 5.3)
+   R56   minor     A node numbered 255 answered reads addressed   A read addressed to 255 addresses no node       test=ring_access, phase
+                   to 255                                         (interface 7.1)                                 read_to_all
+   R57   serious   Either reset cleared both bridge halves at     Each half takes its own domain's reset, and     make check-bridge-crossing
+                   once, so nets that the other domain samples    the other one as a synchronized level; the      (fails on release 1.6.1 with
+                   changed between its edges: a core reset could  core runs an access only if its request is      978 changes off the clock
+                   return stale read data as done, a ring reset   unchanged a cycle later, and the refusal        edge); sign-off's crossings
+                   could repeat an access                         crosses through a ring register (interface 3,   check
+                                                                  specification 5)
+   R58   minor     The timing check with the GDS fill wrote its   The check fails on a negative slack with the    make fill-timing and make
+                   slacks but could not fail                      fill, and on a missing report row               check-fill-timing-cases
    ====  ========  =============================================  ==============================================  ================================

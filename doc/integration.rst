@@ -677,16 +677,16 @@ every clock gate and holds every macro input in shift (section 9.2).
 
 Both resets are asserted low, asynchronously, and leave through a two-stage
 synchronizer in their own domain. Each must be held low for its minimum
-length while its clock runs, so that the synchronizers and the bridge
-between the domains are cleared.
+length while its clock runs, so that the synchronizers of its domain and its
+half of the bridge between the domains are cleared.
 
 .. table:: Reset lengths
 
    ==============  ===============================  ===============================
    Reset           Minimum low time                 Clears
    ==============  ===============================  ===============================
-   ``rst_n``       3 clk cycles (26.1 ns)           core domain, both bridge halves
-   ``ring_rst_n``  3 ring_clk cycles (120 ns)       ring domain, both bridge halves
+   ``rst_n``       3 clk cycles (26.1 ns)           core domain, bridge core half
+   ``ring_rst_n``  3 ring_clk cycles (120 ns)       ring domain, bridge ring half
    ==============  ===============================  ===============================
 
 The resets need no order. A reset of one domain alone leaves the other
@@ -727,7 +727,9 @@ ring cycles (760 ns) after it leaves, plus the host's own registers, and the
 pads and the board add no cycle to that. Node k sees a packet k ring cycles
 after node 0, which is 4.6 k core cycles (40 ns over 8.695 ns). The host
 writes that delay, rounded, into the node's ``hop_offset`` before the
-broadcast alignment.
+broadcast alignment, and writes ``align`` with a value of at most 2,300 less
+the largest ``hop_offset``, so that every node loads its count before the
+first count 0 that the nodes share (interface specification, section 5.2).
 
 Between the two blocks of a hop lie the first chip's wiring from the block to
 its pads, its output pad and package, the board trace, and the package, input

@@ -93,9 +93,12 @@ actuator base and the coefficients are loaded again.
 3.2 Product
 -----------
 
-A product runs on one complete frame. It starts at a tick where a frame waits,
-no product runs, and the tick's index since the last alignment is a multiple
-of the product length in ticks (``PT`` = 2 at 6 lanes). Lane ``l`` accumulates
+A product runs on one complete frame. It starts at a count 0 of the tick
+counter where a frame waits, no product runs, and the index of the count 0
+since the last alignment is a multiple of the product length in ticks (``PT`` =
+2 at 6 lanes). A count 0 that passes without a tick after an alignment counts
+too, but starts a product only when no results wait to apply, because only a
+tick commits them. Lane ``l`` accumulates
 its rows one at a time. In each cycle every lane multiplies the same broadcast
 step by its own 16-bit coefficient and adds the 32-bit product into a 40-bit
 accumulator. The step word is read once every 4 cycles from port B of the
@@ -164,6 +167,11 @@ nodes, each correcting for its own ring delay with its ``hop_offset`` register,
 so every node that holds a frame by the same tick applies it at the same tick.
 An alignment never cuts a loop short: the tick in progress finishes, and the
 next tick comes at the first count 0 that is at least 2,300 cycles after it.
+Each node therefore numbers its count 0s, ticked or not, from the first one
+that the nodes share after the alignment. A node whose first shared count 0
+passes without a tick keeps the same eligible count 0s as one that ticked
+there, and a node whose load came after that count 0, which its sum of
+``align`` and ``hop_offset`` shows, starts its numbering at 1.
 After the memory clear that follows a core reset, the first tick likewise comes
 2,300 cycles after the clear, so samples answering a tick from before the reset
 cannot fall into the first new window.
@@ -220,9 +228,15 @@ Core accesses cross through ``ple_ring_bridge``: a held request with a
 two-stage synchronized toggle, and an acknowledge back the same way, with read
 data held by the core half. Configuration that the core uses lives in the core
 domain. The ring cannot stall, so an access that the core cannot take, or
-cannot serve before its data bytes pass, is refused and the host retries. Both
-halves of the bridge are reset by either reset, each synchronized into its own
-domain, and no request is accepted until both halves are out of reset, so a
+cannot serve before its data bytes pass, is refused and the host retries.
+Each half of the bridge is reset by its own domain's reset alone, and sees the
+other domain's reset only as a level through its own synchronizer, so a reset
+never changes a net that the other domain samples between its edges. The core
+half runs an access one cycle after loading its request, and only if the
+request fields still hold what it loaded and the ring is still up, because a
+ring reset clears the fields at an arbitrary point of the core cycle. The ring
+half takes the refusal into a register of its own, one ring edge before the
+node uses it. No request is accepted until both halves are out of reset, so a
 reset of one side never repeats or invents an access.
 
 After a ring reset the node forwards frame low and ignores its input until it
@@ -339,12 +353,13 @@ holds its domain's reset.
    ``.u_fifo_gate``                                a row result pushed to staging                     93    0.7%
    ``.u_ring_read_gate``                           capture stage of a ring read of either memory      64    0.0%
    ``u_sequencer``
-   ``.u_schedule_gate``                            clear running, tick, alignment load, product end   38    0.1%
+   ``.u_schedule_gate``                            clear running, count 0, alignment load, product    39    0.1%
+                                                   end
                                                    or commit end
    ``.u_access_gate``                              a core access from its request to its answer       187   0.0%
    ``u_ring_bridge``
    ``.u_request_gate``                             a new request taken from the ring half             84    0.0%
-   ``.u_response_gate``                            the answer of an access                            65    0.0%
+   ``.u_response_gate``                            the answer of an access                            64    0.0%
    ``u_receiver``
    ``.u_clock_gate`` (unit)                        beats, reads, own steps, ring accesses and their   7     42.9%
                                                    flags
@@ -401,26 +416,29 @@ listed below with the reason (bits for each lane where marked).
                      ``sample_in_window``, ``beat_count``,                                   unit gate
                      ``window_miss``
    Sequencer         ``tick_count``, ``since_tick``                        24    clk         free-running tick counters
-   Sequencer         ``tick``, ``product_start``, ``apply``,               11    clk         one-cycle pulses
+   Sequencer         ``tick``, ``product_start``, ``apply``,               10    clk         one-cycle pulses
                      ``buffer_release``, ``product_overrun``,
                      ``acc_done``, ``coef_request``,
                      ``memory_request``, ``step_request``,
-                     ``align_pending``, ``align_load``
+                     ``align_load``
    Sequencer         ``waiting``, ``waiting_buffer``, ``status``           6     clk         copy other units' flags every cycle
    Receiver          ``beat_valid``, ``beat_last``, ``cmd_ready``          3     clk         pin registers, load every cycle
    Receiver          ``frame_error``, ``own_pending``, ``ring_pending``,   7     unit gate   pulses, pending and tag flags
                      ``read_tag``, ``own_step_valid``, ``ring_done``
-   Bridge            request and acknowledge synchronizers                 8     both        synchronizers
-   Bridge            ``settle``, ``request_seen``, ``ack_level``,          8     clk         settle count and handshake flags
-                     ``acc_valid``, ``busy``, ``answer``
-   Bridge, top       reset synchronizers of both halves, the access        10    both        reset synchronizers
-                     and both domains
+   Bridge            request, ring reset and acknowledge                   10    both        synchronizers
+                     synchronizers
+   Bridge            ``settle``, ``request_seen``, ``ack_level``,          10    clk         settle count, handshake flags and
+                     ``checking``, ``acc_valid``, ``busy``,                                  the held refusal
+                     ``answer``, ``refused_hold``
+   Bridge            ``refused_ring``, ``request_previous``                2     ring clock  refusal copy and request edge
+   Bridge, top       reset synchronizers of both halves and both           8     both        reset synchronizers
+                     domains
    Ring node         ``armed``, ``ring_out_frame``, ``ring_out_data``      10    ring clock  forwarding register, never gated
    Ring node         every other register                                  221   unit gate   closed through the storm, so no
                                                                                              group gate would save power
    ================  ====================================================  ====  ==========  ===================================
 
-Of the 5,898 flops, 115 run on the free clock of their domain.
+Of the 5,901 flops, 118 run on the free clock of their domain.
 
 6.4 Storm saving
 ----------------
@@ -1435,6 +1453,18 @@ give the scan links exceptions of their own (section 11.5). Every path keeps
 the bound that it had, and the layout that the flow builds from them equals
 release 1.6's byte for byte, from the synthesized netlist to the final DEF.
 
+Release 1.7 changes the function: the frame order of the receiver, the tick
+index of the sequencer, reads addressed to 255 in the ring node, and the
+reset crossings of the bridge (interface specification, sections 3, 5 and
+7). It is laid out again from its RTL by the current flow, because the
+bridge's new registers and check and the sequencer's count need a new
+placement, and it keeps the ``[frozen]`` table against release 1.1's start
+file. Its final netlist is proved against its own RTL by sign-off and
+against the placed netlist (``make equivalence-final``). The proofs against
+the RTL of releases 1.1, 1.2 and 1.3 held up to release 1.6.1 and no longer
+apply, since the function changed on purpose, so ``make signoff`` no longer
+runs them.
+
 The flow's ECO stage (``flow/eco.tcl``) runs on every routed database. It
 makes the last setup, hold, slew and capacitance repairs on the extracted
 wires, reroutes only the nets that it touched, and reports every added,
@@ -1442,13 +1472,15 @@ removed, resized and moved cell and rerouted net
 (``reports/5_eco_changes.rpt``). A change after release 1.4 that acts on
 the routed cells and wires alone is made in that stage on the released
 routed database. A change that acts at placement or the clock tree needs a
-new layout from the RTL, and the release says so. A functional change after release
-would be an ECO with its RTL and test changes as patches applied to a copy,
-and with a sign-off configuration of its own, holding the same limits and a
-``[frozen]`` table against the released layout. Release 1.1's ECO script,
-patches and configuration are no longer in the tree. Release 1.1.1 is
-rebuilt by ``make signoff`` on a checkout of its commit a1500cc, which holds
-them.
+new layout from the RTL, and the release says so. A functional change after
+release is either a new layout from the RTL that keeps the ``[frozen]``
+table, as in release 1.7, or an ECO with its RTL and test changes as patches
+applied to a copy, and with a sign-off configuration of its own, holding the
+same limits and a ``[frozen]`` table against the released layout. Release
+1.1's ECO (``eco/``, ``flow/eco1.tcl``, ``signoff/ple_eco1.toml``,
+``scripts/eco_picture.py`` and ``scripts/shift_power_compare.py``) stays in
+the tree outside the build. No target of this checkout runs it: ``make
+signoff`` on a checkout of release 1.1.1's commit a1500cc does.
 
 11.4 Standard cell placement
 ----------------------------
@@ -1583,9 +1615,9 @@ The flow is run through the Makefile. Its main targets are listed below.
    ``equivalence-final``            the final netlist proved equal to the placed one, register by
                                     register
    ``equivalence-release11``        the placed netlist, and through ``equivalence-final`` the final
-                                    one, proved equal to release 1.1's RTL
-   ``equivalence-release12``        the same against release 1.2's RTL
-   ``equivalence-release13``        the same against release 1.3's RTL
+                                    one, proved equal to release 1.1's RTL, up to release 1.6.1
+   ``equivalence-release12``        the same against release 1.2's RTL, up to release 1.6.1
+   ``equivalence-release13``        the same against release 1.3's RTL, up to release 1.6.1
    ``eco-extractions``              the ECO stage's result timed at each mode and corner on the
                                     router's extraction and on sign-off's
    ``parasitics-table``             the flow's wire and via values against a fit of a sign-off
