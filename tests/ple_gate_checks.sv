@@ -349,10 +349,10 @@ bind ple_pd_pipeline ple_gate_hold #(
 
 bind ple_sequencer ple_gate_hold #(
   .GATE      ("u_schedule_gate"),
-  .REGISTERS({"clear_active:1 clear_address:9 core_ready:1 index_restart:1 tick_phase:2 ",
+  .REGISTERS({"clear_active:1 clear_address:9 core_ready:1 index_restart:1 align_late:1 tick_phase:2 ",
               "product_running:1 product_finished:1 running_buffer:1 finished_buffer:1 ",
               "ticks_running:2 product_buffer:1 apply_buffer:1 frame_count:16"}),
-  .WIDTH     ($bits({clear_active, clear_address, core_ready, index_restart, tick_phase, product_running,
+  .WIDTH     ($bits({clear_active, clear_address, core_ready, index_restart, align_late, tick_phase, product_running,
                    product_finished, running_buffer, finished_buffer, ticks_running, product_buffer,
                    apply_buffer, frame_count}))
 ) u_schedule_gate_hold (
@@ -360,7 +360,7 @@ bind ple_sequencer ple_gate_hold #(
   .enable  (u_schedule_gate.enable),
   .scan_en (u_schedule_gate.scan_en),
   .reset_n (rst_n),
-  .value   ({clear_active, clear_address, core_ready, index_restart, tick_phase, product_running,
+  .value   ({clear_active, clear_address, core_ready, index_restart, align_late, tick_phase, product_running,
               product_finished, running_buffer, finished_buffer, ticks_running, product_buffer,
               apply_buffer, frame_count})
 );
@@ -399,20 +399,20 @@ bind ple_ring_bridge ple_gate_hold #(
   .clk     (u_request_gate.clk),
   .enable  (u_request_gate.enable),
   .scan_en (u_request_gate.scan_en),
-  .reset_n (access_rst_n),
+  .reset_n (core_half_rst_n),
   .value   ({acc_write, acc_space, acc_addr, acc_wdata})
 );
 
 bind ple_ring_bridge ple_gate_hold #(
   .GATE      ("u_response_gate"),
-  .REGISTERS("refused_hold:1 rdata_hold:64"),
-  .WIDTH     ($bits({refused_hold, rdata_hold}))
+  .REGISTERS("rdata_hold:64"),
+  .WIDTH     ($bits({rdata_hold}))
 ) u_response_gate_hold (
   .clk     (u_response_gate.clk),
   .enable  (u_response_gate.enable),
   .scan_en (u_response_gate.scan_en),
   .reset_n (core_half_rst_n),
-  .value   ({refused_hold, rdata_hold})
+  .value   ({rdata_hold})
 );
 
 // ============================================================================
