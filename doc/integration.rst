@@ -85,11 +85,12 @@ is rebuilt (section 11), and the power figures have changed (section 3.4).
 Function, ports and registers are given in the Cardigan-PLE specification and
 the Cardigan-PLE interface specification. This document gives what the chip
 team needs to place, supply, clock, time and test the block. Measured figures
-of release 1.6 come from run 50, the whole sign-off run of commit 01c1d44 on
-a clean checkout, those of release 1.4 from run 44 (commit 40d0432), those
+of release 1.7 come from run 59, the whole sign-off run of commit b36539d on
+a clean checkout, those of release 1.6 from run 50 (commit 01c1d44), those
+of release 1.4 from run 44 (commit 40d0432), those
 of release 1.3 from run 41 (commit 1355771), and those of release 1.2 from
 run 34, the whole sign-off run of commit 3e522f7. Where a table gives an
-earlier release's figures alone, release 1.6's are in its hand-off
+earlier release's figures alone, release 1.7's are in its hand-off
 reports. Release 1.1 (runs 25 and 27) was release 1.0.1 with its
 macro enables held in shift, made as an engineering change on release
 1.0.1's routed database (run 22, commit 021be6a), which in turn kept the
@@ -105,14 +106,14 @@ the layout that release 1.2 replaces.
    Die                       3,704.4 x 926.1 um (3.43 mm2)             fixed at RTL freeze
    Layers used               Metal1 to TopMetal1                       specification, section 9
    SRAM macros               16                                        specification, section 4
-   Standard cells            46,604, 746,255 um2 without fill          run 50
+   Standard cells            46,854, 751,287 um2 without fill          run 59
    Core clock ``clk``        115 MHz (8.695 ns)                        specification, section 6
    Ring clock ``ring_clk``   25 MHz (40 ns), asynchronous              specification, section 6
    Supply                    VDD and VSS, 1.2 V typical                the kit's corners
-   Power, step storm         39.49 mW, typical (estimate)              run 50
-   Power, scan shift         30.08 mW alternating, 21.25 mW            run 50
+   Power, step storm         40.00 mW, typical (estimate)              run 59
+   Power, scan shift         29.64 mW alternating, 21.09 mW            run 59
                              pseudo-random, typical (estimate)
-   Setup slack, slow corner  +0.987 ns, function mode                  run 50
+   Setup slack, slow corner  +0.789 ns, function mode                  run 59
    ========================  ========================================  ==========================
 
 Release 1.1 had 45,564 standard cells (728,792 um2 without fill) and drew
@@ -539,7 +540,8 @@ largest segment current in run 34 is 23.6 uA, 16.8% of the bar (70% of the
 derated limit) on a single Via4 cut, as the project's trunk check reports
 from the routed layout. In run 44 the check reads sign-off's slow extraction
 with the 1.32 V supply, and the largest current is 23.2 uA, 16.6% of the
-bar. In run 50 (release 1.6) it is 23.1 uA, 16.5% of the bar.
+bar. In run 50 (release 1.6) it is 23.1 uA, 16.5% of the bar, and in run 59
+(release 1.7) 21.1 uA, 15.1%.
 
 The port budgets of section 6 count from the mean arrival in this table.
 The timing models of section 11 carry the arrival in their arcs, so a chip
@@ -563,23 +565,25 @@ hand-off SDC files carry it. The open timer's slew check applies a
 clock-path limit to ideal clocks only, so a chip that times the block with
 propagated clocks in a timer built on it must check the tree's slews
 against the limit by other means. The block's own clock check does so for
-every tree pin at each mode and corner. Its figures for release 1.6 are
-listed below (ps).
+every tree pin at each mode and corner. Its figures for release 1.7 are
+listed below (ps). At slow one pin is over the limit, which release 1.7
+leaves open: the east tap's ``clkbuf_6_2__f_clock_tap_east``, driven over
+530 um by an ``sg13g2_inv_8``. The next pin reads 184.5 ps.
 
-.. table:: Slowest clock tree edge against the 230 ps limit, run 50, sign-off's extraction
+.. table:: Slowest clock tree edge against the 230 ps limit, run 59, sign-off's extraction
 
    =====  =======  =========  ============  =====  ============================================
    Mode   Corner   Tree pins  Slowest edge  Room   Pin
    =====  =======  =========  ============  =====  ============================================
-   func   slow     9,219      169.4         60.6   a buffer below the PD pipeline's clock gate
-   func   typical  9,219      133.4         96.6   the ring node's gate clone, clock input
-   func   fast     9,219      109.1         120.9  the same
-   shift  slow     9,216      169.4         60.6   as in function mode
-   shift  typical  9,216      133.4         96.6   as in function mode
-   shift  fast     9,216      109.1         120.9  as in function mode
+   func   slow     9,292      248.4         -18.4  ``clkbuf_6_2__f_clock_tap_east/A``
+   func   typical  9,292      195.2         34.8   the same
+   func   fast     9,292      160.2         69.8   the same
+   shift  slow     9,289      248.4         -18.4  as in function mode
+   shift  typical  9,289      195.2         34.8   as in function mode
+   shift  fast     9,289      160.2         69.8   as in function mode
    =====  =======  =========  ============  =====  ============================================
 
-The registers' clock pins read at most 77.7 ps at slow and 50.6 ps at
+The registers' clock pins read at most 79.2 ps at slow and 51.2 ps at
 typical. The tree builder aims at its own pace, not at the limit, so a
 chip's tree built to the same limit may have slower edges than the block's.
 
@@ -592,39 +596,40 @@ set a tighter one in its own constraints.
 ---------------------
 
 The function mode constraints hold ten exceptions on paths, listed below
-with the endpoints that each covers on the final layout of run 56. Shift
+with the endpoints that each covers on the final layout of run 59. Shift
 mode holds none, since ``clk`` alone drives every register there. Both modes
 set ``test_mode`` and ``scan_en`` by case analysis (0 in function mode, 1
 in shift).
 
-.. table:: Function mode exceptions, run 56
+.. table:: Function mode exceptions, run 59
 
    =============================================  ============================================  =========
    Exception                                      Paths                                         Endpoints
    =============================================  ============================================  =========
-   ``set_max_delay 8.695 -ignore_clock_latency``  ``clk`` to the ``D`` inputs of the ring       85
+   ``set_max_delay 8.695 -ignore_clock_latency``  ``clk`` to the ``D`` inputs of the ring       76
                                                   domain's registers
-   the same                                       ``ring_clk`` to the ``D`` inputs of the core  85
+   the same                                       ``ring_clk`` to the ``D`` inputs of the core  88
                                                   domain's registers
-   ``set_false_path -hold``                       the same two sets                             85 and 85
-   ``set_max_delay 8.695 -ignore_clock_latency``  ``clk`` to the ``SCD`` inputs of the ring     52
+   ``set_false_path -hold``                       the same two sets                             76 and 88
+   ``set_max_delay 8.695 -ignore_clock_latency``  ``clk`` to the ``SCD`` inputs of the ring     56
                                                   domain's registers (scan links)
-   the same                                       ``ring_clk`` to the ``SCD`` inputs of the     52
+   the same                                       ``ring_clk`` to the ``SCD`` inputs of the     56
                                                   core domain's registers (scan links)
-   ``set_false_path -hold``                       the same two sets                             52 and 52
-   ``set_max_delay 8.695 -ignore_clock_latency``  ``rst_n`` and ``ring_rst_n`` to the reset     10
+   ``set_false_path -hold``                       the same two sets                             56 and 56
+   ``set_max_delay 8.695 -ignore_clock_latency``  ``rst_n`` and ``ring_rst_n`` to the reset     8
                                                   synchronizers' clear pins
-   ``set_false_path -hold``                       the same                                      10
+   ``set_false_path -hold``                       the same                                      8
    =============================================  ============================================  =========
 
 The hand-off SDC files give each exception's endpoints as a list of pins,
 resolved on the final netlist, so the function mode files grew from about
 105 kB to 1.8 MB. A chip that times the block flat with its
-own constraints must except the same paths. The functional crossings (85
-each way) follow from the RTL and stay the same from layout to layout. The
-scan links follow the chains' order, which is stitched by location after
-placement, so their number changes with the layout: 43 each way in run 46,
-52 in runs 50 and 56. In release 1.6 the first four exceptions were given
+own constraints must except the same paths. The functional crossings (76
+from ``clk`` and 88 from ``ring_clk`` in release 1.7, 85 each way before it)
+follow from the RTL and stay the same from layout to layout. The scan links
+follow the chains' order, which is stitched by location after placement, so
+their number changes with the layout: 43 each way in run 46, 52 in runs 50
+and 56, 56 in run 59. In release 1.6 the first four exceptions were given
 from clock to clock and covered both kinds, 137 endpoints each.
 
 6. Port budgets
@@ -801,18 +806,17 @@ Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The chains are
 stitched by location after placement, so the order of the registers in each
 chain is taken from the netlist of the same rebuild. Every chain ends on a
 ``clk`` register that is no synchronizer's first stage, because function
-mode times ``scan_out`` against ``clk``. The chain lengths of run 34 are
-listed below. They are those of release 1.1, because release 1.2 adds no
-register.
+mode times ``scan_out`` against ``clk``. The chain lengths of run 59 are
+listed below.
 
 .. table:: Scan chains
 
    =========================  ===========================
    Chains                     Registers
    =========================  ===========================
-   0, 1, 2, 4, 5, 6           737 each
-   3, 7                       738 each
-   All                        5,898 (spread 0.14%, limit 5%)
+   0, 2, 5                    737 each
+   1, 3, 4, 6, 7              738 each
+   All                        5,901 (spread 0.14%, limit 5%)
    =========================  ===========================
 
 The project's scan shift simulation of the final netlist of the same rebuild

@@ -222,3 +222,32 @@ the run with the release bars (run 57) passed with the control mutants at
 The landing check's early sign-off run moved after the release commit from
 the placed layout to the stitched one, where the scan link exceptions match
 paths; the Makefile is no input of the layout. The record is ``runs/24_release_1_6_1.rst``.
+
+Release 1.7
+===========
+
+Release 1.7 is commit b36539d. It mends five faults of release 1.6.1 and is
+laid out again from its RTL, keeping the frozen outline, pins and macro
+places. The receiver records the older of two full frames at every
+completed frame, so the older starts first. The sequencer numbers every
+count 0 of the tick counter, ticked or not, gives index 1 to the first
+count 0 of a node that loaded its count after the shared one, and can start
+a product at a count 0 without a tick, so nodes that took the same
+alignment apply each frame at the same tick but in the two cases that the
+interface specification names. A read addressed to 255 acts on no node.
+Each half of the ring bridge takes only its own domain's reset and sees the
+other's as a synchronized level, the core runs an access only if its
+request is unchanged a cycle after the load, and the refusal crosses
+through a ring register; the bridge's crossing takes one clk cycle more.
+The timing check with the GDS fill fails on a negative slack. The
+testbench has four new phases, ``make check-bridge-crossing`` and ``make
+check-fill-timing-cases`` join ``make signoff``, and a new mutant proof
+covers the surviving mutant of the bridge. The proofs against the RTL of
+releases 1.1 to 1.3 no longer apply and are not run. ``make signoff`` on a
+clean checkout of commit b36539d (run 59) gave SIGNOFF PASS from the
+sign-off command, and every project check passed but the clock check, which
+finds one tree pin over the clock slew limit (248.4 ps against 230 ps at
+slow). The step storm power (40.00 mW against 39.69 mW) and the placed cell
+area (751,287 um2 against below 746,577 um2) miss their targets. These
+three stand in the pending list beside the ``tool:`` row, so release 1.7 is
+not signed off. The run with the release bars (run 60) passed, with the control mutants at 90.0%. The record is ``runs/25_release_1_7.rst``.

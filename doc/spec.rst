@@ -1533,32 +1533,32 @@ number follows the chains' order and so the placement, are counted apart
 from the functional crossings, whose number follows the RTL. Synthesis reads
 the constraints before the scan flops exist, when every path between the
 clocks is functional, and takes the same four functional exceptions from
-clock to clock. The endpoint counts are those of the final layout of run 56
+clock to clock. The endpoint counts are those of the final layout of run 59
 (``make check-exception-cover``), which also fails where an exception covers
 an endpoint outside the class of pins that its reason describes.
 
-.. table:: Timing exceptions and their cover, run 56
+.. table:: Timing exceptions and their cover, run 59
 
    ===  =====  ==============================================  ==================================  =========
    No.  Mode   Exception                                       Written reason                      Endpoints
    ===  =====  ==============================================  ==================================  =========
-   1    func   ``set_max_delay 8.695 -ignore_clock_latency``   functional crossing, ends on a      85
+   1    func   ``set_max_delay 8.695 -ignore_clock_latency``   functional crossing, ends on a      76
                from ``clk`` to the ring domain's ``D`` inputs  synchronizer or on qualified data
-   2    func   the same from ``ring_clk`` to the core          the same, into the bridge's         85
+   2    func   the same from ``ring_clk`` to the core          the same, into the bridge's         88
                domain's ``D`` inputs                           synchronizers and held request
-   3    func   ``set_false_path -hold`` as 1                   no fixed edge between the clocks    85
+   3    func   ``set_false_path -hold`` as 1                   no fixed edge between the clocks    76
                                                                for a hold check
-   4    func   ``set_false_path -hold`` as 2                   the same                            85
-   5    func   ``set_max_delay 8.695 -ignore_clock_latency``   scan link, carries no data with     52
+   4    func   ``set_false_path -hold`` as 2                   the same                            88
+   5    func   ``set_max_delay 8.695 -ignore_clock_latency``   scan link, carries no data with     56
                from ``clk`` to the ring domain's ``SCD``       ``scan_en`` at 0, timed in shift
                inputs
-   6    func   the same from ``ring_clk`` to the core          the same                            52
+   6    func   the same from ``ring_clk`` to the core          the same                            56
                domain's ``SCD`` inputs
-   7    func   ``set_false_path -hold`` as 5                   no hold check on a scan link        52
-   8    func   ``set_false_path -hold`` as 6                   the same                            52
-   9    func   ``set_max_delay 8.695 -ignore_clock_latency``   asynchronous assertion, reaches     10
+   7    func   ``set_false_path -hold`` as 5                   no hold check on a scan link        56
+   8    func   ``set_false_path -hold`` as 6                   the same                            56
+   9    func   ``set_max_delay 8.695 -ignore_clock_latency``   asynchronous assertion, reaches     8
                from ``rst_n`` and ``ring_rst_n``               only the synchronizers' clears
-   10   func   ``set_false_path -hold`` from the same ports    release resolved by the second      10
+   10   func   ``set_false_path -hold`` from the same ports    release resolved by the second      8
                                                                synchronizer stage
    11   func   ``set_case_analysis 0`` on ``test_mode``        test mode off, the ring clock mux   -
                                                                passes ``ring_clk``
