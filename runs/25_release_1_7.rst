@@ -304,6 +304,10 @@ check's miss is not in its verdict::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS ple: 31 passed; not applicable: rebuilt, levels, faults
 
+The landing check (``.ci/run``, with ``env -i`` and an empty ``HOME``) passed
+on a clean clone of commit aabe74e, the documents' commit, in about 9
+minutes.
+
 Run 59 noted that nothing fails under the pending row
 ``ple:electrical:clock_slew`` in signoff 1.6d, as in runs 56 and 57, and
 the row stays for the reason that run 49 found: the electrical check lists
