@@ -86,8 +86,7 @@ domain, including its half of the ring bridge. Each leaves through a two-stage
 synchronizer in its own clock domain, so the logic behind it is still in reset
 at the second edge of its clock after the reset input rises, and acts from the
 third. The other domain sees a reset only as a level through a two-stage
-synchronizer of its own clock, so no net that it samples changes between its
-edges. In test mode (``test_mode`` = 1) both internal resets are held inactive.
+synchronizer of its own clock. In test mode (``test_mode`` = 1) both internal resets are held inactive.
 
 .. table:: Reset lengths
 
@@ -118,8 +117,9 @@ counts once in ``refused_count``. A read returns no data, and its status byte
 has the refused bit. The status byte of a write reports only the refusals known
 when it passes, so a write whose last word the core had not answered can
 return done and still count once in ``refused_count``. An access that the core
-answered before ``rst_n`` fell ends with that answer. A read never returns the
-data of another access.
+answered three ``ring_clk`` cycles or more before ``rst_n`` fell ends with that
+answer, and one answered later can end refused and count once. A read never
+returns the data of another access.
 
 After the internal core reset ends, the memory clear writes zero to every word of
 all 16 macros, one address per cycle for 512 cycles. The core is ready
@@ -223,8 +223,9 @@ sampled. The count then runs on from the
 loaded value. Because a tick also needs 2,300 cycles since the previous one,
 the tick in progress is never cut short: when the loaded phase would bring
 count 0 sooner, that count 0 passes without a tick, and the next tick comes at
-the following count 0. Two ticks are therefore always 2,300 to 4,599 cycles
-apart.
+the following count 0. Two ticks are 2,300 to 4,599 cycles apart when one
+alignment lands between them, and each further alignment between them can add
+up to 2,299 cycles.
 
 After an alignment, the node's first count 0 has ``tick_index`` 0, or 1 when
 ``(C mod 2300) + (H mod 2300)`` is more than 2,300. In that case the node has

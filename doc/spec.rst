@@ -164,7 +164,8 @@ core reset.
 
 A broadcast write of the ``align`` register aligns the tick counters of all 19
 nodes, each correcting for its own ring delay with its ``hop_offset`` register,
-so every node that holds a frame by the same tick applies it at the same tick.
+so every node that holds a frame by the same tick applies it at the same tick,
+except in the two cases that the interface specification names (section 5.2).
 An alignment never cuts a loop short: the tick in progress finishes, and the
 next tick comes at the first count 0 that is at least 2,300 cycles after it.
 Each node therefore numbers its count 0s, ticked or not, from the first one
@@ -230,8 +231,7 @@ data held by the core half. Configuration that the core uses lives in the core
 domain. The ring cannot stall, so an access that the core cannot take, or
 cannot serve before its data bytes pass, is refused and the host retries.
 Each half of the bridge is reset by its own domain's reset alone, and sees the
-other domain's reset only as a level through its own synchronizer, so a reset
-never changes a net that the other domain samples between its edges. The core
+other domain's reset only as a level through its own synchronizer. The core
 half runs an access one cycle after loading its request, and only if the
 request fields still hold what it loaded and the ring is still up, because a
 ring reset clears the fields at an arbitrary point of the core cycle. The ring
