@@ -39,12 +39,13 @@ proc hook_extract_for_timing {rules} {
     extract_parasitics -for_timing -ext_model_file $rules
 }
 
-# Repairs setup, hold, slew and capacitance on extracted wires and routes the
-# changed nets again (repair_routed_timing), keeping the router's markers in
-# the report.
+# Repairs setup, hold, slew and capacitance on extracted wires, gives setup
+# slack beyond the margin back for area (-recover), and routes the changed
+# nets again (repair_routed_timing), keeping the router's markers in the
+# report.
 proc hook_repair_routed {rules setup_margin hold_margin drc_report} {
     set_extraction_rules_file $rules
-    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    repair_routed_timing -recover -setup_margin $setup_margin -hold_margin $hold_margin \
         -route_args [list -output_drc $drc_report]
 }
 
