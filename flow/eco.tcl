@@ -73,12 +73,171 @@ lassign [layout_state $block] cells_before wires_before
 file delete -force $reports/5_eco_drc.rpt
 
 # Setup, hold, slew and capacitance are repaired once more on the extracted
-# wires. The router's extraction is nominal for every scene, so the margins
-# add the gap to sign-off's scaled extraction measured at each corner. The
-# router then routes the changed nets alone.
+# wires, and cells on paths with setup slack beyond the margin are sized
+# down for area. The router's extraction is nominal for every scene, so the
+# margins add the gap to sign-off's scaled extraction measured at each
+# corner. The router then routes the changed nets alone.
 hook_repair_routed $rules $eco_setup_margin $eco_hold_margin $reports/5_eco_drc.rpt
 
 hook_extract_for_timing $rules
+
+# ============================================================================
+# Clock nets
+# ============================================================================
+
+# Timing repair leaves the trees alone, and the router can draw a branch on
+# thin layers with a slew far over the tree builder's estimate. A tree cell
+# that drives a pin over the aim takes the strongest cell of its kind, or a
+# buffer halfway to the far pins where that is not enough, and its nets are
+# routed again.
+proc clock_slew_misses {block aim} {
+    set misses {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+            continue
+        }
+        set driver ""
+        set far {}
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                continue
+            }
+            set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            if {$pin eq ""} {
+                continue
+            }
+            set slew [get_property $pin slew_max]
+            if {$slew > $aim} {
+                lappend far $iterm
+                set worst [expr {max($worst, $slew)}]
+            }
+        }
+        if {[llength $far] && $driver ne ""} {
+            lappend misses [list $net $driver $far $worst]
+        }
+    }
+    return $misses
+}
+
+proc clock_pin_slews {misses} {
+    set slews {}
+    foreach miss $misses {
+        foreach iterm [lindex $miss 2] {
+            set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            lappend slews $name [get_property [get_pins $name] slew_max]
+        }
+    }
+    return $slews
+}
+
+set clock_record [open $reports/5_eco_clock_nets.rpt w]
+puts $clock_record [format "Clock pins over the aim of %.1f ps on the router's extraction" [expr {$clock_slew_aim * 1000}]]
+set misses [clock_slew_misses $block $clock_slew_aim]
+set clock_edits {}
+if {[llength $misses]} {
+    global_route -start_incremental
+    set touched {}
+    foreach miss $misses {
+        lassign $miss net driver far worst
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        set strongest [regsub {_[0-9]+$} $master _16]
+        set actions {}
+        if {$strongest ne $master && $strongest in $cts_cells && ![$inst isDoNotTouch]} {
+            replace_cell [$inst getName] $strongest
+            lappend actions "$master -> $strongest"
+            lappend touched $inst
+        }
+        set still {}
+        foreach iterm $far {
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            if {[get_property $pin slew_max] > $clock_slew_aim} {
+                lappend still $pin
+            }
+        }
+        if {[llength $still]} {
+            lassign [$driver getAvgXY] found driver_x driver_y
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach iterm $far {
+                lassign [$iterm getAvgXY] found x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            set x [expr {($driver_x + $sum_x / [llength $far]) / 2.0 / $dbu}]
+            set y [expr {($driver_y + $sum_y / [llength $far]) / 2.0 / $dbu}]
+            set buffer [insert_buffer -buffer_cell $clock_repair_buffer -load_pins $still -location [list $x $y]]
+            lappend actions "$clock_repair_buffer at [format {%.1f %.1f} $x $y] for [llength $still] pins"
+            lappend touched $buffer
+        }
+        lappend clock_edits [list [$net getName] [format "%.1f" [expr {$worst * 1000}]] $far [join $actions ", "]]
+    }
+
+    # Every other cell is locked while the edited ones are legalized
+    set edited [lmap inst $touched {$inst getName}]
+    set statuses [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst getName] ni $edited && [$inst getPlacementStatus] eq "PLACED"} {
+            dict set statuses [$inst getName] PLACED
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    dict for {name status} $statuses {
+        [$block findInst $name] setPlacementStatus $status
+    }
+    check_placement -verbose
+
+    set nets {}
+    foreach inst $touched {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+                lappend nets $net
+            }
+        }
+    }
+    foreach net [lsort -unique $nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1
+    if {[check_antennas]} {
+        repair_antennas $antenna_diode -ratio_margin $antenna_margin
+        check_placement -verbose
+        detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1
+    }
+    hook_extract_for_timing $rules
+}
+
+puts $clock_record [format "%-50s %9s %9s  %s" net before_ps after_ps repair]
+foreach edit $clock_edits {
+    lassign $edit name before far actions
+    set after 0.0
+    foreach iterm $far {
+        set after [expr {max($after, [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max])}]
+    }
+    puts $clock_record [format "%-50s %9s %9.1f  %s" $name $before [expr {$after * 1000}] $actions]
+}
+if {![llength $clock_edits]} {
+    puts $clock_record "  none"
+}
+set left [clock_slew_misses $block $clock_slew_aim]
+puts $clock_record ""
+puts $clock_record "After the repair"
+foreach {name slew} [clock_pin_slews $left] {
+    puts $clock_record [format "  %-58s %10.1f ps" $name [expr {$slew * 1000}]]
+}
+puts $clock_record "eco: [llength $clock_edits] clock nets repaired, [llength $left] over the aim after the repair"
+close $clock_record
+if {[llength $left]} {
+    error "eco: [llength $left] clock nets over the slew aim of $clock_slew_aim ns after repair (reports/5_eco_clock_nets.rpt)"
+}
+
 report_stage 5_eco
 set figures_after [timing_figures]
 

@@ -179,6 +179,13 @@ set antenna_margin         30
 set eco_setup_margin       0.5
 set eco_hold_margin        0.1
 
+# Clock pins are held on the router's extraction to the clock slew limit
+# less the specification's tenth, 207 ps, over the 1.056 by which sign-off's
+# slow extraction read run 59's slowest tree pin above the router's (248.4
+# against 235.2 ps).
+set clock_slew_aim         0.196
+set clock_repair_buffer    sg13g2_buf_8
+
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
