@@ -142,15 +142,11 @@ set clock_network_cells    {sg13g2_slgcp_1 sg13g2_mux2_2}
 set cts_cluster_size       8
 set cts_max_skew           0.3
 
-# Slew that the tree builder aims at on the registers' clock pins: its own
-# pace from the libraries, 83.6 ps, which run 46's tree was built to. Left
-# unset, the builder takes its aim from the constraints' clock slew limit
-# instead (up to twice its pace, 167.2 ps), and on run 48's placement it
-# then built 1,323 tree cells with the slowest edge at 218.2 ps at slow,
-# 5% under the 230 ps limit where the specification asks for 10% (section
-# 10.1). At its own pace the same placement gets 1,490 tree cells and a
-# slowest edge of 169.4 ps.
-set cts_register_slew      0.0836
+# Slew that the tree builder aims at on the registers' clock pins: twice
+# its own pace from the libraries, the aim that the constraints' clock
+# slew limit would give it. The ECO stage then holds every clock pin to the
+# limit less a tenth (specification, section 10.1).
+set cts_register_slew      0.1672
 
 # Inverters as well as buffers, because the 54 gated branches of release 1.2
 # drew 1.15 mW more in scan shift from a tree of buffers alone than release
