@@ -167,7 +167,8 @@ nodes, each correcting for its own ring delay with its ``hop_offset`` register,
 so every node that holds a frame by the same tick applies it at the same tick,
 except in the two cases that the interface specification names (section 5.2).
 An alignment never cuts a loop short: the tick in progress finishes, and the
-next tick comes at the first count 0 that is at least 2,300 cycles after it.
+next tick comes at the first count 0 that is at least 2,300 cycles after it
+and after any product start at a count 0 without a tick.
 Each node therefore numbers its count 0s, ticked or not, from the first one
 that the nodes share after the alignment. A node whose first shared count 0
 passes without a tick keeps the same eligible count 0s as one that ticked

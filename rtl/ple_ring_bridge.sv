@@ -36,8 +36,7 @@ module ple_ring_bridge (
   // ==========================================================================
 
   // Each half is cleared by its own domain's reset alone. The other domain's
-  // reset reaches it only through the synchronizers below, so no net that a
-  // half samples changes between its edges when the other side is reset.
+  // reset reaches it only through the synchronizers below.
   logic core_half_rst_n;
   logic ring_half_rst_n;
 
