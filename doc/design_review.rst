@@ -456,3 +456,23 @@ release 1.7 mends.
    R58   minor     The timing check with the GDS fill wrote its   The check fails on a negative slack with the    make fill-timing and make
                    slacks but could not fail                      fill, and on a missing report row               check-fill-timing-cases
    ====  ========  =============================================  ==============================================  ================================
+
+Release 1.7's layout missed three figures that release 1.6.1 met, which
+release 1.7.1 mends in the flow.
+
+.. table:: Release 1.7.1 findings
+
+   ====  ========  =============================================  ==============================================  ================================
+   Id    Severity  Failing case                                   Fix                                             Covered by
+   ====  ========  =============================================  ==============================================  ================================
+   R59   serious   The router drew a 530 um branch of the east    The ECO stage holds every clock pin to 196 ps   make check-clock in make
+                   tap from an sg13g2_inv_8 on Metal2 and Metal3  on the router's extraction, sizing the driver   signoff; the ECO stage fails
+                   into a column between the SRAMs: 248.4 ps at   up or adding a buffer, and fails on a pin left  on release 1.7's routed layout
+                   slow against the 230 ps limit, where the       over (specification section 10.1)               with the repair switched off
+                   estimates read 157 and 139 ps, and the ECO
+                   stage repaired data nets only
+   R60   minor     The step storm drew 40.00 mW against 39.69 mW  The builder aims at 167.2 ps on the registers'  sign-off's power figure and the
+                   and the placed cells took 751,287 um2 against  clock pins, and the ECO stage's repair gives    area in make signoff
+                   below 746,577 um2, with setup at +0.789 ns     setup slack beyond its margin back for area
+                   against a bar of +0.45 ns                      (specification sections 10.1 and 11.2)
+   ====  ========  =============================================  ==============================================  ================================

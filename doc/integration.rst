@@ -18,7 +18,33 @@ instances are configured through an 8-bit register ring that runs from chip to
 chip, from the east edge of one instance through the pads of both chips and
 the board to the west edge of the next (section 8).
 
-Release 1.6.1 is the current release. It is release 1.6's RTL, function,
+Release 1.7.1 is the current release. It is release 1.7's RTL, function,
+interface and placement, with the clock tree, the repairs after it and the
+routing made again: the tree builder aims at 167.2 ps at the registers'
+clock pins, and after routing the flow holds every clock tree pin to 196 ps
+on its own extraction and gives setup slack beyond its margin back for
+area. The ports, pins and their order, the outline, the core, the macro
+places, the supply taps, the trunk, the operand holds and the gate clones
+are unchanged, and the final netlist is proved equal to the RTL with
+``scan_en`` low. Every hand-off view is rebuilt (section 11), and a chip
+that integrated release 1.7 replaces every view with release 1.7.1's from
+one rebuild and keeps its interface. The slowest clock tree edge reads
+190.1 ps at slow (release 1.7: 248.4 ps, over the 230 ps limit), the setup
+slack at the slow corner +0.519 ns (+0.789 ns), the hold slack at the fast
+corner +0.072 ns (+0.069 ns), and the port budgets of section 6 are
+unchanged. The step storm draws 39.07 mW and scan shift 29.17 and 20.64 mW
+(release 1.7: 40.00, 29.64 and 21.09 mW).
+
+Release 1.7 mended five faults of release 1.6.1 in the RTL and was laid out
+again from it, keeping the outline, pins and macro places: the older of two
+full frames starts first, aligned nodes apply each frame at the same tick
+but in the two cases that the interface specification names, a read
+addressed to 255 acts on no node, each half of the ring bridge takes only
+its own domain's reset, and the bridge's crossing takes one clk cycle more
+(interface specification, sections 5 and 7). One clock tree pin of its
+layout was over the clock slew limit, which release 1.7.1 mends.
+
+Release 1.6.1 was release 1.6's RTL, function,
 interface and layout: every hand-off view but the function mode SDC files
 equals release 1.6's. For the chip it changes the function mode
 constraints. The exceptions between ``clk`` and ``ring_clk`` now name the
@@ -85,12 +111,12 @@ is rebuilt (section 11), and the power figures have changed (section 3.4).
 Function, ports and registers are given in the Cardigan-PLE specification and
 the Cardigan-PLE interface specification. This document gives what the chip
 team needs to place, supply, clock, time and test the block. Measured figures
-of release 1.7 come from run 59, the whole sign-off run of commit b36539d on
-a clean checkout, those of release 1.6 from run 50 (commit 01c1d44), those
+of release 1.7.1 come from run 62, the whole sign-off run of commit b8d1e79
+on a clean checkout, those of release 1.6 from run 50 (commit 01c1d44), those
 of release 1.4 from run 44 (commit 40d0432), those
 of release 1.3 from run 41 (commit 1355771), and those of release 1.2 from
 run 34, the whole sign-off run of commit 3e522f7. Where a table gives an
-earlier release's figures alone, release 1.7's are in its hand-off
+earlier release's figures alone, release 1.7.1's are in its hand-off
 reports. Release 1.1 (runs 25 and 27) was release 1.0.1 with its
 macro enables held in shift, made as an engineering change on release
 1.0.1's routed database (run 22, commit 021be6a), which in turn kept the
@@ -106,14 +132,14 @@ the layout that release 1.2 replaces.
    Die                       3,704.4 x 926.1 um (3.43 mm2)             fixed at RTL freeze
    Layers used               Metal1 to TopMetal1                       specification, section 9
    SRAM macros               16                                        specification, section 4
-   Standard cells            46,854, 751,287 um2 without fill          run 59
+   Standard cells            46,880, 740,620 um2 without fill          run 62
    Core clock ``clk``        115 MHz (8.695 ns)                        specification, section 6
    Ring clock ``ring_clk``   25 MHz (40 ns), asynchronous              specification, section 6
    Supply                    VDD and VSS, 1.2 V typical                the kit's corners
-   Power, step storm         40.00 mW, typical (estimate)              run 59
-   Power, scan shift         29.64 mW alternating, 21.09 mW            run 59
+   Power, step storm         39.07 mW, typical (estimate)              run 62
+   Power, scan shift         29.17 mW alternating, 20.64 mW            run 62
                              pseudo-random, typical (estimate)
-   Setup slack, slow corner  +0.789 ns, function mode                  run 59
+   Setup slack, slow corner  +0.519 ns, function mode                  run 62
    ========================  ========================================  ==========================
 
 Release 1.1 had 45,564 standard cells (728,792 um2 without fill) and drew
@@ -124,8 +150,8 @@ and draws 21% less in the step storm. In scan shift it drew 1.09 and
 Release 1.3 adds 102 clone gate cells and 192 hold gates, and in scan shift
 draws 29.60 and 20.83 mW, within both targets (section 12), and 38.79 mW in
 the step storm. Release 1.4 draws 29.70 and 20.98 mW in scan shift and
-39.69 mW in the step storm, and release 1.6 30.08 and 21.25 mW and
-39.49 mW.
+39.69 mW in the step storm, release 1.6 30.08 and 21.25 mW and
+39.49 mW, and release 1.7 29.64 and 21.09 mW and 40.00 mW (run 59).
 
 2. Outline and pins
 ===================
@@ -540,8 +566,9 @@ largest segment current in run 34 is 23.6 uA, 16.8% of the bar (70% of the
 derated limit) on a single Via4 cut, as the project's trunk check reports
 from the routed layout. In run 44 the check reads sign-off's slow extraction
 with the 1.32 V supply, and the largest current is 23.2 uA, 16.6% of the
-bar. In run 50 (release 1.6) it is 23.1 uA, 16.5% of the bar, and in run 59
-(release 1.7) 21.1 uA, 15.1%.
+bar. In run 50 (release 1.6) it is 23.1 uA, 16.5% of the bar, in run 59
+(release 1.7) 21.1 uA, 15.1%, and in run 62 (release 1.7.1) 21.0 uA,
+15.0%.
 
 The port budgets of section 6 count from the mean arrival in this table.
 The timing models of section 11 carry the arrival in their arcs, so a chip
@@ -565,27 +592,27 @@ hand-off SDC files carry it. The open timer's slew check applies a
 clock-path limit to ideal clocks only, so a chip that times the block with
 propagated clocks in a timer built on it must check the tree's slews
 against the limit by other means. The block's own clock check does so for
-every tree pin at each mode and corner. Its figures for release 1.7 are
-listed below (ps). At slow one pin is over the limit, which release 1.7
-leaves open: the east tap's ``clkbuf_6_2__f_clock_tap_east``, driven over
-530 um by an ``sg13g2_inv_8``. The next pin reads 184.5 ps.
+every tree pin at each mode and corner. Its figures for release 1.7.1 are
+listed below (ps).
 
-.. table:: Slowest clock tree edge against the 230 ps limit, run 59, sign-off's extraction
+.. table:: Slowest clock tree edge against the 230 ps limit, run 62, sign-off's extraction
 
    =====  =======  =========  ============  =====  ============================================
    Mode   Corner   Tree pins  Slowest edge  Room   Pin
    =====  =======  =========  ============  =====  ============================================
-   func   slow     9,292      248.4         -18.4  ``clkbuf_6_2__f_clock_tap_east/A``
-   func   typical  9,292      195.2         34.8   the same
-   func   fast     9,292      160.2         69.8   the same
-   shift  slow     9,289      248.4         -18.4  as in function mode
-   shift  typical  9,289      195.2         34.8   as in function mode
-   shift  fast     9,289      160.2         69.8   as in function mode
+   func   slow     9,146      190.1         39.9   ``clkbuf_leaf_10__01077_/A``
+   func   typical  9,146      149.0         81.0   the same
+   func   fast     9,146      121.7         108.3  the same
+   shift  slow     9,143      190.1         39.9   as in function mode
+   shift  typical  9,143      149.0         81.0   as in function mode
+   shift  fast     9,143      121.7         108.3  as in function mode
    =====  =======  =========  ============  =====  ============================================
 
-The registers' clock pins read at most 79.2 ps at slow and 51.2 ps at
-typical. The tree builder aims at its own pace, not at the limit, so a
-chip's tree built to the same limit may have slower edges than the block's.
+The registers' clock pins read at most 121.9 ps at slow and 77.1 ps at
+typical. The tree builder aims at 167.2 ps at the registers' clock pins,
+and the flow holds every tree pin to 196 ps on the router's extraction, so
+a chip's tree built to the same limit may have slower edges than the
+block's.
 
 The constraints set no data-path slew limit. The libraries' own
 ``max_transition`` bounds the data nets (2,507.4 ps at every standard cell
@@ -596,12 +623,12 @@ set a tighter one in its own constraints.
 ---------------------
 
 The function mode constraints hold ten exceptions on paths, listed below
-with the endpoints that each covers on the final layout of run 59. Shift
+with the endpoints that each covers on the final layout of run 62. Shift
 mode holds none, since ``clk`` alone drives every register there. Both modes
 set ``test_mode`` and ``scan_en`` by case analysis (0 in function mode, 1
 in shift).
 
-.. table:: Function mode exceptions, run 59
+.. table:: Function mode exceptions, run 62
 
    =============================================  ============================================  =========
    Exception                                      Paths                                         Endpoints
@@ -625,11 +652,11 @@ The hand-off SDC files give each exception's endpoints as a list of pins,
 resolved on the final netlist, so the function mode files grew from about
 105 kB to 1.8 MB. A chip that times the block flat with its
 own constraints must except the same paths. The functional crossings (76
-from ``clk`` and 88 from ``ring_clk`` in release 1.7, 85 each way before it)
+from ``clk`` and 88 from ``ring_clk`` from release 1.7, 85 each way before it)
 follow from the RTL and stay the same from layout to layout. The scan links
 follow the chains' order, which is stitched by location after placement, so
 their number changes with the layout: 43 each way in run 46, 52 in runs 50
-and 56, 56 in run 59. In release 1.6 the first four exceptions were given
+and 56, 56 in runs 59 and 62. In release 1.6 the first four exceptions were given
 from clock to clock and covered both kinds, 137 endpoints each.
 
 6. Port budgets
@@ -806,7 +833,7 @@ Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The chains are
 stitched by location after placement, so the order of the registers in each
 chain is taken from the netlist of the same rebuild. Every chain ends on a
 ``clk`` register that is no synchronizer's first stage, because function
-mode times ``scan_out`` against ``clk``. The chain lengths of run 59 are
+mode times ``scan_out`` against ``clk``. The chain lengths of run 62 are
 listed below.
 
 .. table:: Scan chains

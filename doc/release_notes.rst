@@ -251,3 +251,28 @@ slow). The step storm power (40.00 mW against 39.69 mW) and the placed cell
 area (751,287 um2 against below 746,577 um2) miss their targets. These
 three stand in the pending list beside the ``tool:`` row, so release 1.7 is
 not signed off. The run with the release bars (run 60) passed, with the control mutants at 90.0%. The record is ``runs/25_release_1_7.rst``.
+
+Release 1.7.1
+=============
+
+Release 1.7.1 is commit 6303d12. It keeps release 1.7's RTL, with
+one comment corrected, and its placement, and makes the clock tree, the
+repairs after it and the routing again with two changes to the flow. The
+ECO stage reads every clock tree pin on the router's extraction after its
+timing repair and holds it to 196 ps, sizing the driver up or adding a
+buffer, and fails on a pin left over. The tree builder aims at 167.2 ps at
+the registers' clock pins, and the ECO stage's repair gives setup slack
+beyond its margin back for area. ``make signoff`` on a clean checkout of
+commit b8d1e79 (run 62) gave SIGNOFF PASS from the sign-off command, and
+every project check passed, the clock check among them: the slowest tree
+edge reads 190.1 ps at slow against 230 ps, the step storm draws 39.07 mW
+against at most 39.69 mW, and the placed cells take 740,620 um2 against
+below 746,577 um2. Setup at slow is +0.519 ns and hold at fast +0.072 ns.
+The pending list holds only the ``tool:`` row of the electrical check.
+The release commit adds one corrected RTL comment, a specification
+sentence, the record and the pending list to commit b8d1e79, and synthesis
+of its RTL gives run 62's netlist byte for byte.
+Run 63 recorded the figures again from run 62's build, and the run with
+the release bars (run 64) passed, with the control mutants at 90.0%.
+The record is
+``runs/26_release_1_7_1.rst``.

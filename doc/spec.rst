@@ -1228,8 +1228,8 @@ The median ratio does not bound every pin. The registers' clock pins of
 run 46 scale by 1.42 to 1.64 between slow and typical, and two thirds of
 them by less than 1.533, so a register pin at the limit at slow could read
 up to about 162 ps at typical. Sign-off's own clock check holds the
-registers' clock pins to 150 ps at typical, and the tree builder's margin
-below keeps such a pin under 146 ps.
+registers' clock pins to 150 ps at typical, and a register pin at the tree
+builder's aim below would read under 118 ps.
 
 The slow corner binds, because every slew is largest there. The same
 230 ps corresponds to 149.5 ps at typical and 100.9 ps at fast on the tree
@@ -1271,41 +1271,50 @@ does not hold the clock slew limit, and the project's clock check stands in
 for it. A timer at the chip built on the same engine will not hold it from
 the hand-off constraints either.
 
-The tree builder must leave a margin of 10% of the limit (23 ps) at slow,
-that is, a slowest tree edge of at most 207 ps on sign-off's extraction.
-Run 46's tree, judged against the limit before any change, has its slowest
-edge at 190.6 ps at slow (a clone of the ring node's clock gate, at its
-clock input), 146.4 ps at typical and 117.0 ps at fast, in both modes.
+The trees must leave a margin of 10% of the limit (23 ps) at slow, that
+is, a slowest tree edge of at most 207 ps on sign-off's extraction.
 
-The limit in the constraints changes the builder's own aim, though. The
-builder aims the leaves at a slew on the registers' clock pins, which it
-takes from a clock-path limit where the constraints set one, up to twice
-its own pace from the libraries: with the limit it aimed at 167.2 ps where
-run 46's tree was built to 83.6 ps. Run 48, the first layout with the
-limit, had 1,323 tree cells against run 46's 1,401, and its slowest edge at
-218.2 ps at slow (a leaf buffer's input), 11.8 ps or 5% under the limit. The
-flow therefore gives the builder its own pace, 83.6 ps, as an explicit aim,
-so that the constraints' limit no longer sets it. Tree-only trials on run
-48's placement show the cost:
+The tree builder aims the leaves at a slew on the registers' clock pins.
+The flow sets that aim to 167.2 ps, twice the builder's own pace from the
+libraries and the value that it would take from the constraints' limit,
+so that a change of the limit does not move the tree. Tree-only trials on
+release 1.6's placement show what the aim costs:
 
-.. table:: Tree-only trials on run 48's placement (tree stage, slow corner, placement estimates)
+.. table:: Tree-only trials on release 1.6's placement (tree stage, slow corner, placement estimates)
 
    ===================================  =====  =================  ========  ===========  ===========
    Builder's aim                        Tree   Largest slew at a  Skew      Setup (ns)   Clock power
                                         cells  register (ps)      (ps)                   (mW)
    ===================================  =====  =================  ========  ===========  ===========
-   167.2 ps, from the limit (run 48)    1,323  135.0              357.3     +1.048       8.26
-   83.6 ps, no limit in the             1,457  96.6               285.6     +0.917       9.06
-   constraints
-   83.6 ps, set by the flow, with the   1,490  79.9               281.8     +0.986       9.52
-   limit
+   167.2 ps                             1,323  135.0              357.3     +1.048       8.26
+   83.6 ps, the builder's pace          1,490  79.9               281.8     +0.986       9.52
    ===================================  =====  =================  ========  ===========  ===========
 
 The clock power is the timer's, with every clock net toggling once a cycle
-at 115 MHz, and serves only to compare the trees. With the flow's aim, run
-50's tree has 1,496 buffers and inverters, against release 1.4's 1,407, and
-its slowest edge at 169.4 ps at slow (60.6 ps or 26% of room), 133.4 ps at
-typical and 109.1 ps at fast, in both modes.
+at 115 MHz, and serves only to compare the trees.
+
+The aim bounds the registers' clock pins only. The builder sizes the cells
+above them on placement estimates, and the router can draw a long branch on
+Metal2 and Metal3, as into a column between the SRAMs, where its slew reads
+half as much again: in release 1.7 one tree pin read 157 ps on placement
+estimates, 139 ps on global routes and 248.4 ps on sign-off's extraction.
+The ECO stage therefore reads every pin of every clock net on the router's
+extraction after its timing repair and holds it to 196 ps, the 207 ps over
+the 1.056 by which sign-off's slow extraction read that pin above the
+router's. The driver of a pin over the aim takes the strongest cell of its
+kind, or a buffer halfway to the far pins where that is not enough. The
+edited cells are legalized with every other cell locked, their nets are
+routed again, and the stage fails if a pin is still over the aim
+(``reports/5_eco_clock_nets.rpt``).
+
+In run 62 the builder made 1,455 cells, the ECO stage sized one driver up
+(the east tap's first inverter, from 213.4 to 95.6 ps on the router's
+extraction), and the slowest tree edge reads 190.1 ps at slow (39.9 ps or
+17% of room), 149.0 ps at typical and 121.7 ps at fast, in both modes. The
+registers' clock pins read at most 121.9 ps at slow and 77.1 ps at typical,
+against sign-off's 150 ps at typical; since they scale by at least 1.42
+between slow and typical, a register pin at the aim would read under
+118 ps there.
 
 Data nets are bounded by the libraries' own ``max_transition`` at the slow
 corner, which the flow's repairs and sign-off's electrical check hold, and
@@ -1398,10 +1407,13 @@ extraction and sign-off's scaled one on release 1.4's layout (run 44). At
 the slow corner in function mode the ECO's setup reads 3 ps below
 sign-off's, so the setup margin is the bar and 0.05 ns, 0.5 ns. At the fast
 corner its hold reads 23 ps above sign-off's in function mode and 1 ps in
-shift mode, which the hold margin of 0.1 ns covers. After the repair the
-stage writes its extraction, and the layout is extracted again by sign-off's
-extractor with the LEF's cuts. Each mode and corner is timed on
-both, each scaled by 1.12 at slow and 0.88 at fast
+shift mode, which the hold margin of 0.1 ns covers. The repair's first round
+also sizes cells down for area on paths whose setup slack is more than 1% of
+the period above the margin, and after the repair the stage holds the clock
+pins to the aim of section 10.1. The stage then writes its extraction, and
+the layout is extracted again by sign-off's extractor with the LEF's cuts.
+Each mode and corner is timed on both, each scaled by 1.12 at slow and 0.88
+at fast
 (``reports/5_eco_extractions.rpt``). ``make check-eco-extractions`` fails
 where sign-off's extraction gives less than +0.45 ns of setup or a negative
 hold at any mode and corner. Since the route stage estimates from the
@@ -1465,6 +1477,13 @@ against the placed netlist (``make equivalence-final``). The proofs against
 the RTL of releases 1.1, 1.2 and 1.3 held up to release 1.6.1 and no longer
 apply, since the function changed on purpose, so ``make signoff`` no longer
 runs them.
+
+Release 1.7.1 keeps release 1.7's RTL, one comment aside, and is laid out
+again from it, because the flow changes at the clock tree: the tree
+builder's aim on the registers' clock pins is 167.2 ps, and the ECO stage
+holds every clock pin to its slew aim and gives setup slack beyond its
+margin back for area (sections 10.1 and 11.2). It keeps the ``[frozen]``
+table against release 1.1's start file.
 
 The flow's ECO stage (``flow/eco.tcl``) runs on every routed database. It
 makes the last setup, hold, slew and capacitance repairs on the extracted
@@ -1534,11 +1553,11 @@ number follows the chains' order and so the placement, are counted apart
 from the functional crossings, whose number follows the RTL. Synthesis reads
 the constraints before the scan flops exist, when every path between the
 clocks is functional, and takes the same four functional exceptions from
-clock to clock. The endpoint counts are those of the final layout of run 59
+clock to clock. The endpoint counts are those of the final layout of run 62
 (``make check-exception-cover``), which also fails where an exception covers
 an endpoint outside the class of pins that its reason describes.
 
-.. table:: Timing exceptions and their cover, run 59
+.. table:: Timing exceptions and their cover, run 62
 
    ===  =====  ==============================================  ==================================  =========
    No.  Mode   Exception                                       Written reason                      Endpoints

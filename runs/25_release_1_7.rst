@@ -28,7 +28,7 @@ release 1.7. The runs, at 8 threads:
 * Run 58 was four layouts of the working tree with ``make final`` while the
   mends were made, each judged by sign-off's checks short of power, IR,
   DRC and LVS, and the project's own checks one by one (sections 5 and 8).
-* Run 59 was ``make signoff`` on a clean checkout of commit 9f737f5, with
+* Run 59 was ``make signoff`` on a clean checkout of commit b36539d, with
   ``HOME`` set.
 * Run 60 was ``signoff run signoff/ple.toml --release`` after it.
 
