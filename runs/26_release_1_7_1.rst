@@ -201,6 +201,10 @@ Both runs noted that nothing fails under the pending row
 of this layout is over the limit, and on run 59's layout, where one was,
 the electrical check passed too (section 5).
 
+The landing check (``.ci/run``, with ``env -i`` and an empty home folder)
+passed on a clean clone of commit c73b63e, the documents' commit, in about
+7 minutes.
+
 5. Open
 =======
 
